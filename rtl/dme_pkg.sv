@@ -67,6 +67,7 @@ package dme_pkg;
   localparam logic [11:0] REG_TIME          = 12'h00C;
   localparam logic [11:0] REG_STATUS        = 12'h010;
   localparam logic [11:0] REG_HIST_STATION  = 12'h014;
+  localparam logic [11:0] REG_TICK_PERIOD   = 12'h018;
   localparam logic [11:0] REG_PAIRS_TAKEN   = 12'h020;
   localparam logic [11:0] REG_PAIRS_MATCHED = 12'h024;
   localparam logic [11:0] REG_UNMATCHED     = 12'h028;

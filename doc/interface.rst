@@ -1,0 +1,489 @@
+=====================================================
+DME/TACAN Reply Processor: Interface Specification
+=====================================================
+
+1 Overview
+==========
+
+The reply processor ``dme_rp`` receives the channelizer's tagged I/Q samples,
+one per core cycle, and ranges to up to ``LANES`` DME ground stations at once.
+Each station has a tile that filters its channel, times every pulse and decodes
+reply pairs. An association engine matches each pair to the station's last
+interrogations, increments the station's reply histogram and logs the reply.
+A range tracker in each tile reports range and rate. ``LANES`` is 14 in both
+revisions.
+
+This document states what is seen at the ports and registers. It is the
+reference for the testbench and for the reference model, which follow it bit
+for bit. Two revisions share it. DME/TACAN adds bearing records and the
+correlator registers, which are reserved here.
+
+1.1 Conventions
+---------------
+
+Times inside the block are kept in two units:
+
+* core cycles of ``clk`` (6.25 ns), for the time base and interrogation times;
+* time units of 1/64 sample, which is half a core cycle (3.125 ns), for pulse,
+  pair and delay values.
+
+Arithmetic on times is modulo 2^32 for cycles and modulo 2^33 for time units.
+"Age" and "difference" mean the unsigned result of that subtraction.
+Signed values are two's complement. A "tick" is one millisecond (section 5.6).
+
+2 Ports
+=======
+
+All ports except the register port are synchronous to ``clk`` and sampled on
+its rising edge. The register port is synchronous to ``reg_clk``. The ports are
+listed in the following table.
+
+=================  =====  ====  =========  ==========================================
+Port               Dir    Bits  Clock      Function
+=================  =====  ====  =========  ==========================================
+``clk``            in     1                core clock, 160 MHz
+``rst_n``          in     1                core reset, active low, asynchronous
+``reg_clk``        in     1                register port clock, 40 MHz
+``reg_rst_n``      in     1                register port reset, active low
+``smp_valid``      in     1     clk        a sample is present
+``smp_channel``    in     5     clk        channel of the sample, 0 to 31
+``smp_i``          in     12    clk        in-phase sample, signed
+``smp_q``          in     12    clk        quadrature sample, signed
+``intg_valid``     in     1     clk        an interrogation event is offered
+``intg_station``   in     4     clk        station of the event
+``intg_time``      in     32    clk        first-pulse time of the interrogation, cycles
+``intg_ready``     out    1     clk        the event is taken when valid and ready
+``intg_sync``      in     1     clk        sets the time base to zero (section 3.3)
+``rpt_valid``      out    1     clk        a report record is offered
+``rpt_data``       out    64    clk        report record (section 6.1)
+``rpt_ready``      in     1     clk        the record is taken when valid and ready
+``log_valid``      out    1     clk        a log record is offered
+``log_last``       out    1     clk        last record of the page
+``log_data``       out    64    clk        log record (section 6.2)
+``log_ready``      in     1     clk        the record is taken when valid and ready
+``reg_req``        in     1     reg_clk    register request, four-phase
+``reg_write``      in     1     reg_clk    1 for a write
+``reg_addr``       in     12    reg_clk    byte address, bits 1:0 ignored
+``reg_wdata``      in     32    reg_clk    write data
+``reg_ack``        out    1     reg_clk    register acknowledge
+``reg_rdata``      out    32    reg_clk    read data, valid while ``reg_ack`` is 1
+``test_mode``      in     1                0 in functional operation
+``scan_en``        in     1                0 in functional operation
+``scan_in``        in     8                scan chain inputs
+``scan_out``       out   8                 scan chain outputs, 0 while ``test_mode`` is 0
+=================  =====  ====  =========  ==========================================
+
+Every input is registered beside its pin and every output comes from a
+register. ``rpt_ready`` and ``log_ready`` are the exception. They act on the
+output registers of their streams in the cycle in which they are sampled, so a
+record is taken exactly at each edge at which valid and ready are both 1.
+
+3 Sample and event inputs
+=========================
+
+3.1 Samples
+-----------
+
+A sample is present when ``smp_valid`` is 1 at an edge. The samples of one
+channel arrive exactly 32 cycles apart (5 MSPS), and the order of channels
+within those 32 cycles is free. The ingress has no ready and never stalls. A
+tile takes the samples whose channel equals its ``CHANNEL`` setting while its
+``ENABLE`` bit is 1. Two enabled tiles may take the same channel.
+
+3.2 Time base
+-------------
+
+The time base T counts core cycles. The time of an input is the value of T at
+the edge at which the input is sampled at the pin. T advances by one at every
+edge. After a core reset, T starts from an unspecified value.
+
+3.3 Time synchronisation
+------------------------
+
+``intg_sync`` at 1 at edge n sets T(n) = 0, so T(n + k) = k. It also clears
+every entry of the interrogation table (section 5.5). The interrogator must
+assert it once after each core reset, before its first event, and may assert
+it again at any time. Interrogations timed on the interrogator's count before a
+sync are not matched afterwards. ``intg_sync`` and ``intg_valid`` may be 1 at
+the same edge, in which case the event's time is on the new base.
+
+3.4 Interrogation events
+------------------------
+
+An event is taken at an edge at which ``intg_valid`` and ``intg_ready`` are
+both 1. ``intg_time`` is the time of the interrogation's first pulse on the
+time base of section 3.2. One station's interrogations are at least 4,152 us
+(664,320 cycles) apart, and each event is taken before the first reply that it
+can match. An event for a station at or above ``LANES`` is counted in
+``INTG_DROPPED`` and has no other effect. ``intg_ready`` is 0 while the core is
+in reset, and is otherwise 1 unless the input buffer is full.
+
+4 Streams
+=========
+
+``rpt_*`` and ``log_*`` are valid/ready streams. Valid stays 1 and the data
+stay stable until the record is taken. A source never withdraws a record.
+After a core reset both valid outputs are 0.
+
+5 Processing
+============
+
+Each tile processes its own channel. The steps below define the pulse times,
+pairs, histograms and reports bit for bit. The reference model implements the
+same steps.
+
+5.1 Matched filter
+------------------
+
+Let x[n] be the n-th sample taken by the tile, in I and in Q separately, with
+x[n] = 0 before the first sample after reset or after ``ENABLE`` goes to 1.
+The filter output is
+
+    y[n] = floor( (sum over k = 0 to 20 of h[k] * x[n - k]) / 256 )
+
+for I and Q separately. The taps are symmetric, h[20 - k] = h[k], and are
+listed in the following table.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+k      0    1    2    3    4    5    6    7    8    9    10
+h[k]   103  122  143  164  184  203  221  235  246  253  255
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The taps are a Gaussian of 3.5 us half-amplitude width, scaled to 255. Their
+sum is 4,003, so y fits 16 bits signed. While ``ENABLE`` is 0 the tile takes no
+samples, and its window, edge detector and pulse list are held empty.
+
+5.2 Envelope
+------------
+
+With a = abs(y_I[n]) and b = abs(y_Q[n]), the envelope is
+
+    e[n] = max(a, b) + floor(min(a, b) / 4) + floor(min(a, b) / 8)
+
+which fits 16 bits unsigned.
+
+5.3 Pulse timing
+----------------
+
+The edge detector is either armed, in a pulse, or waiting. It starts armed.
+For each envelope sample e[m]:
+
+* Armed: if e[m] >= ``THRESHOLD``, a pulse starts, with peak p = e[m] at index
+  q = m.
+* In a pulse: if e[m] >= p, then p = e[m] and q = m. Otherwise the peak is
+  found at q, the pulse is timed as below, and the detector waits.
+* Waiting: if e[m] < ``THRESHOLD``, the detector is armed again (and the same
+  sample does not start a pulse).
+
+The half amplitude is hp = floor(p / 2). The crossing index j is the largest
+index in q - 15 to q - 1 with e[j] <= hp. If there is none, the pulse is
+discarded. Otherwise the fraction is
+
+    f = floor( 64 * (hp - e[j]) / (e[j + 1] - e[j]) ),   0 <= f <= 63
+
+and the pulse time, in time units, is
+
+    t = 2 * T_j + f - 493   (modulo 2^33)
+
+where T_j is the time of sample j at the pins. The constant 493 is the lag of
+the filtered standard pulse's half-amplitude point behind the received
+pulse's, including the filter's group delay of 10 samples (640 units). It is
+derived in the plan, section 4.3. Each timed pulse increments ``PULSES``.
+
+5.4 Pair decoding
+-----------------
+
+A tile in mode X decodes pairs 12 us apart (S = 3,840 units), in mode Y 30 us
+apart (S = 9,600 units), with a tolerance of 0.5 us (160 units). The decoder
+keeps a list of up to four unpaired pulse times, newest first. For a new pulse
+at time t:
+
+1. Entries older than S + 160, that is with t - e > S + 160, are removed.
+2. If some entry e has abs(t - e - S) <= 160, the newest such entry is removed
+   from the list, and a pair with time e is emitted. The new pulse is not
+   stored.
+3. Otherwise t is stored as the newest entry, and the oldest entry is dropped
+   if the list held four.
+
+Each pair increments ``PAIRS`` and enters the tile's pair queue of two entries,
+with the tile's mode at that moment. A pair that finds the queue full is
+counted in ``QUEUE_DROPS`` and lost. The time from the sample at the pins that
+completes a pair to the pair's entry into the queue is fixed and at most 64
+cycles.
+
+5.5 Association
+---------------
+
+The interrogation table holds two entries per station, each a time in cycles
+and a valid bit. A taken event is written into the invalid entry of its
+station, or else into the older one. Entries are invalid after a core reset
+and after ``intg_sync``. An entry becomes invalid once its age
+T - time exceeds 672,000 cycles (4,200 us) while being less than 2^31.
+
+The engine takes one pair at a time from the tiles' queues, round robin over the
+stations. For a pair of time t and a station with reply delay R (16,000 units
+in mode X and 17,920 in mode Y), each valid entry of the station gives
+
+    d = t - 2 * time - R   (modulo 2^33)
+
+and matches when d < 1,310,720 (4,096 us). A lookup sees the table as it stood
+before any event taken in the same cycle.
+
+* No match: the pair is counted in ``UNMATCHED`` and dropped.
+* Two matches: the entry written last is used, and the pair is counted in
+  ``AMBIGUOUS`` as well as matched.
+* One match: that entry is used.
+
+A matched pair increments ``PAIRS_MATCHED``, and its bin is b = floor(d / 1280),
+0 to 1,023. It then increments the station's histogram (section 5.7), writes a
+reply record to the log (section 6.2) and passes d and the new count to the
+station's tracker.
+
+The engine takes a waiting pair in every cycle unless it took one in the
+previous cycle, or a histogram register read is being issued. ``WAIT_CYCLES``
+counts the cycles in which at least one queue holds a pair, and ``WAIT_PAIRS``
+the pairs taken in those cycles.
+
+5.6 Ticks
+---------
+
+A tick occurs once every ``TICK_PERIOD`` cycles (160,000 after reset, one
+millisecond), counted from the end of the core reset. A write to
+``TICK_PERIOD`` restarts the count, and the next tick follows ``TICK_PERIOD``
+cycles after the write takes effect. Ticks drive the trackers and the log flush
+timer. Values below 64 are taken as 64.
+
+5.7 Histograms
+--------------
+
+Each station has 1,024 bins of 8 bits. Bin b is byte b mod 4 of word
+floor(b / 4), where byte 0 is bits 7:0. An increment adds 1 to the bin and
+saturates at 255. Increments are applied in the order in which the engine took
+their pairs, and none is lost when two follow each other on one bin. The count
+after the increment is passed on.
+
+A histogram is cleared after a core reset, on the tile's ``COMMAND`` register
+and when its tracker loses track. A clear takes 512 cycles. While it runs, the
+station's ``STATUS`` bit ``CLEARING`` is 1, increments of that station are
+dropped and counted in ``NOT_COUNTED`` (the pair is still logged and passed to
+the tracker, with count 0), and register reads of its words return 0. A clear
+requested while one runs restarts it.
+
+5.8 Range tracker
+-----------------
+
+The tracker is in state SEARCH (0), LOCKED (1) or MEMORY (2), and starts in
+SEARCH. It keeps the range r, unsigned with 8 fraction bits (29 bits), the rate
+v, signed with 8 fraction bits in units per tick (24 bits), the ticks since the
+last reply in the gate s (16 bits, saturating), the report timer (16 bits) and
+the reply count since the last report (11 bits, saturating).
+
+On a reply with delay d and count c:
+
+* SEARCH: if c >= ``ACQ_COUNT``, then r = d * 256, v = 0, s = 0, the reply
+  count is 1, the report timer is 0, the state is LOCKED, and a range record
+  is reported.
+* LOCKED or MEMORY: the error is err = d - floor(r / 256), signed. If
+  abs(err) <= ``GATE``, then r = r + err * 64, v = v + err, s = 0, the reply
+  count is incremented and the state is LOCKED. Otherwise nothing changes.
+  Here r wraps modulo 2^29 and v modulo 2^24.
+
+On a tick, in LOCKED or MEMORY:
+
+1. r = r + v (r wraps modulo 2^29), s = s + 1, the report timer is incremented.
+2. If s >= ``MEMORY_TICKS``, the state is SEARCH, a lost record is reported, the
+   histogram is cleared, and the steps below are skipped.
+3. If the state is LOCKED and s >= 100, the state is MEMORY.
+4. If the report timer >= ``REPORT_TICKS``, a range record is reported, the
+   timer and the reply count are set to 0.
+
+A reply and a tick in the same cycle are processed reply first. A tracker holds
+one report until the report stream takes it. A new report replaces a held one
+and increments ``OVERRUNS``. The report stream takes held reports round robin
+over the stations.
+
+6 Records
+=========
+
+6.1 Report records
+------------------
+
+Report records leave on ``rpt_data``. Their fields are listed in the following
+table.
+
+=======  ======  ==================================================
+Bits     Field   Range (type 1) and lost (type 2) records
+=======  ======  ==================================================
+63:60    type    1 range, 2 lost, 3 bearing (DME/TACAN only)
+59:56    station
+55:54    state   tracker state after the event
+53:51            0
+50:27    range   floor(r / 32), time units with 3 fraction bits
+26:11    rate    v saturated to 16 bits signed
+10:0     count   replies in the gate since the last report
+=======  ======  ==================================================
+
+The bearing record (type 3) is reserved for DME/TACAN. Its bits 55:40 hold the
+bearing in units of 1/65,536 turn and bits 39:0 are reserved. The DME revision
+never sends it.
+
+6.2 Log records
+---------------
+
+Each matched pair writes one reply record, whose fields are listed in the
+following table.
+
+=======  =============  =============================================
+Bits     Field          Meaning
+=======  =============  =============================================
+63:60    type           1 reply
+59:56    station
+55:35    delay          d, time units
+34:27    count          histogram count after the increment, 0 if not counted
+26       ambiguous      both entries matched
+25       not counted    the histogram was clearing
+24:0     time           bits 32:8 of the pair time t
+=======  =============  =============================================
+
+6.3 Log pages
+-------------
+
+The log has two pages of 256 records. The engine writes records into the
+filling page, in the order of the pairs. The filling page is handed over to
+readout when it is full, or when the flush timer has expired, in both cases
+only while the other page is empty. The flush timer counts ticks while the
+filling page holds a record, and expires at ``LOG_FLUSH`` ticks (0 disables
+it). A record that finds the filling page full is counted in ``LOG_DROPPED``
+and lost. Readout sends the handed-over page's records in order on ``log_*``,
+with ``log_last`` on the last. The page is empty once that record is taken,
+and the hand-over of the other page may happen in the next cycle. Log writes
+stop while ``CONTROL.LOG_ENABLE`` is 0.
+
+7 Register port
+===============
+
+7.1 Protocol
+------------
+
+An access is a four-phase handshake on ``reg_clk``. The master sets
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holds them
+until ``reg_ack`` is 1, then lowers ``reg_req`` and waits until ``reg_ack`` is 0
+before the next request. ``reg_rdata`` is valid while ``reg_ack`` is 1. A write
+takes effect in the core before ``reg_ack`` rises. An access takes about 12
+``reg_clk`` cycles.
+
+7.2 Global registers
+--------------------
+
+The global registers are listed in the following table. Addresses are byte
+addresses. Counters are 32 bits, wrap, and are cleared by a core reset and by
+``CONTROL.COUNTER_CLEAR``. Unlisted addresses read 0 and ignore writes.
+
+=======  ================  ====  =========  ===============================================
+Address  Name              Type  Reset      Function
+=======  ================  ====  =========  ===============================================
+0x000    ID                RO    see text   0x444D in 31:16, revision in 15:8, LANES in 7:0
+0x004    CONTROL           RW    0x1        bit 0 LOG_ENABLE; bit 1 COUNTER_CLEAR, reads 0
+0x008    LOG_FLUSH         RW    100        flush interval in ticks, bits 15:0
+0x00C    TIME              RO               time base when the read is performed
+0x010    STATUS            RO               bits 15:0 station clearing; bit 16 readout page held
+0x014    HIST_STATION      RW    0          bits 3:0, station of the histogram window
+0x018    TICK_PERIOD       RW    160000     tick interval in cycles, bits 19:0
+0x020    PAIRS_TAKEN       RO    0          pairs taken from the queues
+0x024    PAIRS_MATCHED     RO    0          pairs matched
+0x028    UNMATCHED         RO    0          pairs that matched no entry
+0x02C    AMBIGUOUS         RO    0          pairs that matched both entries
+0x030    NOT_COUNTED       RO    0          increments dropped by a clear
+0x034    WAIT_CYCLES       RO    0          cycles with a pair waiting
+0x038    WAIT_PAIRS        RO    0          pairs taken in those cycles
+0x03C    LOG_DROPPED       RO    0          records lost with both pages busy
+0x040    INTG_DROPPED      RO    0          events for stations at or above LANES
+0x800    HISTOGRAM         RO               words 0 to 255 of station HIST_STATION, at 0x800 + 4w
+0xC00    BEARING           RO    0          reserved for DME/TACAN, reads 0 in DME
+=======  ================  ====  =========  ===============================================
+
+The ID reads 0x444D010E in DME and 0x444D020E in DME/TACAN.
+
+7.3 Tile registers
+------------------
+
+Station s has its registers at 0x100 + 0x40 * s. Stations at or above ``LANES``
+read 0. The tile registers are listed in the following table. Tile counters are
+16 bits, wrap, and are cleared by a core reset.
+
+======  ============  ====  =====  ==================================================
+Offset  Name          Type  Reset  Function
+======  ============  ====  =====  ==================================================
+0x00    CONFIG        RW    0      bit 0 ENABLE; bit 1 MODE (0 X, 1 Y); bits 12:8 CHANNEL; bit 16 reserved (TACAN bursts)
+0x04    THRESHOLD     RW    1024   pulse threshold, bits 15:0
+0x08    ACQ_COUNT     RW    4      acquisition count, bits 7:0
+0x0C    GATE          RW    320    tracking gate in time units, bits 15:0
+0x10    MEMORY_TICKS  RW    4000   ticks without a reply before loss, bits 15:0
+0x14    REPORT_TICKS  RW    100    ticks between range records, bits 15:0
+0x18    COMMAND       WO           bit 0 CLEAR_HISTOGRAM; reads 0
+0x1C    STATUS        RO           bits 1:0 tracker state; bit 2 CLEARING
+0x20    PULSES        RO    0      pulses timed
+0x24    PAIRS         RO    0      pairs decoded
+0x28    QUEUE_DROPS   RO    0      pairs lost at a full queue
+0x2C    OVERRUNS      RO    0      reports replaced before they were taken
+0x30    RANGE         RO    0      floor(r / 32), 24 bits
+0x34    RATE          RO    0      v saturated to 16 bits signed
+======  ============  ====  =====  ==================================================
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer. While
+it is asserted, and until its release reaches the core, ``intg_ready``,
+``rpt_valid`` and ``log_valid`` are 0 and no sample or event is taken. It clears
+every core register to its reset value, empties the queues, the interrogation
+table, both log pages and the held reports, starts the clear of every
+histogram, and restarts the tick count. The time base restarts at an
+unspecified value and must be synchronised (section 3.3).
+
+A register access that meets a core reset completes after the core leaves
+reset. The core then performs it, perhaps a second time, so a read returns the
+value after reset and a write takes effect after reset. The register port
+itself is not reset.
+
+8.2 Register port reset
+-----------------------
+
+``reg_rst_n`` clears only the register port front end. While it is asserted,
+``reg_ack`` is 0 and requests are ignored. An access that it interrupts is
+ended without effect if the core has not yet performed it, and with its effect
+otherwise. After the release the front end waits until the core has ended the
+interrupted access, so a stale acknowledge never completes the next request.
+The core keeps running.
+
+9 Where requests meet
+=====================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource.
+
+===================================================  ============================================================
+Case                                                 Outcome
+===================================================  ============================================================
+Two increments of one bin, back to back              both counted, in order (forwarding)
+Increment and register read of one word              the read sees exactly the increments taken before it
+Increment during a clear of its histogram            dropped, counted in NOT_COUNTED, logged with count 0
+Register read during a clear                         returns 0
+Clear requested during a clear                       the clear restarts from word 0
+Interrogation and pair of one station, same cycle    the pair sees the table without the new event
+Two events of one station, same table slot           the newer replaces the older entry
+Log record with the filling page full                lost, counted in LOG_DROPPED
+Page full and other page still being read            hand-over waits until the readout page is empty
+Flush timer expiry and page full in one cycle        one hand-over
+Register write to CONFIG while the tile runs         takes effect at the next sample
+Register write to tracker settings while tracking    takes effect at the next reply or tick
+Held report and a new report of one station          the new one replaces it, OVERRUNS counts
+Reports of several stations at once                  sent round robin, in station order from the last sent
+Pairs of several stations at once                    taken round robin, in station order from the last taken
+``intg_sync`` and ``intg_valid`` at one edge          the event is written after the table is cleared
+Core reset during a register access                  performed after the reset (section 8.1)
+Register port reset during an access                 section 8.2
+===================================================  ============================================================

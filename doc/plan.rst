@@ -1,0 +1,192 @@
+=====================================================
+DME/TACAN Reply Processor: Design Plan
+=====================================================
+
+1 Design
+========
+
+``dme_rp`` is the reply processor of an avionics navigation receiver. It gives
+the aircraft a DME/DME position when GNSS is lost, by ranging to up to 14 ground
+stations at once. The channelizer beside it sends one tagged 12-bit I/Q sample
+per core cycle for up to 32 channels at 5 MSPS each, which sets the core clock
+at 160 MHz. The block is built in IHP SG13G2, flat, in two revisions from one
+RTL tree: ``dme_rp`` (DME) and ``dme_rp_tacan`` (DME/TACAN). Both have the top
+module ``dme_rp``, the same ports, outline, pins and macro placement, and the
+same targets. What the ports and registers show is specified in the interface
+specification. This plan gives the units, clocks, memories, floorplan and
+budgets.
+
+The number of station tiles is ``LANES`` in the revision package
+(``dme_rev_pkg``), 14 in both revisions. The station number is 4 bits wide at
+any ``LANES`` from 8 to 16, and the macro count is ``LANES`` + 4.
+
+2 Units
+=======
+
+2.1 Unit list
+-------------
+
+The units are listed in the following table. Every unit is one module in one
+file under ``rtl/``.
+
+=========================  ======  ==============================================================
+Module                     Copies  Function
+=========================  ======  ==============================================================
+``dme_rp``                 1       top level, interconnect
+``dme_ingress``            1       pin registers of samples and events, sample spine, event skid buffer
+``dme_timebase``           1       time base, tick, histogram slot phase
+``dme_tile``               LANES   one station: the seven units below
+``dme_sample_window``      LANES   channel match, 21 I/Q samples
+``dme_matched_filter``     LANES   folded 21-tap FIR, one multiply-accumulate shared by I and Q
+``dme_envelope``           LANES   magnitude of the filtered I/Q
+``dme_edge_timer``         LANES   pulse detection, peak, half-amplitude crossing to 1/64 sample
+``dme_pair_decoder``       LANES   X and Y pairs, pair queue of two
+``dme_tracker``            LANES   search, track, memory, reports
+``dme_tile_regs``          LANES   per-station settings and counters
+``dme_hist_bank``          LANES   histogram update loop, capture register, clear, one SRAM
+``dme_assoc``              1       arbiter, interrogation table, delay, bin, commands, counters
+``dme_log``                1       ping-pong pages in four SRAMs, readout stream
+``dme_report_arb``         1       round robin over the trackers onto the report stream
+``dme_reg_port``           1       register port front end and its crossing into the core
+``dme_regs``               1       global registers, register bus
+``dme_clock_gate``         many    wrapper of ``sg13g2_slgcp_1``
+``dme_sync``               many    two-stage synchronizer
+``dme_reset_sync``         2       reset synchronizer with scan bypass
+``dme_sram_256x32``        LANES+4 wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+=========================  ======  ==============================================================
+
+2.2 Internal interfaces
+-----------------------
+
+All internal interfaces are in the ``clk`` domain and registered at the driving
+unit. The signals between units are listed in the following table.
+
+=======================  ========================  ===============================================================
+From, to                 Signals                   Protocol
+=======================  ========================  ===============================================================
+ingress to tiles         ``smp_bus_valid``,        broadcast, two register stages; ``smp_bus_time`` is T of the
+                         ``channel``, ``i``,       sample's pin edge
+                         ``q``, ``time[31:0]``
+ingress to engine        ``event_valid``,          one event per cycle at most, never refused
+                         ``station``, ``time``,
+                         ``sync``
+tile to engine           ``pair_valid``,           head of the tile's pair queue; ``pair_take`` pops it
+                         ``pair_time[32:0]``,
+                         ``pair_mode``,
+                         ``pair_take``
+engine to banks          ``hist_cmd_valid``,       broadcast; ``read`` is 1 for a register read, 0 for an
+                         ``station``, ``read``,    increment; at most one command every two cycles
+                         ``word[7:0]``,
+                         ``byte[1:0]``,
+                         ``delay[20:0]``
+banks to engine          ``hist_ret_valid``,       OR of registered returns, zero when idle; same latency for
+                         ``data[31:0]``,           every bank; for an increment ``data[7:0]`` is the new count
+                         ``not_counted``
+bank to tracker          ``reply_valid``,          one per matched pair of the station
+                         ``delay``, ``count``
+tile to bank             ``clear_request``,        a one-cycle request; ``clearing`` is the bank's status
+                         ``clearing``
+engine to log            ``log_rec_valid``,        never refused; the log drops and counts
+                         ``log_rec[63:0]``
+tracker to report arb    ``report_valid``,         held record; ``report_take`` clears it
+                         ``report_data[63:0]``,
+                         ``report_take``
+regs to units            ``rbus_req``,             a one-cycle request; the addressed unit answers once with
+                         ``write``, ``addr``,      ``rbus_ack`` and data, at least one cycle later; returns are
+                         ``wdata``                 zero when idle and are ORed
+timebase to units        ``time_pin[31:0]``,       time of the current pin-register contents; tick pulse;
+                         ``tick``, ``phase``       ``phase`` 1 marks histogram read slots
+=======================  ========================  ===============================================================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, listed in the following table.
+
+=============  ==========  ============  ============================  ===============================
+Clock          Period      Uncertainty   Domain                        Source
+=============  ==========  ============  ============================  ===============================
+``clk``        6.25 ns     190 / 50 ps   core, SRAMs                   north edge
+``reg_clk``    25 ns       750 / 50 ps   register port front end       north edge
+=============  ==========  ============  ============================  ===============================
+
+The two clocks are asynchronous. Only ``dme_reg_port`` holds ``reg_clk``
+registers. Every crossing goes through ``dme_sync`` or is qualified by a
+synchronized request or acknowledge.
+
+3.2 Resets
+----------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
+``dme_reset_sync`` in their own domains. In scan shift (``test_mode`` 1) the
+synchronizer is bypassed and the reset pin reaches the flops directly. The
+request bundle of the register port and its read-data hold register have no
+reset, so that a reset of one side cannot corrupt an access in flight.
+
+3.3 Modes
+---------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0 and the clock gates follow
+their enables. In ``shift`` mode both are 1, both clocks run at 25 MHz from the
+tester, every clock gate is opened through its test input, and the reset
+synchronizers are bypassed.
+
+3.4 Clock gates
+---------------
+
+Every clock gate is a ``dme_clock_gate`` and is enabled by its own unit's
+activity. The sample window is clocked once per taken sample, the filter during
+its busy cycles in each slot, the edge timer and envelope while a filter output
+is in flight, the pair decoder on each timed pulse, and the tracker on a reply,
+a tick, a report take and a register write. The tracker's tick enable keeps its
+memory timer running on a silent channel.
+
+4 Pipeline
+==========
+
+4.1 Tile
+--------
+
+A tile takes one sample every 32 cycles. The filter computes its 22 products
+within the slot, so its initiation interval is one sample. The latency from a
+sample at the pins to the pair event that it completes is fixed and below 64
+cycles.
+
+4.2 Association
+---------------
+
+The engine takes a pair at most every two cycles, round robin over the tiles'
+queues, and issues one histogram command for it. The sample stream alone
+offers at most 14 pairs in 32 cycles, below the engine's rate, so the rate is
+measured on bursts of replies at one range on channels in consecutive slots.
+
+4.3 Timestamp constant
+----------------------
+
+The pulse time is the crossing of half the filtered envelope's peak, which lags
+the received pulse's half-amplitude point by the filter's group delay of 10
+samples (640 units) less the earlier crossing of the wider filtered pulse. The
+reference model measures the difference on a standard pulse (Gaussian, 3.5 us
+wide at half amplitude) at 64 sub-sample offsets and gives 493 units, with a
+spread of one unit. That constant is subtracted from every pulse time, so a
+reply at a known range lands in its bin.
+
+5 Memories
+==========
+
+The design has ``LANES`` + 4 macros of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+(416.64 x 118.78 um), 18 at 14 lanes, each behind ``dme_sram_256x32``.
+``A_DLY`` is tied to 1 and ``A_BIST_EN`` to 0, as the macro's datasheet
+requires.
+
+A histogram bank holds 1,024 bins of 8 bits in one macro. Its port alternates
+between a read slot and a write slot on the common ``phase``. An increment
+reads its word in a read slot, the output is captured beside the macro in the
+next cycle, and the saturating increment of the addressed byte is written in
+the next write slot, with the byte in all four lanes and the bit mask selecting
+it. An increment of the same word and byte that follows takes its value from
+the write-back register. The log has two pages of two macros side by side, 256
+records of 64 bits each.

@@ -1,0 +1,12 @@
+// -----------------------------------------------------------------------------
+// dme_clock_gate.sv : latch-based clock gate wrapper
+// -----------------------------------------------------------------------------
+
+module dme_clock_gate (
+  input  logic  clk,
+  input  logic  enable,
+  input  logic  test_enable,
+  output logic  gated_clk
+);
+
+endmodule

@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------------
+# dme_rp.toml : sign-off configuration of the DME revision
+# ------------------------------------------------------------------------------
+
+include = "signoff/dme_rp.limits.toml"
+design  = "designs/dme_rp.json"
+
+[files]
+synth = "build/dme_rp/synth/dme_rp.v"
+def   = "build/dme_rp/final/dme_rp.def"
+gds   = "build/dme_rp/final/dme_rp.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
