@@ -190,3 +190,124 @@ the next write slot, with the byte in all four lanes and the bit mask selecting
 it. An increment of the same word and byte that follows takes its value from
 the write-back register. The log has two pages of two macros side by side, 256
 records of 64 bits each.
+
+6 Partitioning
+==============
+
+The design is implemented flat, as one level, in both revisions. At about
+100,000 synthesized cells it fits one sign-off run on this machine, and flat
+timing needs no budgets between levels. Because there is no hardened
+partition, there is no flat timing script across levels and the IR-drop limit
+of 3% applies to the one level. Tiles and the spine units are placed by region,
+and the capture registers in the macro channels.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Utilization is the placed standard-cell area, after placement and its repair
+and before the clock tree, without fill, decap or tap cells, over the core area
+less the macros' area. Under this definition the specification's figures agree:
+1.76 mm² of cells at 59% for the base and 1.90 mm² at 64% for DME/TACAN, in one
+outline. The core is therefore the macro area plus the placed cell area over
+0.59, as near 4:3 as the macro columns allow. The first floorplan takes the
+first synthesis's cell area plus 10%, and the outline is fixed from the
+measured placed area at base RTL freeze.
+
+7.2 Macros
+----------
+
+The macros stand in two columns, at the west and east edges of the core, so
+that no macro lies between a tile and the south edge. Metal5 is the only signal
+layer over a macro and runs east-west, so a north-south route cannot cross a
+row of macros, and the columns keep the middle of the die free. Macros are
+placed R0 or MX, never rotated, because their Metal4 supply pins must stay
+vertical under the Metal5 straps. Each macro's signal pins lie on one long
+edge, on Metal2. Macros are paired with their pin edges facing an 80 um
+channel, which holds only the capture registers, the hold cells of the SRAM
+inputs and the tie cells. Each column holds, from south to north, one log page
+and seven banks in five channels, 1,469 um in all.
+
+7.3 Regions
+-----------
+
+The regions are listed in the following table.
+
+====================  ===============================================  ==============================================================
+Region                Place                                            Contents
+====================  ===============================================  ==============================================================
+Macro columns         west and east core edges, 417 um wide            log pages, banks 0 to 6 (west) and 7 to 13 (east), capture registers
+Tile stripes          beside the columns, seven a side                 one tile each, at its bank's channel mouth
+Spine, south          middle, south edge                               ingress, log readout, report arbiter, correlator space
+Spine, middle         middle                                           association engine, interrogation table
+Spine, north          middle, north edge                               register port, global registers, reset synchronizers
+====================  ===============================================  ==============================================================
+
+The south-edge pins lie between the columns. The north edge takes the register
+port, the clocks, the resets and the test pins. Space for the DME/TACAN logic
+is left in every tile stripe and south of the engine.
+
+7.4 Power grid
+--------------
+
+The grid has Metal1 rails, vertical TopMetal1 straps that reach the rails by
+via stacks, and horizontal Metal5 straps over the macros, which join their
+Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``). ``VDDARRAY`` is on ``VDD``.
+The block's supply pins are its TopMetal1 straps. Signals are routed on Metal1
+to Metal5 only. The static drop is at most 3% of the supply on each rail. Its
+analysis feeds the grid only at the ends of the TopMetal1 straps on the north
+and south edges, which is harsher than the chip's grid will be.
+
+8 Timing budgets
+================
+
+The slow corner (1.08 V, 125 °C) sets the period, with 5% derates early and
+late. The budgets are listed in the following table.
+
+================================  ===================================================================
+Path                              Budget at the slow corner
+================================  ===================================================================
+Register to register              6.25 ns less 0.19 ns uncertainty, about 0.45 ns clock-to-output and
+                                  0.35 ns scan-flop setup, so about 5.0 ns of logic and wire after derate
+SRAM output to capture register   5.44 ns at most, 5.71 ns with derate, so about 0.3 ns before any
+                                  clock advance
+Register to SRAM input            setup up to 0.97 ns
+SRAM input hold                   about 1.0 ns at slow and 0.36 ns at fast, at working slews
+SRAM clock                        0.6 to 0.8 ns ahead of the bank's registers, which gives the output
+                                  path about 1 ns and covers most of the input hold; one delay cell a
+                                  pin mends the rest
+Engine to farthest bank           up to 1.8 mm of wire each way, register to register
+Clock                             slew at most 150 ps at typical, fanout at most 8
+================================  ===================================================================
+
+The port budgets are those of the specification. Each interface has one
+budget, which holds in both directions, so the ready signals of a stream take
+the budget of their stream. The room is the period less the budget and the
+setup uncertainty, as listed in the following table.
+
+======================  =====================  ======================  ===================
+Interface               Input delay max (ns)   Output delay max (ns)   Room at slow (ns)
+======================  =====================  ======================  ===================
+Sample ingress          2.2                                            3.86
+Interrogation events    3.1                    3.1                     2.96
+Reports                 3.4                    3.4                     2.66
+Log readout             2.8                    2.8                     3.26
+Register port           10                     10                      14.25
+======================  =====================  ======================  ===================
+
+Minimum delays are 0 ns. Each input is driven by ``sg13g2_buf_4`` and each
+output drives 20 fF. In scan shift every port has 25% of the 40 ns period each
+way.
+
+9 Scan
+======
+
+Scan is full, in 8 chains of nearly equal length, so that one load takes about
+a tenth of a millisecond at 25 MHz. Flops are swapped for their scan versions
+after the floorplan and stitched by location after the first global placement.
+A chain that passes from ``reg_clk`` flops to ``clk`` flops does so through a
+lockup latch. No chain ends on a synchronizer's first stage. ``scan_en`` and
+``test_mode`` get buffer trees. A scan-shift simulation runs through every
+chain.
