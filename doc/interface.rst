@@ -275,8 +275,8 @@ requested while one runs restarts it.
 The tracker is in state SEARCH (0), LOCKED (1) or MEMORY (2), and starts in
 SEARCH. It keeps the range r, unsigned with 8 fraction bits (29 bits), the rate
 v, signed with 8 fraction bits in units per tick (24 bits), the ticks since the
-last reply in the gate s (16 bits, saturating), the report timer (16 bits) and
-the reply count since the last report (11 bits, saturating).
+last reply in the gate s (16 bits, saturating), the report timer (16 bits,
+saturating) and the reply count since the last report (11 bits, saturating).
 
 On a reply with delay d and count c:
 
@@ -292,7 +292,8 @@ On a tick, in LOCKED or MEMORY:
 
 1. r = r + v (r wraps modulo 2^29), s = s + 1, the report timer is incremented.
 2. If s >= ``MEMORY_TICKS``, the state is SEARCH, a lost record is reported, the
-   histogram is cleared, and the steps below are skipped.
+   histogram is cleared, and the steps below are skipped. The lost record
+   carries state 0 and the range, rate and count as they stand.
 3. If the state is LOCKED and s >= 100, the state is MEMORY.
 4. If the report timer >= ``REPORT_TICKS``, a range record is reported, the
    timer and the reply count are set to 0.
@@ -353,7 +354,8 @@ filling page, in the order of the pairs. The filling page is handed over to
 readout when it is full, or when the flush timer has expired, in both cases
 only while the other page is empty. The flush timer counts ticks while the
 filling page holds a record, and expires at ``LOG_FLUSH`` ticks (0 disables
-it). A record that finds the filling page full is counted in ``LOG_DROPPED``
+it). It restarts at each hand-over, and an expired timer waits for the readout
+page to empty. A record that finds the filling page full is counted in ``LOG_DROPPED``
 and lost. Readout sends the handed-over page's records in order on ``log_*``,
 with ``log_last`` on the last. The page is empty once that record is taken,
 and the hand-over of the other page may happen in the next cycle. Log writes
@@ -377,7 +379,8 @@ takes effect in the core before ``reg_ack`` rises. An access takes about 12
 
 The global registers are listed in the following table. Addresses are byte
 addresses. Counters are 32 bits, wrap, and are cleared by a core reset and by
-``CONTROL.COUNTER_CLEAR``. Unlisted addresses read 0 and ignore writes.
+``CONTROL.COUNTER_CLEAR``, which leaves the tile counters alone. Unlisted
+addresses and unused bits read 0 and ignore writes.
 
 =======  ================  ====  =========  ===============================================
 Address  Name              Type  Reset      Function

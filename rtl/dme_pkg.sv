@@ -5,6 +5,7 @@
 package dme_pkg;
 
   import dme_rev_pkg::*;
+  export dme_rev_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Sizes
