@@ -37,4 +37,101 @@ module dme_ingress
   output logic          event_sync
 );
 
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+
+  logic          smp_valid_pin;
+  logic [4:0]    smp_channel_pin;
+  logic [11:0]   smp_i_pin;
+  logic [11:0]   smp_q_pin;
+  logic          intg_taken_pin;
+  logic [3:0]    intg_station_pin;
+  logic [31:0]   intg_time_pin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_valid_pin  <= 1'b0;
+      intg_taken_pin <= 1'b0;
+      sync_pin       <= 1'b0;
+    end else begin
+      smp_valid_pin  <= smp_valid;
+      intg_taken_pin <= intg_valid & intg_ready;
+      sync_pin       <= intg_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    smp_channel_pin  <= smp_channel;
+    smp_i_pin        <= smp_i;
+    smp_q_pin        <= smp_q;
+    intg_station_pin <= intg_station;
+    intg_time_pin    <= intg_time;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Event ready
+  // ---------------------------------------------------------------------------
+
+  // The engine never refuses an event, so the pin register and the event
+  // register, the two entries of the buffer, drain every cycle and the buffer
+  // cannot fill. Ready therefore only falls with the core reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intg_ready <= 1'b0;
+    end else begin
+      intg_ready <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Events to the engine
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      event_sync  <= 1'b0;
+    end else begin
+      event_valid <= intg_taken_pin;
+      event_sync  <= sync_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_station <= intg_station_pin;
+    event_time    <= intg_time_pin;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample spine
+  // ---------------------------------------------------------------------------
+
+  logic          spine_valid;
+  logic [4:0]    spine_channel;
+  logic [11:0]   spine_i;
+  logic [11:0]   spine_q;
+  logic [31:0]   spine_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spine_valid   <= 1'b0;
+      smp_bus_valid <= 1'b0;
+    end else begin
+      spine_valid   <= smp_valid_pin;
+      smp_bus_valid <= spine_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_channel   <= smp_channel_pin;
+    spine_i         <= smp_i_pin;
+    spine_q         <= smp_q_pin;
+    spine_time      <= time_pin;
+    smp_bus_channel <= spine_channel;
+    smp_bus_i       <= spine_i;
+    smp_bus_q       <= spine_q;
+    smp_bus_time    <= spine_time;
+  end
+
 endmodule

@@ -17,4 +17,113 @@ module dme_report_arb
   input  logic                        rpt_ready
 );
 
+  // A take lands in the buffer one cycle after it is issued, and a slot that
+  // the stream frees is seen one cycle after that, so three entries keep the
+  // stream busy in every cycle.
+  localparam logic [2:0] DEPTH = 3'd3;
+
+  logic [1:0]   count;
+  logic [1:0]   write_index;
+  logic [1:0]   read_index;
+  logic         take_pending;
+  logic         room;
+  logic         advance;
+  logic         pop;
+  logic [63:0]  entry [DEPTH];
+
+  // ---------------------------------------------------------------------------
+  // Round robin over the held reports
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0]  above_last;
+  logic [LANES-1:0]  eligible;
+  logic [LANES-1:0]  eligible_above;
+  logic [LANES-1:0]  grant;
+
+  // A station whose take is in flight still shows its report this cycle
+  assign eligible       = report_valid & ~report_take;
+  assign eligible_above = eligible & above_last;
+  assign grant          = (|eligible_above) ? (eligible_above & (~eligible_above + 1'b1))
+                                            : (eligible & (~eligible + 1'b1));
+  assign room           = ({1'b0, count} + {2'b00, take_pending}) < DEPTH;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_take  <= '0;
+      take_pending <= 1'b0;
+      above_last   <= '1;
+    end else if (room & (|eligible)) begin
+      report_take  <= grant;
+      take_pending <= 1'b1;
+      above_last   <= ~(grant | (grant - 1'b1));
+    end else begin
+      report_take  <= '0;
+      take_pending <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Capture of the taken report
+  // ---------------------------------------------------------------------------
+
+  // The record is captured at the edge that clears it in the tracker, so a
+  // report that replaces the held one just before is the one sent.
+  logic [63:0] take_data;
+
+  always_comb begin
+    take_data = '0;
+    for (int s = 0; s < LANES; s++) begin
+      take_data = take_data | (report_data[s] & {64{report_take[s]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_pending) begin
+      entry[write_index] <= take_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer pointers
+  // ---------------------------------------------------------------------------
+
+  assign advance = rpt_ready | ~rpt_valid;
+  assign pop     = advance & (count != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count       <= '0;
+      write_index <= '0;
+      read_index  <= '0;
+    end else begin
+      count <= count + {1'b0, take_pending} - {1'b0, pop};
+      if (take_pending) begin
+        write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+      end
+      if (pop) begin
+        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+
+  // rpt_ready selects hold or advance directly, so the record in the register
+  // is the one taken at this edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpt_valid <= 1'b0;
+    end else if (advance) begin
+      rpt_valid <= (count != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      rpt_data <= entry[read_index];
+    end
+  end
+
 endmodule

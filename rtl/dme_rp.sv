@@ -50,4 +50,387 @@ module dme_rp
   output logic [7:0]  scan_out
 );
 
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  logic core_rst_n;
+  logic port_rst_n;
+
+  dme_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  dme_reset_sync u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_rst_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Internal nets
+  // ---------------------------------------------------------------------------
+
+  // Time base
+  logic [31:0]                        time_pin;
+  logic                               sync_pin;
+  logic                               tick;
+  logic                               phase;
+
+  // Sample bus
+  logic                               smp_bus_valid;
+  logic [4:0]                         smp_bus_channel;
+  logic [11:0]                        smp_bus_i;
+  logic [11:0]                        smp_bus_q;
+  logic [31:0]                        smp_bus_time;
+
+  // Events
+  logic                               event_valid;
+  logic [3:0]                         event_station;
+  logic [31:0]                        event_time;
+  logic                               event_sync;
+
+  // Pairs
+  logic [LANES-1:0]                   pair_valid;
+  logic [LANES-1:0][UNIT_BITS-1:0]    pair_time;
+  logic [LANES-1:0]                   pair_mode;
+  logic [LANES-1:0]                   pair_take;
+
+  // Histogram commands and returns
+  logic                               hist_cmd_valid;
+  logic [3:0]                         hist_cmd_station;
+  logic                               hist_cmd_read;
+  logic [7:0]                         hist_cmd_word;
+  logic [1:0]                         hist_cmd_byte;
+  logic [DELAY_BITS-1:0]              hist_cmd_delay;
+  logic [LANES-1:0]                   bank_ret_valid;
+  logic [LANES-1:0][31:0]             bank_ret_data;
+  logic [LANES-1:0]                   bank_ret_not_counted;
+  logic                               hist_ret_valid;
+  logic [31:0]                        hist_ret_data;
+  logic                               hist_ret_not_counted;
+
+  // Bank to tile
+  logic [LANES-1:0]                   reply_valid;
+  logic [LANES-1:0][DELAY_BITS-1:0]   reply_delay;
+  logic [LANES-1:0][7:0]              reply_count;
+  logic [LANES-1:0]                   clear_request;
+  logic [LANES-1:0]                   clearing;
+
+  // Reports
+  logic [LANES-1:0]                   report_valid;
+  logic [LANES-1:0][63:0]             report_data;
+  logic [LANES-1:0]                   report_take;
+
+  // Log records
+  logic                               log_rec_valid;
+  logic [63:0]                        log_rec;
+
+  // Register access
+  logic                               bus_req;
+  logic                               bus_write;
+  logic [11:0]                        bus_addr;
+  logic [31:0]                        bus_wdata;
+  logic                               bus_ack;
+  logic [31:0]                        bus_rdata;
+  logic                               rbus_req;
+  logic                               rbus_write;
+  logic [11:0]                        rbus_addr;
+  logic [31:0]                        rbus_wdata;
+  logic                               rbus_ack;
+  logic [31:0]                        rbus_rdata;
+  logic [LANES-1:0]                   tile_rbus_ack;
+  logic [LANES-1:0][31:0]             tile_rbus_rdata;
+  logic                               assoc_rbus_ack;
+  logic [31:0]                        assoc_rbus_rdata;
+  logic                               log_rbus_ack;
+  logic [31:0]                        log_rbus_rdata;
+
+  // Global settings
+  logic                               log_enable;
+  logic [15:0]                        log_flush;
+  logic [3:0]                         hist_station;
+  logic [19:0]                        tick_period;
+  logic                               tick_restart;
+  logic                               counter_clear;
+  logic                               page_held;
+
+  // ---------------------------------------------------------------------------
+  // Time base
+  // ---------------------------------------------------------------------------
+
+  dme_timebase u_timebase (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .sync_pin     (sync_pin),
+    .tick_period  (tick_period),
+    .tick_restart (tick_restart),
+    .time_pin     (time_pin),
+    .tick         (tick),
+    .phase        (phase)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Ingress
+  // ---------------------------------------------------------------------------
+
+  dme_ingress u_ingress (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .smp_valid       (smp_valid),
+    .smp_channel     (smp_channel),
+    .smp_i           (smp_i),
+    .smp_q           (smp_q),
+    .intg_valid      (intg_valid),
+    .intg_station    (intg_station),
+    .intg_time       (intg_time),
+    .intg_ready      (intg_ready),
+    .intg_sync       (intg_sync),
+    .time_pin        (time_pin),
+    .sync_pin        (sync_pin),
+    .smp_bus_valid   (smp_bus_valid),
+    .smp_bus_channel (smp_bus_channel),
+    .smp_bus_i       (smp_bus_i),
+    .smp_bus_q       (smp_bus_q),
+    .smp_bus_time    (smp_bus_time),
+    .event_valid     (event_valid),
+    .event_station   (event_station),
+    .event_time      (event_time),
+    .event_sync      (event_sync)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Station lanes
+  // ---------------------------------------------------------------------------
+
+  for (genvar s = 0; s < LANES; s++) begin : g_lane
+
+    dme_tile #(
+      .STATION (s)
+    ) u_tile (
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
+      .tick            (tick),
+      .smp_bus_valid   (smp_bus_valid),
+      .smp_bus_channel (smp_bus_channel),
+      .smp_bus_i       (smp_bus_i),
+      .smp_bus_q       (smp_bus_q),
+      .smp_bus_time    (smp_bus_time),
+      .pair_valid      (pair_valid[s]),
+      .pair_time       (pair_time[s]),
+      .pair_mode       (pair_mode[s]),
+      .pair_take       (pair_take[s]),
+      .reply_valid     (reply_valid[s]),
+      .reply_delay     (reply_delay[s]),
+      .reply_count     (reply_count[s]),
+      .clear_request   (clear_request[s]),
+      .clearing        (clearing[s]),
+      .report_valid    (report_valid[s]),
+      .report_data     (report_data[s]),
+      .report_take     (report_take[s]),
+      .rbus_req        (rbus_req),
+      .rbus_write      (rbus_write),
+      .rbus_addr       (rbus_addr),
+      .rbus_wdata      (rbus_wdata),
+      .rbus_ack        (tile_rbus_ack[s]),
+      .rbus_rdata      (tile_rbus_rdata[s])
+    );
+
+    dme_hist_bank #(
+      .STATION (s)
+    ) u_bank (
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
+      .phase           (phase),
+      .cmd_valid       (hist_cmd_valid),
+      .cmd_station     (hist_cmd_station),
+      .cmd_read        (hist_cmd_read),
+      .cmd_word        (hist_cmd_word),
+      .cmd_byte        (hist_cmd_byte),
+      .cmd_delay       (hist_cmd_delay),
+      .ret_valid       (bank_ret_valid[s]),
+      .ret_data        (bank_ret_data[s]),
+      .ret_not_counted (bank_ret_not_counted[s]),
+      .reply_valid     (reply_valid[s]),
+      .reply_delay     (reply_delay[s]),
+      .reply_count     (reply_count[s]),
+      .clear_request   (clear_request[s]),
+      .clearing        (clearing[s])
+    );
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Returns
+  // ---------------------------------------------------------------------------
+
+  // Every bank and unit returns zero when idle, so the returns are ORed
+  always_comb begin
+    hist_ret_valid       = 1'b0;
+    hist_ret_data        = '0;
+    hist_ret_not_counted = 1'b0;
+    rbus_ack             = assoc_rbus_ack | log_rbus_ack;
+    rbus_rdata           = assoc_rbus_rdata | log_rbus_rdata;
+    for (int s = 0; s < LANES; s++) begin
+      hist_ret_valid       = hist_ret_valid | bank_ret_valid[s];
+      hist_ret_data        = hist_ret_data | bank_ret_data[s];
+      hist_ret_not_counted = hist_ret_not_counted | bank_ret_not_counted[s];
+      rbus_ack             = rbus_ack | tile_rbus_ack[s];
+      rbus_rdata           = rbus_rdata | tile_rbus_rdata[s];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Association engine
+  // ---------------------------------------------------------------------------
+
+  dme_assoc u_assoc (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .time_pin             (time_pin),
+    .phase                (phase),
+    .event_valid          (event_valid),
+    .event_station        (event_station),
+    .event_time           (event_time),
+    .event_sync           (event_sync),
+    .pair_valid           (pair_valid),
+    .pair_time            (pair_time),
+    .pair_mode            (pair_mode),
+    .pair_take            (pair_take),
+    .hist_cmd_valid       (hist_cmd_valid),
+    .hist_cmd_station     (hist_cmd_station),
+    .hist_cmd_read        (hist_cmd_read),
+    .hist_cmd_word        (hist_cmd_word),
+    .hist_cmd_byte        (hist_cmd_byte),
+    .hist_cmd_delay       (hist_cmd_delay),
+    .hist_ret_valid       (hist_ret_valid),
+    .hist_ret_data        (hist_ret_data),
+    .hist_ret_not_counted (hist_ret_not_counted),
+    .log_rec_valid        (log_rec_valid),
+    .log_rec              (log_rec),
+    .hist_station         (hist_station),
+    .counter_clear        (counter_clear),
+    .rbus_req             (rbus_req),
+    .rbus_write           (rbus_write),
+    .rbus_addr            (rbus_addr),
+    .rbus_wdata           (rbus_wdata),
+    .rbus_ack             (assoc_rbus_ack),
+    .rbus_rdata           (assoc_rbus_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Log
+  // ---------------------------------------------------------------------------
+
+  dme_log u_log (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .tick          (tick),
+    .log_rec_valid (log_rec_valid),
+    .log_rec       (log_rec),
+    .log_valid     (log_valid),
+    .log_last      (log_last),
+    .log_data      (log_data),
+    .log_ready     (log_ready),
+    .log_enable    (log_enable),
+    .log_flush     (log_flush),
+    .counter_clear (counter_clear),
+    .page_held     (page_held),
+    .rbus_req      (rbus_req),
+    .rbus_write    (rbus_write),
+    .rbus_addr     (rbus_addr),
+    .rbus_wdata    (rbus_wdata),
+    .rbus_ack      (log_rbus_ack),
+    .rbus_rdata    (log_rbus_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Report stream
+  // ---------------------------------------------------------------------------
+
+  dme_report_arb u_report_arb (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .report_valid (report_valid),
+    .report_data  (report_data),
+    .report_take  (report_take),
+    .rpt_valid    (rpt_valid),
+    .rpt_data     (rpt_data),
+    .rpt_ready    (rpt_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Register port and global registers
+  // ---------------------------------------------------------------------------
+
+  dme_reg_port u_reg_port (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (port_rst_n),
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .bus_req   (bus_req),
+    .bus_write (bus_write),
+    .bus_addr  (bus_addr),
+    .bus_wdata (bus_wdata),
+    .bus_ack   (bus_ack),
+    .bus_rdata (bus_rdata)
+  );
+
+  dme_regs u_regs (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .bus_req       (bus_req),
+    .bus_write     (bus_write),
+    .bus_addr      (bus_addr),
+    .bus_wdata     (bus_wdata),
+    .bus_ack       (bus_ack),
+    .bus_rdata     (bus_rdata),
+    .rbus_req      (rbus_req),
+    .rbus_write    (rbus_write),
+    .rbus_addr     (rbus_addr),
+    .rbus_wdata    (rbus_wdata),
+    .rbus_ack      (rbus_ack),
+    .rbus_rdata    (rbus_rdata),
+    .time_pin      (time_pin),
+    .clearing      (clearing),
+    .page_held     (page_held),
+    .log_enable    (log_enable),
+    .log_flush     (log_flush),
+    .hist_station  (hist_station),
+    .tick_period   (tick_period),
+    .tick_restart  (tick_restart),
+    .counter_clear (counter_clear)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Scan outputs
+  // ---------------------------------------------------------------------------
+
+  // Each output is its chain's tail gated by test_mode. Until the chains are
+  // stitched after placement, pin A carries the chain's own scan input, and
+  // stitching moves it to the last flop of the chain.
+  for (genvar c = 0; c < 8; c++) begin : g_scan
+
+    sg13g2_and2_1 u_scan_out_gate (
+      .A (scan_in[c]),
+      .B (test_mode),
+      .X (scan_out[c])
+    );
+
+  end
+
 endmodule

@@ -9,4 +9,16 @@ module dme_sync (
   output logic  data_out
 );
 
+  logic first_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= 1'b0;
+      data_out    <= 1'b0;
+    end else begin
+      first_stage <= data_in;
+      data_out    <= first_stage;
+    end
+  end
+
 endmodule

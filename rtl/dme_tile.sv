@@ -48,4 +48,180 @@ module dme_tile
   output logic [31:0]             rbus_rdata
 );
 
+
+  logic                                 enable;
+  logic                                 mode;
+  logic [CHANNEL_BITS-1:0]              channel;
+  logic [ENVELOPE_BITS-1:0]             threshold;
+  logic [7:0]                           acq_count;
+  logic [15:0]                          gate;
+  logic [15:0]                          memory_ticks;
+  logic [15:0]                          report_ticks;
+  logic                                 clear_command;
+
+  logic                                 take;
+  logic [20:0][SAMPLE_BITS-1:0]         window_i;
+  logic [20:0][SAMPLE_BITS-1:0]         window_q;
+  logic [4:0]                           window_fill;
+  logic [TIME_BITS-1:0]                 sample_time;
+  logic                                 sample_first;
+
+  logic                                 filter_valid;
+  logic [FILTER_BITS-1:0]               filter_i;
+  logic [FILTER_BITS-1:0]               filter_q;
+
+  logic                                 envelope_valid;
+  logic [ENVELOPE_BITS-1:0]             envelope;
+
+  logic                                 pulse_valid;
+  logic [UNIT_BITS-1:0]                 pulse_time;
+  logic                                 pulse_first;
+
+  logic [1:0]                           track_state;
+  logic [23:0]                          range_value;
+  logic [15:0]                          rate_value;
+  logic [15:0]                          pulse_count;
+  logic [15:0]                          pair_count;
+  logic [15:0]                          drop_count;
+  logic [15:0]                          overrun_count;
+
+  // ---------------------------------------------------------------------------
+  // Pulse path
+  // ---------------------------------------------------------------------------
+  dme_sample_window u_window (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .channel         (channel),
+    .smp_bus_valid   (smp_bus_valid),
+    .smp_bus_channel (smp_bus_channel),
+    .smp_bus_i       (smp_bus_i),
+    .smp_bus_q       (smp_bus_q),
+    .smp_bus_time    (smp_bus_time),
+    .take            (take),
+    .window_i        (window_i),
+    .window_q        (window_q),
+    .window_fill     (window_fill),
+    .sample_time     (sample_time),
+    .sample_first    (sample_first)
+  );
+
+  dme_matched_filter u_filter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (take),
+    .window_i    (window_i),
+    .window_q    (window_q),
+    .window_fill (window_fill),
+    .out_valid   (filter_valid),
+    .out_i       (filter_i),
+    .out_q       (filter_q)
+  );
+
+  dme_envelope u_envelope (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (filter_valid),
+    .in_i      (filter_i),
+    .in_q      (filter_q),
+    .out_valid (envelope_valid),
+    .envelope  (envelope)
+  );
+
+  dme_edge_timer u_edge_timer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .threshold      (threshold),
+    .envelope_valid (envelope_valid),
+    .envelope       (envelope),
+    .sample_time    (sample_time),
+    .sample_first   (sample_first),
+    .pulse_valid    (pulse_valid),
+    .pulse_time     (pulse_time),
+    .pulse_first    (pulse_first),
+    .pulse_count    (pulse_count)
+  );
+
+  dme_pair_decoder u_pair_decoder (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .mode        (mode),
+    .pulse_valid (pulse_valid),
+    .pulse_time  (pulse_time),
+    .pulse_first (pulse_first),
+    .pair_valid  (pair_valid),
+    .pair_time   (pair_time),
+    .pair_mode   (pair_mode),
+    .pair_take   (pair_take),
+    .pair_count  (pair_count),
+    .drop_count  (drop_count)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Tracker
+  // ---------------------------------------------------------------------------
+  dme_tracker #(
+    .STATION (STATION)
+  ) u_tracker (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .tick          (tick),
+    .acq_count     (acq_count),
+    .gate          (gate),
+    .memory_ticks  (memory_ticks),
+    .report_ticks  (report_ticks),
+    .clear_command (clear_command),
+    .reply_valid   (reply_valid),
+    .reply_delay   (reply_delay),
+    .reply_count   (reply_count),
+    .clear_request (clear_request),
+    .report_valid  (report_valid),
+    .report_data   (report_data),
+    .report_take   (report_take),
+    .track_state   (track_state),
+    .range_value   (range_value),
+    .rate_value    (rate_value),
+    .overrun_count (overrun_count)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+  dme_tile_regs #(
+    .STATION (STATION)
+  ) u_regs (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .rbus_req      (rbus_req),
+    .rbus_write    (rbus_write),
+    .rbus_addr     (rbus_addr),
+    .rbus_wdata    (rbus_wdata),
+    .rbus_ack      (rbus_ack),
+    .rbus_rdata    (rbus_rdata),
+    .enable        (enable),
+    .mode          (mode),
+    .channel       (channel),
+    .threshold     (threshold),
+    .acq_count     (acq_count),
+    .gate          (gate),
+    .memory_ticks  (memory_ticks),
+    .report_ticks  (report_ticks),
+    .clear_command (clear_command),
+    .track_state   (track_state),
+    .clearing      (clearing),
+    .pulse_count   (pulse_count),
+    .pair_count    (pair_count),
+    .drop_count    (drop_count),
+    .overrun_count (overrun_count),
+    .range_value   (range_value),
+    .rate_value    (rate_value)
+  );
+
 endmodule
