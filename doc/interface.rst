@@ -447,8 +447,10 @@ table, both log pages and the held reports, starts the clear of every
 histogram, and restarts the tick count. The time base restarts at an
 unspecified value and must be synchronised (section 3.3).
 
-A register access that meets a core reset completes after the core leaves
-reset. The core then performs it, perhaps a second time, so a read returns the
+A register access that meets a core reset always completes. If the core had
+already performed it and its acknowledge had left the core, it completes with
+that result, so a read returns the value before the reset. Otherwise the core
+performs it after leaving reset, perhaps a second time, so a read returns the
 value after reset and a write takes effect after reset. The register port
 itself is not reset.
 
