@@ -656,6 +656,8 @@ class Model:
     def dispatch(self, item, waiting):
         cycle, _, kind, a = item
         if kind == "reset":
+            if a.fields.get("access") == "read" and not a.fields.get("after"):
+                a.before = self.read(a.addr, cycle)
             self.in_reset = True
             self.epoch += 1
             waiting.clear()

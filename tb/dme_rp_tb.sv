@@ -27,6 +27,7 @@ module dme_rp_tb;
   localparam int OP_READ_TIME     = 10;
   localparam int OP_READ_EITHER   = 11;
   localparam int OP_CHECK_MATCHED = 12;
+  localparam int OP_RESET_BEFORE  = 13;
 
   localparam logic [11:0] REG_TIME          = 12'h00C;
   localparam logic [11:0] REG_PAIRS_MATCHED = 12'h024;
@@ -42,9 +43,9 @@ module dme_rp_tb;
   // Design under test
   // ---------------------------------------------------------------------------
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        reg_clk = 1'b0;
-  logic        reg_rst_n = 1'b0;
+  logic        reg_rst_n = 1'b1;
   logic        smp_valid = 1'b0;
   logic [4:0]  smp_channel = '0;
   logic [11:0] smp_i = '0;
@@ -166,6 +167,7 @@ module dme_rp_tb;
   longint s_now = 0;
   int     epoch = 0;
   bit     reg_done = 1'b0;
+  bit     powered = 1'b0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, s_now);
@@ -173,8 +175,10 @@ module dme_rp_tb;
   endtask
 
   always @(negedge rst_n) begin
-    epoch = epoch + 1;
-    time_known = 1'b0;
+    if (powered) begin
+      epoch = epoch + 1;
+      time_known = 1'b0;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -342,7 +346,7 @@ module dme_rp_tb;
     s_now = synced ? edge_count - sync_edge : -1;
 
     // Outputs while the core is in reset
-    if (!rst_n) begin
+    if (powered && !rst_n) begin
       if (intg_ready !== 1'b0) fail("intg_ready is not 0 in core reset");
       if (rpt_valid !== 1'b0) fail("rpt_valid is not 0 in core reset");
       if (log_valid !== 1'b0) fail("log_valid is not 0 in core reset");
@@ -351,7 +355,7 @@ module dme_rp_tb;
     if (scan_out !== 8'h00 && edge_count > 4) fail("scan_out is not 0 in functional mode");
 
     // Streams
-    if (rst_n) begin
+    if (powered && rst_n) begin
       if (rpt_hold && !reset_since_hold && (rpt_valid !== 1'b1 || rpt_data !== rpt_hold_data))
         fail("report withdrawn or changed before it was taken");
       if (log_hold && !reset_since_hold
@@ -455,9 +459,9 @@ module dme_rp_tb;
   // The acknowledge may fall some cycles after the request; only its rise
   // must follow a request.
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && reg_ack !== 1'b0)
+    if (powered && !reg_rst_n && reg_ack !== 1'b0)
       fail("reg_ack is not 0 in register-port reset");
-    if (reg_rst_n && reg_ack === 1'b1 && reg_ack_seen !== 1'b1 && !reg_req_seen)
+    if (powered && reg_rst_n && reg_ack === 1'b1 && reg_ack_seen !== 1'b1 && !reg_req_seen)
       fail("reg_ack rose without a request");
     reg_req_seen = reg_req;
     reg_ack_seen = reg_ack;
@@ -593,6 +597,11 @@ module dme_rp_tb;
             reg_access(flags[2], addr, data, value, aborted);
           end
         end
+        // A read that the core performed before the reset may return the
+        // value before it, given by the next action.
+        if (flags[0] && !flags[2] && !flags[1] && action_op(index + 1) == OP_RESET_BEFORE
+            && value === case_mem[action_base + index + 1][63:32])
+          value = data;
         if (flags[0] && !flags[2])
           check_read(index, addr, value, data, 32'hFFFFFFFF);
       end
@@ -703,9 +712,15 @@ module dme_rp_tb;
     $display("test %s: %0d actions, %0d pulses, %0d log records, %0d reports, %0d cycles",
              test_name, n_actions, n_pulses, n_log, n_reports, end_cycle);
 
-    // Reset both domains
+    // Reset both domains. The resets start released and fall once both
+    // clocks run, so every flop, including those behind a closed clock gate,
+    // sees an edge of its asynchronous reset whatever its initial value.
+    repeat (4) @(posedge reg_clk);
+    @(negedge clk);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    @(posedge clk);
+    powered = 1'b1;
     repeat (20) @(posedge clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
@@ -730,7 +745,7 @@ module dme_rp_tb;
     for (int k = 0; k < n_actions; k++) begin
       int op;
       op = action_op(k);
-      if (op == OP_EVENT || op == OP_SYNC || op == OP_READY)
+      if (op == OP_EVENT || op == OP_SYNC || op == OP_READY || op == OP_RESET_BEFORE)
         continue;
       run_action(k, immediate);
       immediate = (op == OP_REG_RESET) || (op == OP_CORE_RESET && !case_mem[action_base + k][80]);
