@@ -151,7 +151,8 @@ h[k]   103  122  143  164  184  203  221  235  246  253  255
 
 The taps are a Gaussian of 3.5 us half-amplitude width, scaled to 255. Their
 sum is 4,003, so y fits 16 bits signed. While ``ENABLE`` is 0 the tile takes no
-samples, and its window, edge detector and pulse list are held empty.
+samples, and its window, edge detector and pulse list are held empty. A pulse
+whose samples were all taken before ``ENABLE`` fell still completes.
 
 5.2 Envelope
 ------------
@@ -218,7 +219,9 @@ The interrogation table holds two entries per station, each a time in cycles
 and a valid bit. A taken event is written into the invalid entry of its
 station, or else into the older one. Entries are invalid after a core reset
 and after ``intg_sync``. An entry becomes invalid once its age
-T - time exceeds 672,000 cycles (4,200 us) while being less than 2^31.
+T - time exceeds 672,000 cycles (4,200 us) while being less than 2^31. Ages are
+checked by a sweep that visits every station at least once in ``LANES``
+cycles.
 
 The engine takes one pair at a time from the tiles' queues, round robin over the
 stations. For a pair of time t and a station with reply delay R (16,000 units
@@ -358,8 +361,8 @@ it). It restarts at each hand-over, and an expired timer waits for the readout
 page to empty. A record that finds the filling page full is counted in ``LOG_DROPPED``
 and lost. Readout sends the handed-over page's records in order on ``log_*``,
 with ``log_last`` on the last. The page is empty once that record is taken,
-and the hand-over of the other page may happen in the next cycle. Log writes
-stop while ``CONTROL.LOG_ENABLE`` is 0.
+and the hand-over of the other page may happen in the next cycle. While
+``CONTROL.LOG_ENABLE`` is 0, records are neither written nor counted.
 
 7 Register port
 ===============
@@ -379,7 +382,8 @@ takes effect in the core before ``reg_ack`` rises. An access takes about 12
 
 The global registers are listed in the following table. Addresses are byte
 addresses. Counters are 32 bits, wrap, and are cleared by a core reset and by
-``CONTROL.COUNTER_CLEAR``, which leaves the tile counters alone. Unlisted
+``CONTROL.COUNTER_CLEAR``, which leaves the tile counters alone and wins over
+a count in the same cycle. Unlisted
 addresses and unused bits read 0 and ignore writes.
 
 =======  ================  ====  =========  ===============================================
@@ -399,9 +403,9 @@ Address  Name              Type  Reset      Function
 0x030    NOT_COUNTED       RO    0          increments dropped by a clear
 0x034    WAIT_CYCLES       RO    0          cycles with a pair waiting
 0x038    WAIT_PAIRS        RO    0          pairs taken in those cycles
-0x03C    LOG_DROPPED       RO    0          records lost with both pages busy
+0x03C    LOG_DROPPED       RO    0          records lost at a full filling page
 0x040    INTG_DROPPED      RO    0          events for stations at or above LANES
-0x800    HISTOGRAM         RO               words 0 to 255 of station HIST_STATION, at 0x800 + 4w
+0x800    HISTOGRAM         RO               word w of station HIST_STATION at 0x800 + 4w; 0 at or above LANES
 0xC00    BEARING           RO    0          reserved for DME/TACAN, reads 0 in DME
 =======  ================  ====  =========  ===============================================
 
@@ -430,7 +434,7 @@ Offset  Name          Type  Reset  Function
 0x28    QUEUE_DROPS   RO    0      pairs lost at a full queue
 0x2C    OVERRUNS      RO    0      reports replaced before they were taken
 0x30    RANGE         RO    0      floor(r / 32), 24 bits
-0x34    RATE          RO    0      v saturated to 16 bits signed
+0x34    RATE          RO    0      v saturated to 16 bits signed, in bits 15:0
 ======  ============  ====  =====  ==================================================
 
 8 Resets
