@@ -10,7 +10,7 @@ one per core cycle, and ranges to up to ``LANES`` DME ground stations at once.
 Each station has a tile that filters its channel, times every pulse and decodes
 reply pairs. An association engine matches each pair to the station's last
 interrogations, increments the station's reply histogram and logs the reply.
-A range tracker in each tile reports range and rate. ``LANES`` is 14 in both
+A range tracker in each tile reports range and rate. ``LANES`` is 13 in both
 revisions.
 
 This document states what is seen at the ports and registers. It is the
@@ -409,7 +409,7 @@ Address  Name              Type  Reset      Function
 0xC00    BEARING           RO    0          reserved for DME/TACAN, reads 0 in DME
 =======  ================  ====  =========  ===============================================
 
-The ID reads 0x444D010E in DME and 0x444D020E in DME/TACAN.
+The ID reads 0x444D010D in DME and 0x444D020D in DME/TACAN.
 
 7.3 Tile registers
 ------------------

@@ -17,8 +17,10 @@ specification. This plan gives the units, clocks, memories, floorplan and
 budgets.
 
 The number of station tiles is ``LANES`` in the revision package
-(``dme_rev_pkg``), 14 in both revisions. The station number is 4 bits wide at
-any ``LANES`` from 8 to 16, and the macro count is ``LANES`` + 4.
+(``dme_rev_pkg``), 13 in both revisions. The station number is 4 bits wide at
+any ``LANES`` from 8 to 16, and the macro count is ``LANES`` + 4. ``LANES`` was
+set after the first synthesis to come nearest the specified size, as section 4.4
+derives.
 
 2 Units
 =======
@@ -152,15 +154,17 @@ memory timer running on a silent channel.
 
 A tile takes one sample every 32 cycles. The filter computes its 22 products
 within the slot, so its initiation interval is one sample. The latency from a
-sample at the pins to the pair event that it completes is fixed and below 64
-cycles.
+sample at the pins to the pair event that it completes is fixed at 40 cycles,
+against a limit of 64: three register stages to the tile, 24 for the filter's
+products, two for the envelope, and the edge timer's search and division and
+the pair decoder's steps in the rest.
 
 4.2 Association
 ---------------
 
 The engine takes a pair at most every two cycles, round robin over the tiles'
 queues, and issues one histogram command for it. The sample stream alone
-offers at most 14 pairs in 32 cycles, below the engine's rate, so the rate is
+offers at most ``LANES`` pairs in 32 cycles, below the engine's rate, so the rate is
 measured on bursts of replies at one range on channels in consecutive slots.
 
 4.3 Timestamp constant
@@ -174,11 +178,33 @@ wide at half amplitude) at 64 sub-sample offsets and gives 493 units, with a
 spread of one unit. That constant is subtracted from every pulse time, so a
 reply at a known range lands in its bin.
 
+4.4 Size and lanes
+------------------
+
+The first synthesis of the full RTL at 14 lanes gave 144,509 cells, of which
+27,824 were registers, against the specification's 100,000 for DME and 108,000
+for DME/TACAN. A tile came to about 8,800 cells, above the plan's 5,700,
+because the pulse list and the crossing search were built as parallel
+comparators. Stepping both over their entries brought the tile to about 6,300
+cells. The following table gives the synthesized size against ``LANES`` after
+that change (run 03 of the run record).
+
+=======  ========  =========  ==============================================
+LANES    Cells     Registers  Against the specification
+=======  ========  =========  ==============================================
+12       93,558    23,870     DME 6% under 100,000
+13       100,625   25,658     DME within 1% of 100,000; DME/TACAN, with about
+                              8% more logic, within 1% of 108,000
+14       107,773   27,446     DME 8% over; DME/TACAN about 7% over
+=======  ========  =========  ==============================================
+
+``LANES`` is therefore 13, and the macro count 17.
+
 5 Memories
 ==========
 
 The design has ``LANES`` + 4 macros of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-(416.64 x 118.78 um), 18 at 14 lanes, each behind ``dme_sram_256x32``.
+(416.64 x 118.78 um), 17 at 13 lanes, each behind ``dme_sram_256x32``.
 ``A_DLY`` is tied to 1 and ``A_BIST_EN`` to 0, as the macro's datasheet
 requires.
 

@@ -3,14 +3,19 @@
 # -----------------------------------------------------------------------------
 
 import math
+import os
+import re
 import numpy as np
 
 # -----------------------------------------------------------------------------
 # Constants
 # -----------------------------------------------------------------------------
 
-LANES = 14
-REVISION = 0x01
+# The sizing parameter and revision code are read from the DME revision package
+_PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "dme_rev_dme_pkg.sv")
+_PACKAGE_TEXT = open(_PACKAGE).read()
+LANES = int(re.search(r"LANES\s*=\s*(\d+)", _PACKAGE_TEXT).group(1))
+REVISION = int(re.search(r"REVISION\s*=\s*8'h([0-9A-Fa-f]+)", _PACKAGE_TEXT).group(1), 16)
 ID_VALUE = 0x444D0000 | (REVISION << 8) | LANES
 
 SAMPLE_CYCLES = 32

@@ -18,9 +18,11 @@ module dme_edge_timer
   input  logic [TIME_BITS-1:0]                sample_time,
   input  logic                                sample_first,
 
-  // Timed pulse, the time held until the next envelope sample
+  // Timed pulse, held until the next pulse
   output logic                                pulse_valid,
   output logic [UNIT_BITS-1:0]                pulse_time,
+  output logic [15:0]                         pulse_distance,
+  output logic                                pulse_near,
   output logic                                pulse_first,
   output logic [15:0]                         pulse_count
 );
@@ -33,39 +35,49 @@ module dme_edge_timer
   localparam logic [1:0] DETECT_PULSE   = 2'd1;
   localparam logic [1:0] DETECT_WAITING = 2'd2;
 
-  // Step 1 forms the divide operands, steps 2 to 7 give one fraction bit
-  // each, step 8 adds the fraction to the time.
-  localparam logic [3:0] STEP_IDLE    = 4'd0;
-  localparam logic [3:0] STEP_PREPARE = 4'd1;
-  localparam logic [3:0] STEP_FINISH  = 4'd8;
+  // Steps 1 to 16 read the history from the oldest entry to the peak, step 17
+  // forms the divide operands, steps 18 to 23 give one fraction bit each and
+  // step 24 folds the crossing into a time offset.
+  localparam logic [4:0] STEP_IDLE      = 5'd0;
+  localparam logic [4:0] STEP_LAST_READ = 5'd16;
+  localparam logic [4:0] STEP_PREPARE   = 5'd17;
+  localparam logic [4:0] STEP_FINISH    = 5'd24;
 
   // Sample j is 1 + back samples before the current one, and the pulse
   // offset is subtracted with the first of those 64 units.
-  localparam logic [UNIT_BITS-1:0] TIME_BIAS = UNIT_BITS'(TIME_OFFSET + 2 * SAMPLE_CYCLES);
+  localparam logic [ENVELOPE_BITS-1:0] TIME_BIAS = ENVELOPE_BITS'(TIME_OFFSET + 2 * SAMPLE_CYCLES);
 
-  logic                                       gated_clk;
-  logic                                       history_clk;
-  logic [1:0]                                 detect_state;
-  logic [1:0]                                 current_state;
+  logic                                         gated_clk;
+  logic                                         history_clk;
+  logic                                         time_clk;
+  logic                                         timed;
+  logic [1:0]                                   detect_state;
+  logic [1:0]                                   current_state;
+  logic [1:0]                                   next_state;
   logic [HISTORY_LENGTH-1:0][ENVELOPE_BITS-1:0] history;
-  logic [4:0]                                 history_fill;
-  logic [ENVELOPE_BITS-1:0]                   peak;
-  logic [HALF_BITS-1:0]                       half;
-  logic                                       pulse_end;
-  logic [CROSSING_WINDOW:1]                   below;
-  logic                                       found;
-  logic [3:0]                                 back;
-  logic [ENVELOPE_BITS-1:0]                   low_value;
-  logic [ENVELOPE_BITS-1:0]                   high_value;
-  logic [3:0]                                 step;
-  logic [ENVELOPE_BITS-1:0]                   remainder;
-  logic [ENVELOPE_BITS-1:0]                   divisor;
-  logic [HALF_BITS-1:0]                       half_quotient;
-  logic [3:0]                                 back_q;
-  logic [ENVELOPE_BITS:0]                     shifted;
-  logic [ENVELOPE_BITS+1:0]                   difference;
-  logic                                       fits;
-  logic                                       list_stale;
+  logic [4:0]                                   history_fill;
+  logic [ENVELOPE_BITS-1:0]                     peak;
+  logic                                         pulse_end;
+  logic [4:0]                                   step;
+  logic                                         searching;
+  logic [3:0]                                   back;
+  logic [3:0]                                   back_q;
+  logic [ENVELOPE_BITS-1:0]                     oldest;
+  logic                                         beyond_fill;
+  logic                                         hit;
+  logic                                         hit_q;
+  logic                                         found;
+  logic [ENVELOPE_BITS-1:0]                     low;
+  logic [ENVELOPE_BITS-1:0]                     high;
+  logic [HALF_BITS-1:0]                         half;
+  logic [ENVELOPE_BITS:0]                       shifted;
+  logic [ENVELOPE_BITS+1:0]                     difference;
+  logic                                         fits;
+  logic [ENVELOPE_BITS-1:0]                     crossing_offset;
+  logic [UNIT_BITS-1:0]                         offset_extended;
+  logic [UNIT_BITS-1:0]                         next_time;
+  logic [UNIT_BITS-1:0]                         next_distance;
+  logic                                         list_stale;
 
   dme_clock_gate u_gate (
     .clk         (clk),
@@ -74,9 +86,16 @@ module dme_edge_timer
     .gated_clk   (gated_clk)
   );
 
+  dme_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (timed),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
   dme_clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (envelope_valid),
+    .enable      (envelope_valid | searching),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
@@ -85,36 +104,40 @@ module dme_edge_timer
   // Detector
   // ---------------------------------------------------------------------------
   // A pulse only grows while it lasts, so its peak is always the previous
-  // envelope sample and the crossing search starts one sample before it.
+  // envelope sample. The crossing for that peak is searched in the slot after
+  // the sample arrives, so it is ready when the next sample ends the pulse.
   assign current_state = sample_first ? DETECT_ARMED : detect_state;
   assign peak          = history[0];
-  assign half          = peak[ENVELOPE_BITS-1:1];
   assign pulse_end     = (current_state == DETECT_PULSE) && (envelope < peak);
+  assign timed         = envelope_valid && pulse_end && found;
+
+  always_comb begin
+    next_state = current_state;
+    case (current_state)
+      DETECT_ARMED: begin
+        if (envelope >= threshold) begin
+          next_state = DETECT_PULSE;
+        end
+      end
+      DETECT_PULSE: begin
+        if (envelope < peak) begin
+          next_state = DETECT_WAITING;
+        end
+      end
+      default: begin
+        if (envelope < threshold) begin
+          next_state = DETECT_ARMED;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_state <= DETECT_ARMED;
       history_fill <= '0;
     end else if (envelope_valid) begin
-      case (current_state)
-        DETECT_ARMED: begin
-          if (envelope >= threshold) begin
-            detect_state <= DETECT_PULSE;
-          end else begin
-            detect_state <= DETECT_ARMED;
-          end
-        end
-        DETECT_PULSE: begin
-          if (envelope < peak) begin
-            detect_state <= DETECT_WAITING;
-          end
-        end
-        default: begin
-          if (envelope < threshold) begin
-            detect_state <= DETECT_ARMED;
-          end
-        end
-      endcase
+      detect_state <= next_state;
       if (sample_first) begin
         history_fill <= 5'd1;
       end else if (history_fill != 5'(HISTORY_LENGTH)) begin
@@ -123,87 +146,113 @@ module dme_edge_timer
     end
   end
 
-  // Entries beyond the fill count stand for the zeros before the first sample.
+  // ---------------------------------------------------------------------------
+  // History ring
+  // ---------------------------------------------------------------------------
+  // Each search turns the ring once, so the entries pass the read position
+  // oldest first and stand in place again before the next sample. Entries
+  // beyond the fill count stand for the zeros before the first sample.
   always_ff @(posedge history_clk) begin
-    history <= {history[HISTORY_LENGTH-2:0], envelope};
+    if (envelope_valid) begin
+      history <= {history[HISTORY_LENGTH-2:0], envelope};
+    end else begin
+      history <= {history[HISTORY_LENGTH-2:0], history[HISTORY_LENGTH-1]};
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Crossing search
   // ---------------------------------------------------------------------------
-  always_comb begin
-    for (int k = 1; k <= CROSSING_WINDOW; k++) begin
-      below[k] = (history_fill <= 5'(k)) || (history[k] <= {1'b0, half});
-    end
-  end
-
-  assign found = |below;
-
-  always_comb begin
-    back       = '0;
-    low_value  = '0;
-    high_value = '0;
-    for (int k = CROSSING_WINDOW; k >= 1; k--) begin
-      if (below[k]) begin
-        back       = 4'(k);
-        low_value  = (history_fill > 5'(k)) ? history[k] : '0;
-        high_value = history[k - 1];
-      end
-    end
-  end
+  // The last entry at or below half the peak is the nearest to it. Its
+  // successor passes the read position one step later.
+  assign searching   = (step != STEP_IDLE) && (step <= STEP_LAST_READ);
+  assign back        = 4'(STEP_LAST_READ - step);
+  assign oldest      = history[HISTORY_LENGTH-1];
+  assign beyond_fill = (history_fill <= {1'b0, back});
+  assign hit         = (step < STEP_LAST_READ) && (beyond_fill || (oldest <= {1'b0, half}));
 
   // ---------------------------------------------------------------------------
-  // Fraction and pulse time
+  // Fraction
   // ---------------------------------------------------------------------------
-  assign shifted    = {remainder, 1'b0};
-  assign difference = {1'b0, shifted} - {2'b00, divisor};
+  assign shifted    = {low, 1'b0};
+  assign difference = {1'b0, shifted} - {2'b00, high};
   assign fits       = ~difference[ENVELOPE_BITS+1];
+
+  // The pulse time is the current sample's time plus the fraction, less 64
+  // units for each of the 1 + back samples and the timestamp constant.
+  assign crossing_offset = {{(ENVELOPE_BITS - 10){1'b1}}, -back_q, half[FRACTION_BITS-1:0]} - TIME_BIAS;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step        <= STEP_IDLE;
+      step <= STEP_IDLE;
+    end else if (envelope_valid) begin
+      step <= (next_state == DETECT_PULSE) ? 5'd1 : STEP_IDLE;
+    end else if (step == STEP_FINISH) begin
+      step <= STEP_IDLE;
+    end else if (step != STEP_IDLE) begin
+      step <= step + 5'd1;
+    end
+  end
+
+  // The low register holds the entry below the crossing, then the divide
+  // remainder, then the time offset of the pulse.
+  always_ff @(posedge gated_clk) begin
+    if (envelope_valid) begin
+      half  <= envelope[ENVELOPE_BITS-1:1];
+      found <= 1'b0;
+      hit_q <= 1'b0;
+    end else if (searching) begin
+      hit_q <= hit;
+      if (hit) begin
+        found  <= 1'b1;
+        back_q <= back;
+        low    <= beyond_fill ? '0 : oldest;
+      end
+      if (hit_q) begin
+        high <= oldest;
+      end
+    end else if (step == STEP_PREPARE) begin
+      low  <= {1'b0, half} - low;
+      high <= high - low;
+    end else if (step == STEP_FINISH) begin
+      low  <= crossing_offset;
+    end else if (step != STEP_IDLE) begin
+      low  <= fits ? difference[ENVELOPE_BITS-1:0] : shifted[ENVELOPE_BITS-1:0];
+      half <= {half[HALF_BITS-2:0], fits};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pulse time
+  // ---------------------------------------------------------------------------
+  // The pair decoder keeps its entries as distances from the last pulse, so
+  // the distance between consecutive pulse times is formed here with the time.
+  assign offset_extended = {{(UNIT_BITS - ENVELOPE_BITS){low[ENVELOPE_BITS-1]}}, low};
+  assign next_time       = {sample_time, 1'b0} + offset_extended;
+  assign next_distance   = {sample_time, 1'b0} + offset_extended - pulse_time;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pulse_valid <= 1'b0;
       pulse_count <= '0;
       list_stale  <= 1'b0;
     end else begin
-      pulse_valid <= 1'b0;
-      if (envelope_valid) begin
-        if (pulse_end && found) begin
-          step <= STEP_PREPARE;
-        end
-        if (sample_first) begin
-          list_stale <= 1'b1;
-        end
-      end else if (step == STEP_FINISH) begin
-        step        <= STEP_IDLE;
-        pulse_valid <= 1'b1;
+      pulse_valid <= timed;
+      if (timed) begin
         pulse_count <= pulse_count + 16'd1;
-      end else if (step != STEP_IDLE) begin
-        step <= step + 4'd1;
       end
-      if (pulse_valid) begin
+      if (envelope_valid && sample_first) begin
+        list_stale <= 1'b1;
+      end else if (pulse_valid) begin
         list_stale <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (envelope_valid) begin
-      remainder     <= low_value;
-      divisor       <= high_value;
-      half_quotient <= half;
-      back_q        <= back;
-      pulse_time    <= {sample_time, 1'b0} - TIME_BIAS;
-    end else if (step == STEP_PREPARE) begin
-      remainder     <= {1'b0, half_quotient} - remainder;
-      divisor       <= divisor - remainder;
-      pulse_time    <= pulse_time - {23'd0, back_q, 6'd0};
-    end else if (step == STEP_FINISH) begin
-      pulse_time    <= pulse_time + {27'd0, half_quotient[FRACTION_BITS-1:0]};
-    end else if (step != STEP_IDLE) begin
-      remainder     <= fits ? difference[ENVELOPE_BITS-1:0] : shifted[ENVELOPE_BITS-1:0];
-      half_quotient <= {half_quotient[HALF_BITS-2:0], fits};
-    end
+  always_ff @(posedge time_clk) begin
+    pulse_time     <= next_time;
+    pulse_distance <= next_distance[15:0];
+    pulse_near     <= (next_distance[UNIT_BITS-1:15] == '0) || (next_distance[UNIT_BITS-1:15] == '1);
   end
 
   assign pulse_first = list_stale;

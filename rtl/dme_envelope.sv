@@ -26,6 +26,9 @@ module dme_envelope
   logic                         magnitude_valid;
   logic [MAGNITUDE_BITS-1:0]    negated_i;
   logic [MAGNITUDE_BITS-1:0]    negated_q;
+  logic [MAGNITUDE_BITS-1:0]    next_i;
+  logic [MAGNITUDE_BITS-1:0]    next_q;
+  logic                         i_larger;
   logic [MAGNITUDE_BITS-1:0]    magnitude_i;
   logic [MAGNITUDE_BITS-1:0]    magnitude_q;
   logic [MAGNITUDE_BITS-1:0]    larger;
@@ -56,17 +59,23 @@ module dme_envelope
   assign negated_i = -in_i[MAGNITUDE_BITS-1:0];
   assign negated_q = -in_q[MAGNITUDE_BITS-1:0];
 
-  // Each stage is read in the cycle after it loads, so no load enables.
+  assign next_i = in_i[FILTER_BITS-1] ? negated_i : in_i[MAGNITUDE_BITS-1:0];
+  assign next_q = in_q[FILTER_BITS-1] ? negated_q : in_q[MAGNITUDE_BITS-1:0];
+
+  // The magnitudes are compared in the first stage, so that the second only
+  // selects and adds. Each stage is read in the cycle after it loads, so no
+  // load enables.
   always_ff @(posedge gated_clk) begin
-    magnitude_i <= in_i[FILTER_BITS-1] ? negated_i : in_i[MAGNITUDE_BITS-1:0];
-    magnitude_q <= in_q[FILTER_BITS-1] ? negated_q : in_q[MAGNITUDE_BITS-1:0];
+    magnitude_i <= next_i;
+    magnitude_q <= next_q;
+    i_larger    <= (next_i >= next_q);
   end
 
   // ---------------------------------------------------------------------------
   // Max plus 3/8 of min
   // ---------------------------------------------------------------------------
-  assign larger  = (magnitude_i >= magnitude_q) ? magnitude_i : magnitude_q;
-  assign smaller = (magnitude_i >= magnitude_q) ? magnitude_q : magnitude_i;
+  assign larger  = i_larger ? magnitude_i : magnitude_q;
+  assign smaller = i_larger ? magnitude_q : magnitude_i;
 
   assign smaller_quarter = smaller[MAGNITUDE_BITS-1:2];
   assign smaller_eighth  = smaller[MAGNITUDE_BITS-1:3];

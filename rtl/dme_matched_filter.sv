@@ -11,9 +11,12 @@ module dme_matched_filter
 
   // Window
   input  logic                                start,
-  input  logic [20:0][SAMPLE_BITS-1:0]        window_i,
-  input  logic [20:0][SAMPLE_BITS-1:0]        window_q,
+  input  logic [10:0][SAMPLE_BITS-1:0]        near_i,
+  input  logic [10:0][SAMPLE_BITS-1:0]        near_q,
+  input  logic [SAMPLE_BITS-1:0]              far_i,
+  input  logic [SAMPLE_BITS-1:0]              far_q,
   input  logic [4:0]                          window_fill,
+  output logic                                rotate,
 
   // Filter output, held from the last cycle of the slot
   output logic                                out_valid,
@@ -38,6 +41,7 @@ module dme_matched_filter
   logic                        quadrature;
   logic [4:0]                  tap_index;
   logic [20:0]                 present;
+  logic                        far_present;
   logic [SAMPLE_BITS-1:0]      near_sample;
   logic [SAMPLE_BITS-1:0]      far_sample;
   logic [PRE_BITS-1:0]         pre_sum;
@@ -87,20 +91,24 @@ module dme_matched_filter
   end
 
   // Beyond the last product no tap index matches and both operands are zero.
+  // The far sample of tap k is the head of the far half after k turns.
   always_comb begin
     near_sample = '0;
-    far_sample  = '0;
+    far_present = 1'b0;
     for (int k = 0; k <= 10; k++) begin
       if ((tap_index == 5'(k)) && present[k]) begin
-        near_sample = quadrature ? window_q[k] : window_i[k];
+        near_sample = quadrature ? near_q[k] : near_i[k];
       end
     end
     for (int k = 0; k <= 9; k++) begin
       if ((tap_index == 5'(k)) && present[20 - k]) begin
-        far_sample = quadrature ? window_q[20 - k] : window_i[20 - k];
+        far_present = 1'b1;
       end
     end
   end
+
+  assign far_sample = far_present ? (quadrature ? far_q : far_i) : '0;
+  assign rotate     = busy && (cycle <= 5'd20) && (tap_index != 5'd10);
 
   assign pre_sum = {near_sample[SAMPLE_BITS-1], near_sample} + {far_sample[SAMPLE_BITS-1], far_sample};
 

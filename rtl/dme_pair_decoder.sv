@@ -9,12 +9,14 @@ module dme_pair_decoder
   input  logic                                rst_n,
   input  logic                                scan_en,
 
-  // Settings
+  // Mode of the sample that ends each pulse
   input  logic                                mode,
 
-  // Timed pulses
+  // Timed pulses, held until the next pulse
   input  logic                                pulse_valid,
   input  logic [UNIT_BITS-1:0]                pulse_time,
+  input  logic [15:0]                         pulse_distance,
+  input  logic                                pulse_near,
   input  logic                                pulse_first,
 
   // Pair queue head
@@ -30,33 +32,51 @@ module dme_pair_decoder
 
   localparam int unsigned LIST_LENGTH = 4;
 
-  localparam logic [UNIT_BITS-1:0] LATEST_X   = UNIT_BITS'(SPACING_X + PAIR_TOLERANCE);
-  localparam logic [UNIT_BITS-1:0] EARLIEST_X = UNIT_BITS'(SPACING_X - PAIR_TOLERANCE);
-  localparam logic [UNIT_BITS-1:0] LATEST_Y   = UNIT_BITS'(SPACING_Y + PAIR_TOLERANCE);
-  localparam logic [UNIT_BITS-1:0] EARLIEST_Y = UNIT_BITS'(SPACING_Y - PAIR_TOLERANCE);
+  // An entry is at most S + 160 units older than the last pulse, so the list
+  // holds ages from that pulse in 14 bits.
+  localparam int unsigned AGE_BITS = 14;
+
+  localparam logic [AGE_BITS-1:0] LATEST_X   = AGE_BITS'(SPACING_X + PAIR_TOLERANCE);
+  localparam logic [AGE_BITS-1:0] EARLIEST_X = AGE_BITS'(SPACING_X - PAIR_TOLERANCE);
+  localparam logic [AGE_BITS-1:0] LATEST_Y   = AGE_BITS'(SPACING_Y + PAIR_TOLERANCE);
+  localparam logic [AGE_BITS-1:0] EARLIEST_Y = AGE_BITS'(SPACING_Y - PAIR_TOLERANCE);
+
+  // Steps 1 to 4 age the list and look for a pair, steps 5 to 8 remove the
+  // paired entry or store the new pulse, step 9 enters the pair.
+  localparam logic [3:0] STEP_IDLE        = 4'd0;
+  localparam logic [3:0] STEP_LAST_AGE    = 4'd4;
+  localparam logic [3:0] STEP_FIRST_STORE = 4'd5;
+  localparam logic [3:0] STEP_ENTER       = 4'd9;
 
   logic                                       gated_clk;
   logic                                       list_clk;
-  logic [LIST_LENGTH-1:0]                     entry_valid;
-  logic [LIST_LENGTH-1:0][UNIT_BITS-1:0]      entry_time;
-  logic [LIST_LENGTH-1:0][UNIT_BITS-1:0]      age;
-  logic [UNIT_BITS-1:0]                       latest;
-  logic [UNIT_BITS-1:0]                       earliest;
-  logic [LIST_LENGTH-1:0]                     keep;
-  logic [LIST_LENGTH-1:0]                     match;
-  logic                                       decide;
-  logic [LIST_LENGTH-1:0]                     keep_q;
-  logic [LIST_LENGTH-1:0]                     match_q;
+  logic                                       head_clk;
+  logic                                       tail_clk;
+  logic                                       to_head;
+  logic                                       to_tail;
+  logic [3:0]                                 step;
+  logic                                       aging;
+  logic                                       storing;
+  logic                                       first_q;
   logic                                       mode_q;
-  logic [LIST_LENGTH-1:0]                     newest;
+  logic [AGE_BITS-1:0]                        latest;
+  logic [AGE_BITS-1:0]                        earliest;
+  logic [LIST_LENGTH-1:0]                     entry_valid;
+  logic [LIST_LENGTH-1:0][AGE_BITS-1:0]       entry_age;
+  logic [16:0]                                distance;
+  logic [16:0]                                age;
+  logic                                       keep;
+  logic                                       match;
+  logic                                       remove;
   logic                                       paired;
-  logic [LIST_LENGTH:0]                       survive;
-  logic [LIST_LENGTH:0][UNIT_BITS-1:0]        candidate_time;
-  logic [LIST_LENGTH:0][2:0]                  rank;
-  logic [2:0]                                 survivors;
-  logic [LIST_LENGTH-1:0]                     next_valid;
-  logic [LIST_LENGTH-1:0][UNIT_BITS-1:0]      next_time;
+  logic                                       removed;
+  logic [AGE_BITS-1:0]                        pair_age;
+  logic                                       spare_valid;
+  logic [AGE_BITS-1:0]                        spare_age;
+  logic                                       out_valid;
+  logic [AGE_BITS-1:0]                        out_age;
   logic [UNIT_BITS-1:0]                       found_time;
+  logic                                       enter;
   logic                                       tail_valid;
   logic [UNIT_BITS-1:0]                       tail_time;
   logic                                       tail_mode;
@@ -66,115 +86,95 @@ module dme_pair_decoder
 
   dme_clock_gate u_gate (
     .clk         (clk),
-    .enable      (pulse_valid | decide | pair_take),
+    .enable      (pulse_valid | (step != STEP_IDLE) | pair_take),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   dme_clock_gate u_list_gate (
     .clk         (clk),
-    .enable      (decide),
+    .enable      (aging | storing),
     .test_enable (scan_en),
     .gated_clk   (list_clk)
   );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: age of every entry
+  // Sequencer
   // ---------------------------------------------------------------------------
-  assign latest   = mode ? LATEST_Y : LATEST_X;
-  assign earliest = mode ? EARLIEST_Y : EARLIEST_X;
-
-  // The first pulse after a restart sees an empty list.
-  always_comb begin
-    for (int k = 0; k < LIST_LENGTH; k++) begin
-      age[k]   = pulse_time - entry_time[k];
-      keep[k]  = entry_valid[k] && !pulse_first && (age[k] <= latest);
-      match[k] = keep[k] && (age[k] >= earliest);
-    end
-  end
-
+  // The sequence has a fixed length, so the latency from sample to pair stays
+  // the same for every pulse.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      decide <= 1'b0;
-    end else begin
-      decide <= pulse_valid;
+      step <= STEP_IDLE;
+    end else if (pulse_valid) begin
+      step <= 4'd1;
+    end else if (step == STEP_ENTER) begin
+      step <= STEP_IDLE;
+    end else if (step != STEP_IDLE) begin
+      step <= step + 4'd1;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (pulse_valid) begin
-      keep_q  <= keep;
-      match_q <= match;
-      mode_q  <= mode;
-    end
-  end
+  assign aging   = (step != STEP_IDLE) && (step <= STEP_LAST_AGE);
+  assign storing = (step >= STEP_FIRST_STORE) && (step < STEP_ENTER);
+  assign enter   = (step == STEP_ENTER);
 
   // ---------------------------------------------------------------------------
-  // Stage 2: pair or store, then compact the list
+  // Entry ages
   // ---------------------------------------------------------------------------
-  always_comb begin
-    for (int k = 0; k < LIST_LENGTH; k++) begin
-      newest[k] = match_q[k];
-      for (int n = 0; n < k; n++) begin
-        newest[k] = newest[k] && !match_q[n];
-      end
-    end
-  end
+  // The list turns once in each pass, newest entry first, so the first match
+  // is the newest one. The first pass ages every entry and drops those out of
+  // reach, the second drops the paired entry or puts the new pulse in front.
+  // A pulse after a restart sees an empty list.
+  assign latest   = mode_q ? LATEST_Y : LATEST_X;
+  assign earliest = mode_q ? EARLIEST_Y : EARLIEST_X;
+  assign distance = aging ? {pulse_distance[15], pulse_distance} : '0;
+  assign age      = distance + {3'b000, entry_age[0]};
+  assign keep     = entry_valid[0] && (storing || (!first_q && pulse_near)) && (age[16:AGE_BITS] == '0) &&
+                    (age[AGE_BITS-1:0] <= latest);
+  assign match    = keep && (age[AGE_BITS-1:0] >= earliest);
+  assign remove   = storing && match && !removed;
 
-  assign paired = |match_q;
-  assign survive = paired ? {keep_q & ~newest, 1'b0} : {keep_q, 1'b1};
-
-  always_comb begin
-    candidate_time[0] = pulse_time;
-    for (int k = 0; k < LIST_LENGTH; k++) begin
-      candidate_time[k + 1] = entry_time[k];
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k <= LIST_LENGTH; k++) begin
-      rank[k] = '0;
-      for (int n = 0; n < k; n++) begin
-        rank[k] = rank[k] + {2'b00, survive[n]};
-      end
-    end
-  end
-
-  assign survivors = rank[LIST_LENGTH] + {2'b00, survive[LIST_LENGTH]};
-
-  // A survivor of rank four or more is the oldest and falls off the list.
-  always_comb begin
-    for (int slot = 0; slot < LIST_LENGTH; slot++) begin
-      next_valid[slot] = (survivors > 3'(slot));
-      next_time[slot]  = '0;
-      for (int k = 0; k <= LIST_LENGTH; k++) begin
-        if (survive[k] && (rank[k] == 3'(slot))) begin
-          next_time[slot] = next_time[slot] | candidate_time[k];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    found_time = '0;
-    for (int k = 0; k < LIST_LENGTH; k++) begin
-      if (newest[k]) begin
-        found_time = found_time | entry_time[k];
-      end
-    end
-  end
+  // The spare register delays the rest of the list by one entry behind the
+  // new pulse, and the oldest entry falls off if all four were kept.
+  assign out_valid = (storing && spare_valid) ? 1'b1 : (keep && !remove);
+  assign out_age   = (storing && spare_valid) ? spare_age : age[AGE_BITS-1:0];
 
   always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= next_valid;
+      entry_valid <= {out_valid, entry_valid[LIST_LENGTH-1:1]};
     end
   end
 
   always_ff @(posedge list_clk) begin
-    entry_time <= next_time;
+    entry_age <= {out_age, entry_age[LIST_LENGTH-1:1]};
   end
+
+  always_ff @(posedge gated_clk) begin
+    if (pulse_valid) begin
+      first_q <= pulse_first;
+      mode_q  <= mode;
+      paired  <= 1'b0;
+    end else if (aging && match && !paired) begin
+      paired   <= 1'b1;
+      pair_age <= age[AGE_BITS-1:0];
+    end
+    if (step == STEP_LAST_AGE) begin
+      removed     <= 1'b0;
+      spare_valid <= !(paired || match);
+      spare_age   <= '0;
+    end else if (storing) begin
+      removed <= removed | match;
+      if (spare_valid) begin
+        spare_valid <= keep && !remove;
+        spare_age   <= age[AGE_BITS-1:0];
+      end
+    end
+  end
+
+  assign found_time = pulse_time - {{(UNIT_BITS - AGE_BITS){1'b0}}, pair_age};
 
   // ---------------------------------------------------------------------------
   // Pair queue
@@ -183,38 +183,69 @@ module dme_pair_decoder
   assign pop       = pair_take & pair_valid;
   assign head_free = ~pair_valid | (pop & ~tail_valid);
   assign tail_free = ~tail_valid | pop;
+  assign to_head   = enter & paired & head_free;
+  assign to_tail   = enter & paired & ~head_free & tail_free;
+
+  dme_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop | to_head),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  dme_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (to_tail),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-      pair_time  <= '0;
-      pair_mode  <= 1'b0;
       tail_valid <= 1'b0;
-      tail_time  <= '0;
-      tail_mode  <= 1'b0;
       pair_count <= '0;
       drop_count <= '0;
     end else begin
       if (pop) begin
         pair_valid <= tail_valid;
-        pair_time  <= tail_time;
-        pair_mode  <= tail_mode;
         tail_valid <= 1'b0;
       end
-      if (decide && paired) begin
+      if (to_head) begin
+        pair_valid <= 1'b1;
+      end
+      if (to_tail) begin
+        tail_valid <= 1'b1;
+      end
+      if (enter && paired) begin
         pair_count <= pair_count + 16'd1;
-        if (head_free) begin
-          pair_valid <= 1'b1;
-          pair_time  <= found_time;
-          pair_mode  <= mode_q;
-        end else if (tail_free) begin
-          tail_valid <= 1'b1;
-          tail_time  <= found_time;
-          tail_mode  <= mode_q;
-        end else begin
+        if (!head_free && !tail_free) begin
           drop_count <= drop_count + 16'd1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_time <= '0;
+      pair_mode <= 1'b0;
+    end else if (to_head) begin
+      pair_time <= found_time;
+      pair_mode <= mode_q;
+    end else begin
+      pair_time <= tail_time;
+      pair_mode <= tail_mode;
+    end
+  end
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_time <= '0;
+      tail_mode <= 1'b0;
+    end else begin
+      tail_time <= found_time;
+      tail_mode <= mode_q;
     end
   end
 

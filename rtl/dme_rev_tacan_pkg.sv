@@ -4,7 +4,7 @@
 
 package dme_rev_pkg;
 
-  localparam int unsigned LANES    = 14;
+  localparam int unsigned LANES    = 13;
   localparam bit          TACAN    = 1'b1;
   localparam logic [7:0]  REVISION = 8'h02;
 

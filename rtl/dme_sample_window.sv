@@ -11,6 +11,7 @@ module dme_sample_window
 
   // Settings
   input  logic                                enable,
+  input  logic                                mode,
   input  logic [CHANNEL_BITS-1:0]             channel,
 
   // Sample bus
@@ -20,20 +21,27 @@ module dme_sample_window
   input  logic [SAMPLE_BITS-1:0]              smp_bus_q,
   input  logic [TIME_BITS-1:0]                smp_bus_time,
 
-  // Window
+  // Window, the far half turned by the filter
+  input  logic                                rotate,
   output logic                                take,
-  output logic [20:0][SAMPLE_BITS-1:0]        window_i,
-  output logic [20:0][SAMPLE_BITS-1:0]        window_q,
+  output logic [10:0][SAMPLE_BITS-1:0]        near_i,
+  output logic [10:0][SAMPLE_BITS-1:0]        near_q,
+  output logic [SAMPLE_BITS-1:0]              far_i,
+  output logic [SAMPLE_BITS-1:0]              far_q,
   output logic [4:0]                          window_fill,
   output logic [TIME_BITS-1:0]                sample_time,
+  output logic                                sample_mode,
   output logic                                sample_first
 );
 
   localparam logic [4:0] WINDOW_LENGTH = 5'd21;
 
-  logic sample_clk;
-  logic control_clk;
-  logic restart;
+  logic                           sample_clk;
+  logic                           far_clk;
+  logic                           control_clk;
+  logic                           restart;
+  logic [20:11][SAMPLE_BITS-1:0]  far_window_i;
+  logic [20:11][SAMPLE_BITS-1:0]  far_window_q;
 
   // ---------------------------------------------------------------------------
   // Channel match and clock gates
@@ -45,6 +53,13 @@ module dme_sample_window
     .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
+  );
+
+  dme_clock_gate u_far_gate (
+    .clk         (clk),
+    .enable      (take | rotate),
+    .test_enable (scan_en),
+    .gated_clk   (far_clk)
   );
 
   dme_clock_gate u_control_gate (
@@ -80,10 +95,27 @@ module dme_sample_window
   // ---------------------------------------------------------------------------
   // Sample shift register
   // ---------------------------------------------------------------------------
+  // Samples 0 to 10 are read through a select and samples 11 to 20 at the far
+  // end, which turns once for I and once for Q in every slot and stands in
+  // place again before the next sample.
   always_ff @(posedge sample_clk) begin
-    window_i    <= {window_i[19:0], smp_bus_i};
-    window_q    <= {window_q[19:0], smp_bus_q};
+    near_i      <= {near_i[9:0], smp_bus_i};
+    near_q      <= {near_q[9:0], smp_bus_q};
     sample_time <= smp_bus_time;
+    sample_mode <= mode;
   end
+
+  always_ff @(posedge far_clk) begin
+    if (take) begin
+      far_window_i <= {far_window_i[19:11], near_i[10]};
+      far_window_q <= {far_window_q[19:11], near_q[10]};
+    end else begin
+      far_window_i <= {far_window_i[19:11], far_window_i[20]};
+      far_window_q <= {far_window_q[19:11], far_window_q[20]};
+    end
+  end
+
+  assign far_i = far_window_i[20];
+  assign far_q = far_window_q[20];
 
 endmodule

@@ -60,10 +60,14 @@ module dme_tile
   logic                                 clear_command;
 
   logic                                 take;
-  logic [20:0][SAMPLE_BITS-1:0]         window_i;
-  logic [20:0][SAMPLE_BITS-1:0]         window_q;
+  logic                                 rotate;
+  logic [10:0][SAMPLE_BITS-1:0]         near_i;
+  logic [10:0][SAMPLE_BITS-1:0]         near_q;
+  logic [SAMPLE_BITS-1:0]               far_i;
+  logic [SAMPLE_BITS-1:0]               far_q;
   logic [4:0]                           window_fill;
   logic [TIME_BITS-1:0]                 sample_time;
+  logic                                 sample_mode;
   logic                                 sample_first;
 
   logic                                 filter_valid;
@@ -75,6 +79,8 @@ module dme_tile
 
   logic                                 pulse_valid;
   logic [UNIT_BITS-1:0]                 pulse_time;
+  logic [15:0]                          pulse_distance;
+  logic                                 pulse_near;
   logic                                 pulse_first;
 
   logic [1:0]                           track_state;
@@ -93,17 +99,22 @@ module dme_tile
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .enable          (enable),
+    .mode            (mode),
     .channel         (channel),
     .smp_bus_valid   (smp_bus_valid),
     .smp_bus_channel (smp_bus_channel),
     .smp_bus_i       (smp_bus_i),
     .smp_bus_q       (smp_bus_q),
     .smp_bus_time    (smp_bus_time),
+    .rotate          (rotate),
     .take            (take),
-    .window_i        (window_i),
-    .window_q        (window_q),
+    .near_i          (near_i),
+    .near_q          (near_q),
+    .far_i           (far_i),
+    .far_q           (far_q),
     .window_fill     (window_fill),
     .sample_time     (sample_time),
+    .sample_mode     (sample_mode),
     .sample_first    (sample_first)
   );
 
@@ -112,9 +123,12 @@ module dme_tile
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .start       (take),
-    .window_i    (window_i),
-    .window_q    (window_q),
+    .near_i      (near_i),
+    .near_q      (near_q),
+    .far_i       (far_i),
+    .far_q       (far_q),
     .window_fill (window_fill),
+    .rotate      (rotate),
     .out_valid   (filter_valid),
     .out_i       (filter_i),
     .out_q       (filter_q)
@@ -142,24 +156,28 @@ module dme_tile
     .sample_first   (sample_first),
     .pulse_valid    (pulse_valid),
     .pulse_time     (pulse_time),
+    .pulse_distance (pulse_distance),
+    .pulse_near     (pulse_near),
     .pulse_first    (pulse_first),
     .pulse_count    (pulse_count)
   );
 
   dme_pair_decoder u_pair_decoder (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .mode        (mode),
-    .pulse_valid (pulse_valid),
-    .pulse_time  (pulse_time),
-    .pulse_first (pulse_first),
-    .pair_valid  (pair_valid),
-    .pair_time   (pair_time),
-    .pair_mode   (pair_mode),
-    .pair_take   (pair_take),
-    .pair_count  (pair_count),
-    .drop_count  (drop_count)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mode           (sample_mode),
+    .pulse_valid    (pulse_valid),
+    .pulse_time     (pulse_time),
+    .pulse_distance (pulse_distance),
+    .pulse_near     (pulse_near),
+    .pulse_first    (pulse_first),
+    .pair_valid     (pair_valid),
+    .pair_time      (pair_time),
+    .pair_mode      (pair_mode),
+    .pair_take      (pair_take),
+    .pair_count     (pair_count),
+    .drop_count     (drop_count)
   );
 
   // ---------------------------------------------------------------------------

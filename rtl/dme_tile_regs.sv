@@ -52,7 +52,18 @@ module dme_tile_regs
   // No tile register is wider than 24 bits.
   localparam int unsigned READ_BITS = 24;
 
-  logic                    gated_clk;
+  logic                    write_config;
+  logic                    write_threshold;
+  logic                    write_acq_count;
+  logic                    write_gate;
+  logic                    write_memory;
+  logic                    write_report;
+  logic                    config_clk;
+  logic                    threshold_clk;
+  logic                    acq_count_clk;
+  logic                    gate_setting_clk;
+  logic                    memory_clk;
+  logic                    report_clk;
   logic                    selected;
   logic                    write;
   logic [5:0]              offset;
@@ -70,48 +81,106 @@ module dme_tile_regs
   // ---------------------------------------------------------------------------
   // Settings
   // ---------------------------------------------------------------------------
-  dme_clock_gate u_gate (
+  // Each setting has its own clock gate, which takes the place of a load
+  // enable on every bit.
+  assign write_config    = write & (offset == TILE_CONFIG);
+  assign write_threshold = write & (offset == TILE_THRESHOLD);
+  assign write_acq_count = write & (offset == TILE_ACQ_COUNT);
+  assign write_gate      = write & (offset == TILE_GATE);
+  assign write_memory    = write & (offset == TILE_MEMORY_TICKS);
+  assign write_report    = write & (offset == TILE_REPORT_TICKS);
+
+  dme_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (write),
+    .enable      (write_config),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (config_clk)
   );
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  dme_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (write_threshold),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  dme_clock_gate u_acq_count_gate (
+    .clk         (clk),
+    .enable      (write_acq_count),
+    .test_enable (scan_en),
+    .gated_clk   (acq_count_clk)
+  );
+
+  dme_clock_gate u_gate_setting_gate (
+    .clk         (clk),
+    .enable      (write_gate),
+    .test_enable (scan_en),
+    .gated_clk   (gate_setting_clk)
+  );
+
+  dme_clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (write_memory),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
+  dme_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (write_report),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable       <= 1'b0;
-      mode         <= 1'b0;
-      channel      <= '0;
-      threshold    <= THRESHOLD_RESET;
-      acq_count    <= ACQ_COUNT_RESET;
-      gate         <= GATE_RESET;
+      enable  <= 1'b0;
+      mode    <= 1'b0;
+      channel <= '0;
+    end else begin
+      enable  <= rbus_wdata[0];
+      mode    <= rbus_wdata[1];
+      channel <= rbus_wdata[12:8];
+    end
+  end
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= THRESHOLD_RESET;
+    end else begin
+      threshold <= rbus_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge acq_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_count <= ACQ_COUNT_RESET;
+    end else begin
+      acq_count <= rbus_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge gate_setting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate <= GATE_RESET;
+    end else begin
+      gate <= rbus_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge memory_clk or negedge rst_n) begin
+    if (!rst_n) begin
       memory_ticks <= MEMORY_TICKS_RESET;
+    end else begin
+      memory_ticks <= rbus_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
+    if (!rst_n) begin
       report_ticks <= REPORT_TICKS_RESET;
-    end else if (write) begin
-      case (offset)
-        TILE_CONFIG: begin
-          enable  <= rbus_wdata[0];
-          mode    <= rbus_wdata[1];
-          channel <= rbus_wdata[12:8];
-        end
-        TILE_THRESHOLD: begin
-          threshold <= rbus_wdata[15:0];
-        end
-        TILE_ACQ_COUNT: begin
-          acq_count <= rbus_wdata[7:0];
-        end
-        TILE_GATE: begin
-          gate <= rbus_wdata[15:0];
-        end
-        TILE_MEMORY_TICKS: begin
-          memory_ticks <= rbus_wdata[15:0];
-        end
-        TILE_REPORT_TICKS: begin
-          report_ticks <= rbus_wdata[15:0];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      report_ticks <= rbus_wdata[15:0];
     end
   end
 

@@ -47,6 +47,7 @@ module dme_tracker
   localparam logic [15:0] SILENCE_FULL = 16'hFFFF;
 
   logic                                       gated_clk;
+  logic                                       report_clk;
   logic [RANGE_BITS-1:0]                      range_q;
   logic [RATE_BITS-1:0]                       rate_q;
   logic [15:0]                                silence;
@@ -189,29 +190,40 @@ module dme_tracker
   assign new_rate    = acquire ? 16'd0 : rate_saturated;
   assign new_replies = acquire ? 11'd1 : replies;
 
+  dme_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (new_report),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       report_valid  <= 1'b0;
-      held_lost     <= 1'b0;
-      held_state    <= TRACK_SEARCH;
-      held_range    <= '0;
-      held_rate     <= '0;
-      held_replies  <= '0;
       overrun_count <= '0;
       clear_request <= 1'b0;
     end else begin
       report_valid  <= new_report | (report_valid & ~report_take);
       clear_request <= (tracking & lost) | clear_command;
-      if (new_report) begin
-        held_lost    <= new_lost;
-        held_state   <= new_state;
-        held_range   <= new_range;
-        held_rate    <= new_rate;
-        held_replies <= new_replies;
-        if (report_valid && !report_take) begin
-          overrun_count <= overrun_count + 16'd1;
-        end
+      if (new_report && report_valid && !report_take) begin
+        overrun_count <= overrun_count + 16'd1;
       end
+    end
+  end
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_lost    <= 1'b0;
+      held_state   <= TRACK_SEARCH;
+      held_range   <= '0;
+      held_rate    <= '0;
+      held_replies <= '0;
+    end else begin
+      held_lost    <= new_lost;
+      held_state   <= new_state;
+      held_range   <= new_range;
+      held_rate    <= new_rate;
+      held_replies <= new_replies;
     end
   end
 

@@ -13,7 +13,6 @@ module dme_rp_tb;
   localparam int SHAPE_UNITS  = 3584;
   localparam int ACTIVE_MAX   = 64;
   localparam int STATIONS     = 16;
-  localparam int STATION_ROWS = 14;
 
   localparam int OP_WRITE         = 1;
   localparam int OP_READ          = 2;
