@@ -357,7 +357,7 @@ filling page, in the order of the pairs. The filling page is handed over to
 readout when it is full, or when the flush timer has expired, in both cases
 only while the other page is empty. The flush timer counts ticks while the
 filling page holds a record, and expires at ``LOG_FLUSH`` ticks (0 disables
-it). It restarts at each hand-over, and an expired timer waits for the readout
+it). A write to ``LOG_FLUSH`` is compared at the next tick. It restarts at each hand-over, and an expired timer waits for the readout
 page to empty. A record that finds the filling page full is counted in ``LOG_DROPPED``
 and lost. Readout sends the handed-over page's records in order on ``log_*``,
 with ``log_last`` on the last. The page is empty once that record is taken,

@@ -25,7 +25,10 @@ READY_MODES = {"always": 0, "pattern": 1, "random": 2, "hold": 3}
 US = 160                        # cycles per microsecond
 RESET_REACH = 8                 # cycles before a request can reach the core
 UNITS_US = 320                  # time units per microsecond
-ACCESS_SPACING = 100            # cycles between scheduled register accesses
+HIST_BINS = 1024
+ACCESS_SPACING = 64             # cycles between scheduled register accesses
+TAIL = 1000                     # cycles after the last access
+TRAIN_SPACING = 960             # units between the pulses of a dense train (3 us)
 
 # Uncertainty windows, cycles relative to the model's nominal times
 TICK_EARLY, TICK_LATE = 250, 150
@@ -57,9 +60,9 @@ class Builder:
 
     # -- register accesses, one every ACCESS_SPACING cycles ----------------
 
-    def access(self, time, op, **fields):
+    def access(self, time, op, slots=1, **fields):
         time = max(time, self.reg_time)
-        self.reg_time = time + ACCESS_SPACING
+        self.reg_time = time + slots * ACCESS_SPACING
         return self.sc.action(time, op, **fields)
 
     def write(self, time, addr, data):
@@ -87,6 +90,20 @@ class Builder:
         amp_q = int(round(amplitude * math.sin(phase)))
         self.sc.add_pair(first, channel, mode, amp_i, amp_q)
         return first
+
+    def train(self, channel, start, groups, amplitude=1500):
+        """Mode X pairs from pulses 3 us apart, in groups of eight in which
+        each pulse pairs with the one four places later, so that four pairs
+        arrive in every 24 us."""
+        # Neighbours alternate in sign, because two pulses of one phase this
+        # close merge into one.  The notch between them also moves every
+        # timed half-amplitude point later, by about 1,350 units.
+        amp_i = int(round(0.8 * amplitude))
+        amp_q = int(round(0.6 * amplitude))
+        for index in range(8 * groups):
+            sign = 1 - 2 * (index & 1)
+            units = start + TRAIN_SPACING * index
+            self.sc.add_pulse(units - LEAD_UNITS, channel, sign * amp_i, sign * amp_q)
 
     def fruit(self, channels, start, end, rate_per_ms, amplitude=(400, 1500)):
         count = 0
@@ -157,6 +174,16 @@ def settle(sc, protect=(), rounds=12):
     raise SystemExit("%s: conflicts remain" % sc.name)
 
 
+def quiet_tick_start(model, period):
+    """Time of a TICK_PERIOD write whose ticks fall in the middle of the
+    largest gap between the increments, taken modulo the period."""
+    phases = sorted(set(e % period for e, _, _, _ in model.increment_times))
+    gaps = [((phases[(k + 1) % len(phases)] - p - 1) % period + 1, p) for k, p in enumerate(phases)]
+    width, start = max(gaps)
+    tick = (start + width // 2) % period
+    return (tick - ACCESS_EFFECT) % period + period
+
+
 def quiet_reads(b, model_end, reads, station_reads=()):
     """End of a run: stops the ticks, then reads counters and settings."""
     time = model_end
@@ -194,7 +221,7 @@ def finish(b, drain_at, stations, hist=(), extra=()):
     for addr, data in extra:
         b.write(0, addr, data)
     end_reads(b, stations, hist)
-    b.sc.end = b.reg_time + 2000
+    b.sc.end = b.reg_time + TAIL
 
 
 # -----------------------------------------------------------------------------
@@ -331,21 +358,20 @@ def case_workload():
     b.event(intg + 40, 15, intg)
 
     # Bursts: one range on every station, second pulses aligned
-    burst_delays = [120 + 30 * k for k in range(14)]
-    b.access(burst_delays[0] * US - 4000, "figure_start")
+    burst_delays = [80 + 30 * k for k in range(8)]
+    b.access(intg + (50 + burst_delays[0]) * US - 1000, "figure_start")
     for k, delay in enumerate(burst_delays):
         anchor = 2 * intg + REPLY_DELAY[0] + delay * UNITS_US - LEAD_UNITS + SPACING[0]
         for s in range(LANES):
             b.reply(s, intg, 0, amplitude=900 + 30 * s, phase=0.4 * s + k, second_at=anchor)
-    figure_end = (burst_delays[-1] + 60) * US
-    b.access(figure_end, "figure_end")
+    traffic_end = intg + (50 + burst_delays[-1] + 30) * US
+    b.access(traffic_end, "figure_end")
 
-    # Own replies at a range per station
+    # Own replies at a range per station, ahead of the bursts
     for s in range(LANES):
-        b.reply(s, intg, (95 + 7 * s) * UNITS_US + 37 * s, amplitude=1200, phase=0.3 * s)
+        b.reply(s, intg, (10 + 2 * s) * UNITS_US + 37 * s, amplitude=1200, phase=0.3 * s)
 
     # Squitter and fruit on every channel
-    traffic_end = (burst_delays[-1] + 40) * US
     b.squitter(range(32), 2000, traffic_end, 4)
     b.fruit(range(32), 2000, traffic_end, 25)
     sc.pulses = [p for p in sc.pulses if p[0] + SHAPE_UNITS < 2 * traffic_end]
@@ -353,9 +379,9 @@ def case_workload():
     sc.end = traffic_end + 30000
     model = settle(sc)
     drain = traffic_end + 3 * 4000 + 2000
-    finish(b, drain, range(LANES), hist=[(0, range(4, 36)), (11, range(4, 36))])
+    finish(b, drain, range(LANES), hist=[(0, range(0, 20)), (11, range(0, 20))])
     b.access(b.reg_time, "check_matched", missing=0)
-    sc.end = b.reg_time + 4000
+    sc.end = b.reg_time + TAIL
     model = settle(sc)
     return sc, model, False
 
@@ -367,35 +393,35 @@ def case_ready():
     sc.noise_level = 16
     stations = range(LANES)
     for s in stations:
-        b.station(s, 2 * s + 1, 0, acq_count=1, report_ticks=2, gate=60000)
+        b.station(s, 2 * s + 1, 0, acq_count=1, report_ticks=1, gate=60000)
     sc.setup += [(REG_LOG_FLUSH, 0)]
     sc.action(0, "ready", rpt="pattern", log="pattern")
-    b.write(200, REG_TICK_PERIOD, 2500)
     intg = 1000
     for s in stations:
         b.event(intg, s, intg)
-    # Two chains of X pairs per station, 6 us apart; stations staggered so
-    # that the global order of the records is fixed.
-    count = 0
-    t0 = 60
-    k = 0
-    while count < 680:
-        for s in stations:
-            delay = (t0 + 24 * k) * UNITS_US + 19 * s * 16
-            b.reply(s, intg, delay, amplitude=1100, phase=0.2 * k)
-            b.reply(s, intg, delay + 6 * UNITS_US, amplitude=1000, phase=0.2 * k + 1.5)
-            count += 2
-        k += 1
-    switch = intg + (t0 + 24 * (k // 2)) * US
+
+    # Dense trains of X pairs, four in every 24 us per station; stations
+    # staggered so that the global order of the records is fixed.
+    t0 = 20
+    groups = 11
+    for s in stations:
+        b.train(2 * s + 1, 2 * intg + REPLY_DELAY[0] + t0 * UNITS_US + 128 * s, groups)
+    switch = intg + (50 + t0 + 24 * groups // 2) * US
     sc.action(switch, "ready", rpt="random", log="random")
-    traffic_end = intg + (t0 + 24 * k + 80) * US
+    traffic_end = intg + (50 + t0 + 24 * groups + 30) * US
     sc.end = traffic_end + 20000
+
+    # Ticks at the train's own period, placed in its gaps
+    period = 24 * US
+    b.write(quiet_tick_start(Model(sc).run(), period), REG_TICK_PERIOD, period)
     model = settle(sc)
     b.write(traffic_end, REG_LOG_FLUSH, 1)
-    finish(b, traffic_end + 4 * 2500, stations)
+    finish(b, traffic_end + 4 * period, stations)
     b.access(b.reg_time, "check_matched", missing=0)
-    sc.end = b.reg_time + 4000
+    sc.end = b.reg_time + TAIL
     model = settle(sc)
+    if len(model.logs) <= 2 * PAGE_RECORDS:
+        raise SystemExit("ready: %d log records fill fewer than two pages" % len(model.logs))
     return sc, model, True
 
 
@@ -415,10 +441,10 @@ def case_reset_core():
     intg = 1000
     for s in stations:
         b.event(intg, s, intg)
-        for k in range(7):
-            b.reply(s, intg, (70 + 31 * k + 5 * s) * UNITS_US, amplitude=1000, phase=k)
-    reset_at = intg + 320 * US
-    b.fruit(range(32), 2000, reset_at + 200 * US, 20)
+        for k in range(5):
+            b.reply(s, intg, (30 + 20 * k + 5 * s) * UNITS_US, amplitude=1000, phase=k)
+    reset_at = intg + 180 * US
+    b.fruit(range(32), 2000, reset_at + 100 * US, 20)
 
     # Core reset with a read in flight, then a read in the first cycle after
     b.reg_time = reset_at
@@ -439,19 +465,19 @@ def case_reset_core():
 
     # Without an event nothing may match (no phantom replies)
     for s in stations:
-        b.reply(s, 0, (60 + 20 * s) * UNITS_US, base=sync_at, amplitude=1300)
+        b.reply(s, 0, (10 + 8 * s) * UNITS_US, base=sync_at, amplitude=1300)
     # Events timed on the old count are not matched after the sync
-    late = sync_at + 150 * US
+    late = sync_at + 135 * US
     for s in stations:
         b.event(late, s, 100)
-        b.reply(s, 100, (180 + 40 * s) * UNITS_US, base=sync_at, amplitude=1200)
+        b.reply(s, 100, (90 + 12 * s) * UNITS_US, base=sync_at, amplitude=1200)
     # Ranging resumes on the new base
-    intg2 = (late - sync_at) + 300 * US
+    intg2 = (late - sync_at) + 90 * US
     for s in stations:
         b.event(sync_at + intg2 - 50, s, intg2)
         for k in range(6):
-            b.reply(s, intg2, (80 + 29 * k + 3 * s) * UNITS_US, base=sync_at, amplitude=1100, phase=k)
-    traffic_end = sync_at + intg2 + 300 * US
+            b.reply(s, intg2, (20 + 24 * k + 3 * s) * UNITS_US, base=sync_at, amplitude=1100, phase=k)
+    traffic_end = sync_at + intg2 + 220 * US
     b.fruit(range(32), sync_at + 100, traffic_end, 20)
     # Tiles restart with their channels quiet
     channels = [5 + 3 * s for s in stations]
@@ -492,31 +518,32 @@ def case_reset_reg():
     intg = 1000
     for s in stations:
         b.event(intg, s, intg)
-        for k in range(14):
-            b.reply(s, intg, (60 + 23 * k + 4 * s) * UNITS_US, amplitude=1000, phase=k)
-    traffic_end = intg + 450 * US
+        for k in range(8):
+            b.reply(s, intg, (4 + 23 * k + 4 * s) * UNITS_US, amplitude=1000, phase=k)
+    traffic_end = intg + 260 * US
     b.fruit(range(32), 2000, traffic_end, 20)
 
     # Register-port resets in mid-traffic
-    t = 4000
+    t = 80 * US
     b.reg_time = t
     value = 3
     for offset in range(0, 16):
         new = 5 if value == 3 else 3
-        b.access(0, "reg_reset", hold=3, offset=offset, access="write", addr=REG_LOG_FLUSH, data=new)
+        b.access(0, "reg_reset", slots=2, hold=3, offset=offset, access="write", addr=REG_LOG_FLUSH,
+                 data=new)
         b.access(0, "read_either", addr=REG_LOG_FLUSH, first=value, second=new)
         b.write(0, REG_LOG_FLUSH, new)
         value = new
-        b.access(0, "reg_reset", hold=1, offset=offset, access="read", addr=REG_ID)
+        b.access(0, "reg_reset", slots=2, hold=1, offset=offset, access="read", addr=REG_ID)
         b.read(0, REG_HIST_STATION)
         b.access(0, "read_time", addr=REG_TIME)
-    b.access(0, "reg_reset", hold=4, access="none")
+    b.access(0, "reg_reset", slots=2, hold=4, access="none")
     b.read(0, REG_TICK_PERIOD)
     sc.end = traffic_end + 20000
     model = settle(sc)
     finish(b, max(traffic_end, b.reg_time) + 5 * 3000, stations)
     b.access(b.reg_time, "check_matched", missing=0)
-    sc.end = b.reg_time + 4000
+    sc.end = b.reg_time + TAIL
     model = settle(sc)
     return sc, model, False
 
@@ -530,44 +557,44 @@ def case_range():
     b.station(2, 12, 0)
     b.station(3, 20, 0)
     b.station(4, 25, 1)
+    b.station(5, 29, 0)
     sc.action(0, "ready", rpt="always", log="always")
-    sc.setup += [(REG_LOG_FLUSH, 1), (REG_TICK_PERIOD, 8000)]
+    sc.setup += [(REG_LOG_FLUSH, 1), (REG_TICK_PERIOD, 2000)]
     now = 2000
-    protect = []
 
-    # Known range, at every sub-sample phase of the reply
-    delays = []
+    # Known range, at every sub-sample phase of the reply, alternately on
+    # stations 0 and 5
+    intg0 = now - 200 * US
+    b.event(now, 0, intg0)
+    b.event(now, 5, intg0)
     for k in range(16):
-        delay = (150 + 24 * k) * UNITS_US + 4 * k + 640 * k // 16
-        delays.append(delay)
-    b.event(now, 0, now - 200 * US)
-    for k, delay in enumerate(delays):
-        b.reply(0, now - 200 * US, delay + 0 * k, amplitude=1500, phase=0.7 * k)
+        delay = (150 + 24 * (k // 2)) * UNITS_US + 4 * k + 640 * k // 16
+        b.reply(5 * (k & 1), intg0, delay, amplitude=1500, phase=0.7 * k)
 
     # Mode Y reply with its first pulse 4,140 us after the interrogation
-    intg1 = now + 100 * US - 4140 * US
+    intg1 = now + 60 * US - 4140 * US
     b.event(now, 1, intg1)
     b.reply(1, intg1, 4140 * UNITS_US - REPLY_DELAY[1], amplitude=1400)
 
     # Two interrogations 1,000 us apart, reply to the first at 150 nmi
-    intg2a = now + 300 * US - 1854 * US
+    intg2a = now + 90 * US - 1854 * US
     b.event(now + 10, 2, intg2a)
     b.event(now + 20, 2, intg2a + 1000 * US)
     b.reply(2, intg2a, 1854 * UNITS_US - REPLY_DELAY[0], amplitude=1300)
 
     # Out of range, and before any interrogation of the station
-    intg3 = now + 150 * US - 4150 * US
+    intg3 = now + 120 * US - 4150 * US
     b.event(now + 30, 3, intg3)
     b.reply(3, intg3, 4150 * UNITS_US - REPLY_DELAY[0], amplitude=1300)
-    b.reply(4, now, 300 * UNITS_US, amplitude=1300)
+    b.reply(4, now, 100 * UNITS_US, amplitude=1300)
 
-    traffic_end = now + 600 * US
+    traffic_end = now + 220 * US
     sc.end = traffic_end + 10000
     model = settle(sc)
-    finish(b, traffic_end + 3 * 8000, range(5),
-           hist=[(0, range(0, 256, 3)), (1, [254, 255]), (2, range(40, 60))])
+    finish(b, traffic_end + 3 * 2000, range(6),
+           hist=[(0, range(0, 256, 3)), (5, range(8, 22)), (1, [254, 255]), (2, range(40, 60))])
     b.access(b.reg_time, "check_matched", missing=0)
-    sc.end = b.reg_time + 4000
+    sc.end = b.reg_time + TAIL
     model = settle(sc)
     return sc, model, False
 
@@ -586,18 +613,18 @@ def case_gating():
     intg = 1500
     for s, channel, mode in plan:
         b.event(intg, s, intg)
-        count = 7 if s < 2 else 14
+        count = 5 if s < 2 else 10
         for k in range(count):
-            delay = (50 + 21 * k + 2 * s + 160 * (s == 1)) * UNITS_US + b.random.randrange(1280)
+            delay = (10 + 21 * k + 2 * s + 110 * (s == 1)) * UNITS_US + b.random.randrange(1280)
             b.reply(s, intg, delay, amplitude=b.random.randrange(700, 1500),
                     phase=b.random.random() * 6.3)
-    traffic_end = intg + 440 * US
+    traffic_end = intg + 300 * US
     b.fruit(range(32), 2000, traffic_end, 30)
     sc.end = traffic_end + 20000
     model = settle(sc)
     finish(b, traffic_end + 3 * 2900, range(6))
     b.access(b.reg_time, "check_matched", missing=0)
-    sc.end = b.reg_time + 4000
+    sc.end = b.reg_time + TAIL
     model = settle(sc)
     return sc, model, False
 
@@ -609,21 +636,14 @@ def case_histogram():
     sc.noise_level = 8
     b.station(0, 6, 0)
     b.station(1, 14, 0)
-    sc.setup += [(REG_LOG_FLUSH, 1), (REG_TICK_PERIOD, 20000), (REG_HIST_STATION, 0)]
+    sc.setup += [(REG_LOG_FLUSH, 1), (REG_TICK_PERIOD, 0xFFFFF), (REG_HIST_STATION, 0)]
     sc.action(0, "ready", rpt="always", log="random")
 
-    # Station 0: 262 replies in one bin, each against its own interrogation
-    delay = 4091 * UNITS_US
+    # Station 0: 260 pairs, 3 us apart within each group of four
     first = 3000
-    count = 264
-    for k in range(count):
-        group, chain = divmod(k, 2)
-        at = first + group * 24 * US + chain * 6 * US
-        intg = at - (4091 + 50) * US
-        # Delivered after the previous pair's lookup and before its own
-        b.event(at + 13 * US, 0, intg)
-        b.reply(0, intg, delay, amplitude=1000, phase=1.5 * chain)
-    train_end = first + (count // 2) * 24 * US
+    groups = 65
+    b.train(6, 2 * first, groups)
+    train_end = first + groups * 24 * US
 
     # Station 1: increments meeting a clear, a restarted clear, and reads
     intg1 = 2000
@@ -632,6 +652,21 @@ def case_histogram():
         b.reply(1, intg1, (40 + 24 * k) * UNITS_US + 300 * (k % 4), amplitude=1100, phase=k)
     sc.end = train_end + 20000
     model = Model(sc).run()
+
+    # Every pair of station 0 has its own interrogation and lands in bin 1023.
+    # The interrogation before it is at least 3 us older and so gives a delay
+    # of 4,096 us or more, which matches nothing.  Each event is taken between
+    # the lookups of the pair before and its own.
+    delay = HIST_BINS * BIN_UNITS - 480
+    previous = None
+    for arrival, station, t, mode in sorted(model.pair_events):
+        if station != 0:
+            continue
+        at = arrival - 240 if previous is None else (previous + arrival) // 2
+        b.event(at, 0, (t - REPLY_DELAY[0] - delay) // 2)
+        previous = arrival
+    model = Model(sc).run()
+
     increments = sorted(e for e, station, _, _ in model.increment_times if station == 1)
     inside = 272
     single = increments[8] - inside
@@ -661,10 +696,18 @@ def case_histogram():
             if any(low <= effect <= high for low, high in zones):
                 remove_pair(sc, 14, units, mode)
     model = settle(sc)
-    finish(b, train_end + 22000, [0, 1], hist=[(0, [254, 255]), (1, range(0, 80))])
+
+    # Ticks only after the train, to flush the log
+    flush_at = max(e for e, _, _, _ in model.increment_times) + 1000
+    b.write(flush_at, REG_TICK_PERIOD, 1000)
+    finish(b, flush_at + 2500, [0, 1], hist=[(0, [254, 255]), (1, range(0, 80))])
     b.access(b.reg_time, "check_matched", missing=0)
-    sc.end = b.reg_time + 4000
+    sc.end = b.reg_time + TAIL
     model = settle(sc)
+    saturated = [r for station, _, r, _ in model.logs
+                 if station == 0 and ((r >> 35) & 0x1FFFFF) // BIN_UNITS == HIST_BINS - 1 and (r >> 27) & 0xFF == 255]
+    if model.hist[0][HIST_BINS - 1] != 255 or len(saturated) < 3:
+        raise SystemExit("histogram: bin %d of station 0 does not saturate" % (HIST_BINS - 1))
     return sc, model, False
 
 
@@ -676,48 +719,42 @@ def case_log_pages():
     stations = range(LANES)
     for s in stations:
         b.station(s, s + 1, 0)
-    sc.setup += [(REG_LOG_FLUSH, 0)]
+    sc.setup += [(REG_LOG_FLUSH, 0), (REG_TICK_PERIOD, 1000)]
     sc.action(0, "ready", rpt="always", log="hold")
-    b.write(200, REG_TICK_PERIOD, 5000)
     intg = 1000
     for s in stations:
         b.event(intg, s, intg)
-    k = 0
-    count = 0
-    while count < 640:
-        for s in stations:
-            delay = (60 + 24 * k) * UNITS_US + 97 * s * 16
-            b.reply(s, intg, delay, amplitude=1100, phase=0.3 * k)
-            b.reply(s, intg, delay + 6 * UNITS_US, amplitude=1000, phase=0.3 * k + 1.5)
-            count += 2
-        k += 1
-    traffic_end = intg + (60 + 24 * k + 40) * US
+    groups = 12
+    for s in stations:
+        b.train(s + 1, 2 * intg + REPLY_DELAY[0] + 10 * UNITS_US + 97 * s * 16, groups)
+    traffic_end = intg + (50 + 10 + 24 * groups + 20) * US
 
     # Log writes stopped for a while
-    off_at = traffic_end + 20 * US
+    off_at = traffic_end + 10 * US
     b.write(off_at, REG_CONTROL, 0)
     for s in range(3):
-        b.reply(s, intg, (off_at - intg) * 2 + 40 * UNITS_US, amplitude=1200)
-    on_at = off_at + 120 * US
+        b.reply(s, intg, (off_at - intg) * 2 - 40 * UNITS_US, amplitude=1200)
+    on_at = off_at + 40 * US
     b.write(on_at, REG_CONTROL, 1)
     b.read(0, REG_LOG_DROPPED)
     sc.action(on_at + 2000, "ready", rpt="always", log="random")
     # Records after the readout resumes
-    later = on_at + 40 * US
+    later = on_at + 10 * US
     for s in range(4):
-        b.reply(s, intg, (later - intg) * 2 + (20 + 30 * s) * UNITS_US, amplitude=1200)
-    last = later + 100 * US
+        b.reply(s, intg, (later - intg) * 2 - 50 * UNITS_US + 8 * s * UNITS_US, amplitude=1200)
+    last = later + 50 * US
     b.write(last, REG_LOG_FLUSH, 1)
     sc.end = last + 20000
     model = settle(sc)
-    finish(b, last + 7 * 5000, [0, 1])
-    dropped = model.counters["log_dropped"]
+    finish(b, last + 4 * 1000, [0, 1])
     b.access(b.reg_time, "check_matched", missing=-1)
-    sc.end = b.reg_time + 4000
+    sc.end = b.reg_time + TAIL
     model = settle(sc)
     for a in sc.actions:
         if a.op == "check_matched":
             a.fields["missing"] = model.counters["pairs_matched"] - len(model.logs)
+    if model.counters["log_dropped"] == 0 or len(model.logs) <= 2 * PAGE_RECORDS:
+        raise SystemExit("log_pages: both pages are never full")
     return sc, model, True
 
 
@@ -733,13 +770,13 @@ def case_tracker():
     intg = 1500
     b.event(intg, 0, intg)
     b.event(intg, 1, intg)
-    b.reply(0, intg, 90 * UNITS_US + 77, amplitude=1400)
-    for k in range(4):
-        b.reply(1, intg, (100 + k * 48) * UNITS_US + 40 * k, amplitude=1300, phase=k)
+    b.reply(0, intg, 22 * UNITS_US + 77, amplitude=1400)
+    for k in range(3):
+        b.reply(1, intg, (30 + k * 48) * UNITS_US + 40 * k, amplitude=1300, phase=k)
 
     # Silence at the shortest tick period, so that the memory and loss
     # thresholds are reached quickly
-    silence = intg + 360 * US
+    silence = intg + 220 * US
     b.write(silence, REG_TICK_PERIOD, 64)
     sc.end = silence + 30000
     model = settle(sc)
@@ -758,12 +795,12 @@ def case_tracker():
     # A new interrogation and reply: search acquires again
     intg2 = restart + 1000
     b.event(intg2, 0, intg2 - 4000 * US)
-    b.reply(0, intg2 - 4000 * US, 4000 * UNITS_US - REPLY_DELAY[0] + 60 * UNITS_US, amplitude=1400)
-    traffic_end = intg2 + 100 * US
+    b.reply(0, intg2 - 4000 * US, 4000 * UNITS_US - REPLY_DELAY[0] + 30 * UNITS_US, amplitude=1400)
+    traffic_end = intg2 + 60 * US
     sc.end = traffic_end + 10000
     model = settle(sc)
     finish(b, traffic_end + 3 * 1000, [0, 1], hist=[(0, range(0, 16))])
-    sc.end = b.reg_time + 4000
+    sc.end = b.reg_time + TAIL
     model = settle(sc)
     return sc, model, False
 
