@@ -1,0 +1,16 @@
+# ------------------------------------------------------------------------------
+# tools.mk : command lines of the synthesis and layout tools
+# ------------------------------------------------------------------------------
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+OPENROAD ?= openroad
+
+# Synthesis of the flat block; the script takes its inputs from the environment
+SYNTH_COMMAND = $(GATESYN) tools/synth.tcl
+
+# One layout stage: $(1) is the script, $(2) the log
+PNR_COMMAND = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# Pictures and the open tools' reading of a DEF
+PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
