@@ -1,0 +1,99 @@
+# ------------------------------------------------------------------------------
+# Makefile : synthesis and layout of the DME reply processor
+# ------------------------------------------------------------------------------
+
+DESIGN ?= dme_rp
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD   ?= build/$(DESIGN)
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+PNR     := $(BUILD)/pnr
+STAMPS  := $(BUILD)/stamps
+
+DESIGN_JSON := designs/$(DESIGN).json
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+export DESIGN_FILES  := $(RTL_FILES)
+export SYNTH_SDC     := $(FUNC_SDC)
+export SYNTH_NETLIST := $(NETLIST)
+
+.PHONY: all synth floorplan place picture check early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture check
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the sums of its inputs change, so a stage is
+# redone when an input's content changes and not when only its date does.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SETTINGS_COMMON = $(DESIGN) $(THREADS) $(KIT_REF) $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+INPUTS_synth   = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk
+SETTINGS_synth = $(SETTINGS_COMMON) $(SYNTH_COMMAND)
+
+synth: $(NETLIST)
+
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTH_COMMAND) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040|^area|^wns|^tns" $(BUILD)/synth/synth.log
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# $(1) stage name, $(2) script, $(3) input database or netlist, $(4) more inputs.
+# The stamp waits for the input database, so that it sums the new one.
+define stage
+INPUTS_$(1)   = $(2) flow/load.tcl flow/config.mk tools/tools.mk $(FUNC_SDC) $(3) $(4)
+SETTINGS_$(1) = $$(SETTINGS_COMMON) $$(call PNR_COMMAND,$(2),log)
+$(STAMPS)/$(1).sum: $(3)
+$(PNR)/$(1).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(PNR)
+	STAGE_IN=$(3) STAGE_OUT=$$@ PNR_DIR=$(PNR) $$(call PNR_COMMAND,$(2),$(PNR)/$(1).log) > /dev/null \
+	  || { tail -30 $(PNR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),$(PIN_FILE)))
+$(eval $(call stage,2_scan,flow/scan_swap.tcl,$(PNR)/1_floorplan.odb))
+$(eval $(call stage,3_pdn,flow/pdn.tcl,$(PNR)/2_scan.odb))
+$(eval $(call stage,4_global_place,flow/global_place.tcl,$(PNR)/3_pdn.odb))
+$(eval $(call stage,5_stitch,flow/scan_stitch.tcl,$(PNR)/4_global_place.odb))
+$(eval $(call stage,6_place,flow/place.tcl,$(PNR)/5_stitch.odb))
+
+floorplan: $(PNR)/3_pdn.odb
+place: $(PNR)/6_place.odb
+
+# The placed DEF is written by the placement stage
+$(PNR)/6_place.def: $(PNR)/6_place.odb
+
+# ------------------------------------------------------------------------------
+# Picture, checks and early sign-off
+# ------------------------------------------------------------------------------
+
+picture: $(PNR)/6_place.png
+
+$(PNR)/6_place.png: $(PNR)/6_place.def flow/picture.tcl
+	STAGE_IN=$< STAGE_OUT=$@ $(call PICTURE_COMMAND,flow/picture.tcl,$(PNR)/picture.log) > /dev/null
+
+check: $(PNR)/6_place.odb
+	STAGE_IN=$< $(call PNR_COMMAND,flow/check_floorplan.tcl,$(PNR)/check.log)
+
+early: $(PNR)/6_place.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+clean:
+	rm -rf $(BUILD)/synth $(PNR) $(STAMPS)
