@@ -4,8 +4,12 @@
 
 package dme_pkg;
 
-  import dme_rev_pkg::*;
-  export dme_rev_pkg::*;
+  // ---------------------------------------------------------------------------
+  // Revision
+  // ---------------------------------------------------------------------------
+  localparam int unsigned LANES    = dme_rev_pkg::LANES;
+  localparam bit          TACAN    = dme_rev_pkg::TACAN;
+  localparam logic [7:0]  REVISION = dme_rev_pkg::REVISION;
 
   // ---------------------------------------------------------------------------
   // Sizes

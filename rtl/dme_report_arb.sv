@@ -38,13 +38,30 @@ module dme_report_arb
   logic [LANES-1:0]  above_last;
   logic [LANES-1:0]  eligible;
   logic [LANES-1:0]  eligible_above;
+  logic [LANES-1:0]  below_above;
+  logic [LANES-1:0]  below_all;
+  logic              any_above;
   logic [LANES-1:0]  grant;
+  logic [LANES-1:0]  next_above;
 
   // A station whose take is in flight still shows its report this cycle
   assign eligible       = report_valid & ~report_take;
   assign eligible_above = eligible & above_last;
-  assign grant          = (|eligible_above) ? (eligible_above & (~eligible_above + 1'b1))
-                                            : (eligible & (~eligible + 1'b1));
+  assign any_above      = |eligible_above;
+
+  // Lowest eligible station by prefix OR, with no carry chain. The stations
+  // above the grant are those with an eligible station below them.
+  always_comb begin
+    below_above[0] = 1'b0;
+    below_all[0]   = 1'b0;
+    for (int s = 1; s < LANES; s++) begin
+      below_above[s] = below_above[s-1] | eligible_above[s-1];
+      below_all[s]   = below_all[s-1] | eligible[s-1];
+    end
+  end
+
+  assign grant      = any_above ? (eligible_above & ~below_above) : (eligible & ~below_all);
+  assign next_above = any_above ? below_above : below_all;
   assign room           = ({1'b0, count} + {2'b00, take_pending}) < DEPTH;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,7 +72,7 @@ module dme_report_arb
     end else if (room & (|eligible)) begin
       report_take  <= grant;
       take_pending <= 1'b1;
-      above_last   <= ~(grant | (grant - 1'b1));
+      above_last   <= next_above;
     end else begin
       report_take  <= '0;
       take_pending <= 1'b0;

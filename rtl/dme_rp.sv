@@ -71,6 +71,45 @@ module dme_rp
     .rst_n_out (port_rst_n)
   );
 
+  // Regional core resets
+  // Each region releases its own reset two edges after the core reset, so
+  // that no release has to cross the die within one cycle. Every region has
+  // the same depth, so all core flops still leave reset at one edge.
+  logic                 south_rst_n;
+  logic                 engine_rst_n;
+  logic                 north_rst_n;
+  logic [LANES-1:0]     lane_rst_n;
+
+  dme_reset_sync u_south_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (south_rst_n)
+  );
+
+  dme_reset_sync u_engine_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (engine_rst_n)
+  );
+
+  dme_reset_sync u_north_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (north_rst_n)
+  );
+
+  for (genvar s = 0; s < LANES; s++) begin : g_lane_reset
+    dme_reset_sync u_lane_reset (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (lane_rst_n[s])
+    );
+  end
+
   // ---------------------------------------------------------------------------
   // Internal nets
   // ---------------------------------------------------------------------------
@@ -165,7 +204,7 @@ module dme_rp
 
   dme_timebase u_timebase (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (north_rst_n),
     .sync_pin     (sync_pin),
     .tick_period  (tick_period),
     .tick_restart (tick_restart),
@@ -180,7 +219,7 @@ module dme_rp
 
   dme_ingress u_ingress (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (south_rst_n),
     .smp_valid       (smp_valid),
     .smp_channel     (smp_channel),
     .smp_i           (smp_i),
@@ -213,7 +252,7 @@ module dme_rp
       .STATION (s)
     ) u_tile (
       .clk             (clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (lane_rst_n[s]),
       .scan_en         (scan_en),
       .tick            (tick),
       .smp_bus_valid   (smp_bus_valid),
@@ -245,7 +284,7 @@ module dme_rp
       .STATION (s)
     ) u_bank (
       .clk             (clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (lane_rst_n[s]),
       .scan_en         (scan_en),
       .phase           (phase),
       .cmd_valid       (hist_cmd_valid),
@@ -292,7 +331,7 @@ module dme_rp
 
   dme_assoc u_assoc (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (engine_rst_n),
     .scan_en              (scan_en),
     .time_pin             (time_pin),
     .phase                (phase),
@@ -331,7 +370,7 @@ module dme_rp
 
   dme_log u_log (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (south_rst_n),
     .scan_en       (scan_en),
     .tick          (tick),
     .log_rec_valid (log_rec_valid),
@@ -358,7 +397,7 @@ module dme_rp
 
   dme_report_arb u_report_arb (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (south_rst_n),
     .report_valid (report_valid),
     .report_data  (report_data),
     .report_take  (report_take),
@@ -375,7 +414,7 @@ module dme_rp
     .reg_clk   (reg_clk),
     .reg_rst_n (port_rst_n),
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (north_rst_n),
     .reg_req   (reg_req),
     .reg_write (reg_write),
     .reg_addr  (reg_addr),
@@ -392,7 +431,7 @@ module dme_rp
 
   dme_regs u_regs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (north_rst_n),
     .bus_req       (bus_req),
     .bus_write     (bus_write),
     .bus_addr      (bus_addr),
