@@ -61,6 +61,10 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
 # Build and write
 # ------------------------------------------------------------------------------
 
+# The estimate of the layout counts the 5% late derate of the constraints, so
+# that slack is not traded for area that placement then has to win back.
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -effort medium
 report_cell_usage -flat
 report_design_area
