@@ -65,7 +65,8 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
 # that slack is not traded for area that placement then has to win back.
 set_layout_estimate -figures {derate 0.05}
 
-synthesize -effort medium
+# The inner stages guide the equivalence check of the placed netlist
+synthesize -effort medium -stages [file join [file dirname $netlist] stages]
 report_cell_usage -flat
 report_design_area
 report_wns -max

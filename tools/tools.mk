@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 GATESYN  ?= gatesyn
+EQCHECK  ?= eqcheck
 LAYPNR   ?= laypnr
 OPENROAD ?= openroad
 
