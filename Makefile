@@ -77,8 +77,8 @@ $(eval $(call stage,6_place,flow/place.tcl,$(PNR)/5_stitch.odb))
 floorplan: $(PNR)/3_pdn.odb
 place: $(PNR)/6_place.odb
 
-# The placed DEF is written by the placement stage
-$(PNR)/6_place.def: $(PNR)/6_place.odb
+# The placed DEF, netlist and report are written by the placement stage
+$(PNR)/6_place.def $(PNR)/6_place.v $(PNR)/6_place.rpt: $(PNR)/6_place.odb
 
 # ------------------------------------------------------------------------------
 # Picture, checks and early sign-off
@@ -97,3 +97,42 @@ early: $(PNR)/6_place.def
 
 clean:
 	rm -rf $(BUILD)/synth $(PNR) $(STAMPS)
+
+include tools/equiv.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The function checks, the flow at full size as far as it goes, equivalence of
+# its last netlist, the early sign-off on the placed DEF, and the floorplan and
+# slack checks. Every step runs, and the last line counts them.
+CI_OUT   = build/ci
+CI_STEPS = ci-function ci-place ci-equiv ci-early ci-floorplan ci-slack
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j $(THREADS)
+
+ci-place: place picture
+
+ci-equiv: equiv
+
+ci-early: $(PNR)/6_place.def
+	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_OUT)/early -j $(THREADS)
+
+ci-floorplan: check
+
+ci-slack: $(PNR)/6_place.rpt
+	python3 flow/check_slack.py $< signoff/pending

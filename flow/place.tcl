@@ -176,9 +176,14 @@ puts $report [format "cell area      %.0f um2" $cell_area]
 puts $report [format "macro area     %.0f um2" $macro_area]
 puts $report [format "core area      %.0f um2" $core_area]
 puts $report [format "utilization    %.1f %%" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+
+# Slack at the slow corner with ideal clocks, recovery and removal included
+estimate_parasitics -placement
+puts $report [format "setup slack    %.3f ns" [sta::worst_slack -max]]
+puts $report [format "setup tns      %.3f ns" [sta::total_negative_slack -max]]
+puts $report [format "hold slack     %.3f ns" [sta::worst_slack -min]]
 close $report
 
-estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
@@ -189,3 +194,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v
