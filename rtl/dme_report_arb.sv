@@ -137,9 +137,11 @@ module dme_report_arb
     end
   end
 
+  // The read index counts 0 to 2, so the third entry also serves index 3
+  // and no read of the buffer is undefined.
   always_ff @(posedge clk) begin
     if (pop) begin
-      rpt_data <= entry[read_index];
+      rpt_data <= read_index[1] ? entry[2] : entry[read_index[0]];
     end
   end
 
