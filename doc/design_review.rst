@@ -18,61 +18,90 @@ the test plan (``tb/README.rst``).
 
 The findings are listed in the following table.
 
-=====  ===========================================================  ========  ===========================================================  ==========================
-ID     Failing case                                                 Severity  Fix, or reason for none                                      Covered by
-=====  ===========================================================  ========  ===========================================================  ==========================
-R1     With ``rpt_ready`` 1, 1, 0, 1, 1 and a registered ready,     high      ``rpt_ready`` and ``log_ready`` drive the hold or advance    run ``streams``
-       one record is dropped and the next sent twice; the log's                select of their output registers directly; ``intg_ready``
-       ``log_last`` and drain count go wrong the same way.                     stays registered behind a two-entry skid buffer.
-R2     A reset of one side of the register port breaks an access    high      The request bundle and read-data hold register have no      run ``regport``
-       in flight: (a) a core reset while the acknowledge is in                 reset; the core acknowledges only while its synchronized
-       its synchronizer completes a read of cleared data; (b) a                request is high and ends silently one whose request fell;
-       register-port reset while the request is in its                         the front end raises a request only after the
-       synchronizer lets the core act on a half-cleared bundle;                synchronized acknowledge is low and, after its reset,
-       (c) after a short register-port reset, a stale                          waits until the core has ended the interrupted access.
-       acknowledge completes the next request with old data.
-R3     The 50 um pin channels between macros cannot hold two        high      Channels are 80 um and hold only capture registers, hold     placement run
-       banks' controllers, capture registers and hold cells                    cells and ties; the bank controller stands in the tile
-       (about 90% full before the clock tree).                                 stripe; a histogram macro takes 8 data and 4 mask nets.
-R4     Counting macros in utilization, 59% for the base gives       high      Utilization is placed cell area over the core area less     floorplan check
-       62% for DME/TACAN, not 64%; reaching 64% would need 13%                 the macro area.
-       more logic.
-R5     The cell-area estimate had no room for the flops that the    medium    The first floorplan is sized from the first synthesis plus  synthesis run
-       plan names: the first outline would sit at 71%.                         10%, and the outline is fixed at RTL freeze.
-R6     SRAM input hold was understated: 1.0 ns at slow and 0.36     medium    SRAM clock pins 0.6 to 0.8 ns ahead of their bank's          clock tree run
-       ns at fast against a 0.2 to 0.4 ns clock advance, on                    registers, one delay cell a pin budgeted in the channel.
-       1,350 pins.
-R7     Pulse times lag by the filter's group delay and the          medium    The timestamp constant (493 units) includes both and is      run ``ranging``
-       filtered pulse's later crossing: every reply lands about                derived by the reference model (plan section 4.3).
-       1.28 us late, a third of a bin.
-R8     No sample stream can offer one pair every two cycles, so     medium    Bursts of replies at one range on channels in consecutive   run ``workload``
-       the throughput run could never measure the engine's rate.               slots; the testbench reads the engine's counters and
-                                                                               prints ``FIGURE assoc_cycles_per_pair``.
-R9     Gating the filter and tracker on the once-per-sample         medium    Each clock gate is enabled by its own unit's activity.      run ``workload``
-       enable gives one product per sample and makes the tracker
-       miss replies outside its slot.
-R10    With no valid or age state in the interrogation table,       medium    Valid bits, cleared by reset, by ``intg_sync`` and by age,  run ``resets``
-       every entry reads as time 0 after a core reset, and a                   with a modulo-2^32 age compare.
-       stale entry matches again after the time base wraps.
-R11    Two interrogations of one station 1,000 us apart: a reply    medium    One station's interrogations are at least 4,152 us apart;   run ``association``
-       to the first at 150 nmi is binned at 213 instead of 463.                a pair that matches both entries takes the newer and is
-                                                                               counted as ambiguous.
-R12    The sizing rule can move ``LANES`` to 15 and the macro       medium    No change: the lanes are the sizing parameter from 8 to     synthesis run
-       count to 19, against 18 in the requirements.                            16, the macro count follows, and the floorplan is written
-                                                                               by query for any ``LANES``.
-R13    The interrogator cannot align ``intg_time`` with the         high      Pin ``intg_sync`` on the interrogation interface sets the   run ``resets``
-       block's time base: after ``rst_n`` alone the block's                    time base to zero at a stated edge and clears the table;
-       count restarts, every later entry is older than its age                 it is asserted after every core reset.
-       limit at once, and ranging stops although every handshake
-       works.
-R14    Entries expired at 4,152 us, before the farthest replies     medium    Entries stay valid for 4,200 us; the range check on the     run ``association``
-       reach the engine: a mode Y reply whose first pulse is at                delay is unchanged.
-       4,140 us is dropped, and so are all Y replies in bins
-       1016 to 1023.
-R15    The tracker's clock gate opened only on replies, so on a     medium    The tracker's clock also opens on the tick, a report take   run ``tracking``
-       silent channel its memory timer stopped and track memory                and a register write; memory expiry is counted in ticks.
-       never expired.
-=====  ===========================================================  ========  ===========================================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With ``rpt_ready`` 1, 1, 0, 1, 1 and a registered ready, one record is dropped and the next sent twice; the log's ``log_last`` and drain count go wrong the same way.
+     - high
+     - ``rpt_ready`` and ``log_ready`` drive the hold or advance select of their output registers directly. ``intg_ready`` stays registered; the engine takes an event in every cycle, so the buffer behind it never fills and one pin register serves.
+     - run ``ready``
+   * - R2
+     - A reset of one side of the register port breaks an access in flight: (a) a core reset while the acknowledge is in its synchronizer completes a read of cleared data; (b) a register-port reset while the request is in its synchronizer lets the core act on a half-cleared bundle; (c) after a short register-port reset, a stale acknowledge completes the next request with old data.
+     - high
+     - The request bundle and read-data hold register have no reset; the core acknowledges only while its synchronized request is high and ends silently one whose request fell; the front end raises a request only after the synchronized acknowledge is low and, after its reset, waits until the core has ended the interrupted access.
+     - runs ``reset_core`` and ``reset_reg``
+   * - R3
+     - The 50 um pin channels between macros cannot hold two banks' controllers, capture registers and hold cells (about 90% full before the clock tree).
+     - high
+     - Channels are 80 um and hold only capture registers, hold cells and ties; the bank controller stands in the tile stripe; a histogram macro takes 8 data and 4 mask nets.
+     - floorplan check, runs 04 and 05
+   * - R4
+     - Counting macros in utilization, 59% for the base gives 62% for DME/TACAN, not 64%; reaching 64% would need 13% more logic.
+     - high
+     - Utilization is placed cell area over the core area less the macro area.
+     - floorplan check, run 05
+   * - R5
+     - The cell-area estimate had no room for the flops that the plan names: the first outline would sit at 71%.
+     - medium
+     - The first floorplan is sized from the synthesized area plus the measured growth to placement (28%), and the outline is fixed at RTL freeze.
+     - runs 01, 04 and 05
+   * - R6
+     - SRAM input hold was understated: 1.0 ns at slow and 0.36 ns at fast against a 0.2 to 0.4 ns clock advance, on 1,350 pins.
+     - medium
+     - SRAM clock pins 0.6 to 0.8 ns ahead of their bank's registers, one delay cell a pin budgeted in the channel.
+     - not yet run: the clock tree is the next stage
+   * - R7
+     - Pulse times lag by the filter's group delay and the filtered pulse's later crossing: every reply lands about 1.28 us late, a third of a bin.
+     - medium
+     - The timestamp constant (493 units) includes both and is derived by the reference model (plan section 4.3).
+     - run ``range``
+   * - R8
+     - No sample stream can offer one pair every two cycles, so the throughput run could never measure the engine's rate.
+     - medium
+     - Bursts of replies at one range on channels in consecutive slots; the testbench reads the engine's counters and prints ``FIGURE assoc_cycles_per_pair``.
+     - run ``workload``
+   * - R9
+     - Gating the filter and tracker on the once-per-sample enable gives one product per sample and makes the tracker miss replies outside its slot.
+     - medium
+     - Each clock gate is enabled by its own group's activity.
+     - run ``gating``
+   * - R10
+     - With no valid or age state in the interrogation table, every entry reads as time 0 after a core reset, and a stale entry matches again after the time base wraps.
+     - medium
+     - Valid bits, cleared by reset, by ``intg_sync`` and by age, with a modulo-2^32 age compare and a sweep.
+     - run ``reset_core``
+   * - R11
+     - Two interrogations of one station 1,000 us apart: a reply to the first at 150 nmi is binned at 213 instead of 463.
+     - medium
+     - One station's interrogations are at least 4,152 us apart; a pair that matches both entries takes the newer and is counted as ambiguous.
+     - run ``range``
+   * - R12
+     - The sizing rule can move ``LANES`` to 15 and the macro count to 19, against 18 in the requirements.
+     - medium
+     - No change: the lanes are the sizing parameter from 8 to 16, the macro count follows, and the floorplan is written by query for any ``LANES``. The rule gave 13 lanes and 17 macros.
+     - run 02
+   * - R13
+     - The interrogator cannot align ``intg_time`` with the block's time base: after ``rst_n`` alone the block's count restarts, every later entry is older than its age limit at once, and ranging stops although every handshake works.
+     - high
+     - Pin ``intg_sync`` on the interrogation interface sets the time base to zero at a stated edge and clears the table; it is asserted after every core reset.
+     - run ``reset_core``
+   * - R14
+     - Entries expired at 4,152 us, before the farthest replies reach the engine: a mode Y reply whose first pulse is at 4,140 us is dropped, and so are all Y replies in bins 1016 to 1023.
+     - medium
+     - Entries stay valid for 4,200 us; the range check on the delay is unchanged.
+     - run ``range``
+   * - R15
+     - The tracker's clock gate opened only on replies, so on a silent channel its memory timer stopped and track memory never expired.
+     - medium
+     - The tracker's clock also opens on the tick, a report take and a register write; memory expiry is counted in ticks.
+     - run ``tracker``
 
 3 Points found sound
 ====================

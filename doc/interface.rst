@@ -70,7 +70,7 @@ Port               Dir    Bits  Clock      Function
 ``test_mode``      in     1                0 in functional operation
 ``scan_en``        in     1                0 in functional operation
 ``scan_in``        in     8                scan chain inputs
-``scan_out``       out   8                 scan chain outputs, 0 while ``test_mode`` is 0
+``scan_out``       out    8                scan chain outputs, 0 while ``test_mode`` is 0
 =================  =====  ====  =========  ==========================================
 
 Every input is registered beside its pin and every output comes from a

@@ -28,24 +28,24 @@ derives.
 2.1 Unit list
 -------------
 
-The units are listed in the following table. Every unit is one module in one
-file under ``rtl/``.
+The units are listed in the following table, with L for ``LANES``. Every unit
+is one module in one file under ``rtl/``.
 
 =========================  ======  ==============================================================
 Module                     Copies  Function
 =========================  ======  ==============================================================
 ``dme_rp``                 1       top level, interconnect
-``dme_ingress``            1       pin registers of samples and events, sample spine, event skid buffer
+``dme_ingress``            1       pin registers of samples and events, sample spine, event register
 ``dme_timebase``           1       time base, tick, histogram slot phase
-``dme_tile``               LANES   one station: the seven units below
-``dme_sample_window``      LANES   channel match, 21 I/Q samples
-``dme_matched_filter``     LANES   folded 21-tap FIR, one multiply-accumulate shared by I and Q
-``dme_envelope``           LANES   magnitude of the filtered I/Q
-``dme_edge_timer``         LANES   pulse detection, peak, half-amplitude crossing to 1/64 sample
-``dme_pair_decoder``       LANES   X and Y pairs, pair queue of two
-``dme_tracker``            LANES   search, track, memory, reports
-``dme_tile_regs``          LANES   per-station settings and counters
-``dme_hist_bank``          LANES   histogram update loop, capture register, clear, one SRAM
+``dme_tile``               L       one station: the seven units below
+``dme_sample_window``      L       channel match, 21 I/Q samples
+``dme_matched_filter``     L       folded 21-tap FIR, one multiply-accumulate shared by I and Q
+``dme_envelope``           L       magnitude of the filtered I/Q
+``dme_edge_timer``         L       pulse detection, peak, half-amplitude crossing to 1/64 sample
+``dme_pair_decoder``       L       X and Y pairs, pair queue of two
+``dme_tracker``            L       search, track, memory, reports
+``dme_tile_regs``          L       per-station settings and counters
+``dme_hist_bank``          L       histogram update loop, capture register, clear, one SRAM
 ``dme_assoc``              1       arbiter, interrogation table, delay, bin, commands, counters
 ``dme_log``                1       ping-pong pages in four SRAMs, readout stream
 ``dme_report_arb``         1       round robin over the trackers onto the report stream
@@ -54,7 +54,7 @@ Module                     Copies  Function
 ``dme_clock_gate``         many    wrapper of ``sg13g2_slgcp_1``
 ``dme_sync``               many    two-stage synchronizer
 ``dme_reset_sync``         2       reset synchronizer with scan bypass
-``dme_sram_256x32``        LANES+4 wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+``dme_sram_256x32``        L + 4   wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 =========================  ======  ==============================================================
 
 2.2 Internal interfaces
@@ -187,7 +187,7 @@ for DME/TACAN. A tile came to about 8,800 cells, above the plan's 5,700,
 because the pulse list and the crossing search were built as parallel
 comparators. Stepping both over their entries brought the tile to about 6,300
 cells. The following table gives the synthesized size against ``LANES`` after
-that change (run 03 of the run record).
+that change (run 02 of the run record).
 
 =======  ========  =========  ==============================================
 LANES    Cells     Registers  Against the specification

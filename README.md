@@ -1,0 +1,87 @@
+# dme_rp: DME/TACAN reply processor
+
+`dme_rp` is the reply processor of an avionics navigation receiver. It takes the
+channelizer's tagged 12-bit I/Q samples at 160 MHz, runs a matched filter,
+pulse timing and X/Y pair decoding for each of 13 DME ground stations, matches
+every reply pair to its station's interrogation, keeps a 1,024-bin reply
+histogram per station in SRAM, tracks range and rate, and logs every reply for
+the position solver. It is built flat in IHP SG13G2, in two revisions from one
+RTL tree: DME (`dme_rp`) and DME/TACAN (`dme_rp_tacan`), with one outline and
+identical pins.
+
+![Placed layout, run 05](doc/layout.png)
+
+The picture shows the placed design of run 05: the 17 SRAM macros in two
+columns at the west and east edges with the capture registers in their
+channels, the station tiles beside them, and the association engine and
+spine in the middle.
+
+## Status
+
+The figures below come from commit `a252a9c` and the runs named in the table (`runs/`).
+The design is **not signed off**: it is placed, and has not yet had its clock
+tree, routing or a full `signoff` run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, setup | 160 MHz, slack >= 0 | -0.20 ns at placement, ideal clocks (a recovery path); +0.27 ns on clk paths | 05 |
+| Hold, slow and fast | slack >= 0 | +0.002 ns at placement, slow, ideal clocks; fast not run | 05 |
+| Register clock | 40 MHz | met at placement | 05 |
+| Synthesized size | about 100,000 cells (DME) | 100,815 cells, 25,690 registers | 05 |
+| SRAM macros | `LANES` + 4 | 17 | 05 |
+| Utilization, cells over core less macros | 59% | 57.5% | 05 |
+| Outline | near 4:3, under 7 mm² | core 2,633.8 x 1,988.3 um (0.755), 5.11 mm² | 05 |
+| Scan | 8 chains | 8 chains of 3,211 or 3,212 flops | 05 |
+| Association rate | at most 2.0 cycles a pair | 1.455 | bench |
+| Sample-to-pair latency | at most 64 cycles | 40 cycles | bench |
+| Static IR drop | 3% per rail | not run | |
+| DRC, LVS | clean | not run | |
+
+Closed: the specification and reference model, the full RTL of the DME
+revision, the self-checking testbench (nine runs pass), the constraints of
+both modes, synthesis, the floorplan, power grid, scan insertion and
+placement, the early sign-off on the placed DEF, and equivalence of the placed
+netlist with the RTL.
+
+Open, each listed in `signoff/pending` or below:
+
+- Placed setup slack is -0.20 ns, on the recovery of one lane's bank registers
+  from its regional reset; the clock tree and its repair come next.
+- The testbench's nine runs take about 80 s together in Verilator, against an
+  aim of 40 s (run 03 in `runs/`).
+- The DME/TACAN logic (burst recognition and the bearing correlator) is not
+  written yet; its ports, record format and register addresses are reserved.
+- Clock tree, routing, GDS, power, IR drop, DRC, LVS and the full sign-off
+  run; RTL freeze has not been declared and the outline is not fixed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; revision packages set `LANES` and the revision |
+| `tb/` | self-checking top-level testbench and its test plan |
+| `model/` | bit-accurate reference model and the case generator |
+| `tests/cases/` | cases written by the generator |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | layout stages (floorplan, scan, power grid, placement), pin list, checks |
+| `tools/` | synthesis script, equivalence job and the make include of the tools; see `tools/README.rst` |
+| `signoff/` | sign-off configurations, locked limits and the open items |
+| `designs/` | design descriptions of both revisions |
+| `doc/` | specification (`plan.rst`, `interface.rst`) and design review |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Building and testing
+
+The project needs the installed sign-off command `signoff` (run `signoff help`)
+and the synthesis, layout, simulation and equivalence tools that
+`tools/README.rst` lists, with the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds
+every result and can be a link to a cache folder.
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: function checks with mutants, the flow to placement, equivalence, early sign-off, floorplan and slack checks |
+| `make place` | synthesis and the flow through placement |
+| `make check` | floorplan and scan targets on the placed design |
+| `make equiv` | placed netlist against the RTL |
+| `make early` | early sign-off on the placed DEF |
+| `signoff run signoff/dme_rp.toml --only design,bench` | the testbench on the RTL |
