@@ -139,12 +139,19 @@ synchronizers are bypassed.
 3.4 Clock gates
 ---------------
 
-Every clock gate is a ``dme_clock_gate`` and is enabled by its own unit's
-activity. The sample window is clocked once per taken sample, the filter during
-its busy cycles in each slot, the edge timer and envelope while a filter output
-is in flight, the pair decoder on each timed pulse, and the tracker on a reply,
-a tick, a report take and a register write. The tracker's tick enable keeps its
-memory timer running on a silent channel.
+Every clock gate is a ``dme_clock_gate`` and is enabled by the activity of the
+registers behind it. The kit has no flop with a load enable, so a register
+that must hold costs an and-or-invert cell and an inverter a bit, while a gate
+holds a whole group for one cell. The design therefore gates each group of
+registers that holds together: the sample window on a taken sample and while
+the filter turns its far half, the filter during its busy cycles, the envelope
+and edge timer while a filter output or a crossing search is in flight, the
+pair decoder on a timed pulse or a take, the tracker on a reply, a tick, a
+report take or a register write, the table rows of the engine on their own
+writes, and the bank's stages on their own commands. The tracker's tick
+enable keeps its memory timer running on a silent channel. The design has
+about 400 gates. One gate a unit was tried and would have cost 30,000 cells
+(run 03 of the run record).
 
 4 Pipeline
 ==========
