@@ -558,6 +558,8 @@ def case_range():
     b.station(3, 20, 0)
     b.station(4, 25, 1)
     b.station(5, 29, 0)
+    for s, channel in zip(range(6, LANES), (2, 9, 14, 17, 22, 27, 31)):
+        b.station(s, channel, 0)
     sc.action(0, "ready", rpt="always", log="always")
     sc.setup += [(REG_LOG_FLUSH, 1), (REG_TICK_PERIOD, 2000)]
     now = 2000
@@ -591,11 +593,28 @@ def case_range():
     traffic_end = now + 220 * US
     sc.end = traffic_end + 10000
     model = settle(sc)
-    finish(b, traffic_end + 3 * 2000, range(6),
-           hist=[(0, range(0, 256, 3)), (5, range(8, 22)), (1, [254, 255]), (2, range(40, 60))])
+    stop_at = traffic_end + 3 * 2000
+    b.write(stop_at, REG_TICK_PERIOD, 0xFFFFF)
+    end_reads(b, [], hist=[(0, range(0, 256, 3)), (5, range(8, 22)), (1, [254, 255]),
+                           (2, range(40, 60))], globals_too=False)
+
+    # Every lane, from the end of the ticks.  Its increments fall in words 1
+    # and 2, which the histogram reads above leave alone.
+    far_end = lane_sequence(b, stop_at + 500)
+    sc.end = far_end + 20000
+    model = settle(sc)
+    words = {}
+    for station, epoch, record, _ in model.logs:
+        if epoch == 0 and (record >> 26) & 1:
+            words.setdefault(station, set()).add(((record >> 35) & 0x1FFFFF) // BIN_UNITS // 4)
+    flush_at = far_end + 2000
+    b.write(flush_at, REG_TICK_PERIOD, 1000)
+    finish(b, flush_at + 2500, range(LANES), hist=[(s, sorted(words[s])) for s in sorted(words)])
     b.access(b.reg_time, "check_matched", missing=0)
     sc.end = b.reg_time + TAIL
     model = settle(sc)
+    if any(c["pairs"] != 2 for c in model.tile_counters[6:]):
+        raise SystemExit("range: a lane decodes other pairs than its two replies")
     return sc, model, False
 
 
@@ -803,6 +822,79 @@ def case_tracker():
     sc.end = b.reg_time + TAIL
     model = settle(sc)
     return sc, model, False
+
+
+def lane_sequence(b, t0):
+    """Every lane through a resync, the interrogation table slots, pulse list
+    ages and a histogram clear, from cycle t0 with no ticks running.
+    Returns the cycle after the last pulse."""
+    sc = b.sc
+    stations = range(LANES)
+
+    def pulse(station, units):
+        b.sc.add_pulse(units - LEAD_UNITS, b.stations[station][0], 1200, 0)
+
+    # Three events a station on a fresh base.  The third replaces the first,
+    # and a reply within range of the second and third takes the third
+    # (ambiguous).
+    sc.action(t0, "sync")
+    intg = [50, 100, 200]
+    for s in stations:
+        for k, intg_time in enumerate(intg):
+            b.event(t0 + 400 + 12 * s + 4 * k, s, intg_time)
+    last_pair = 0
+    for s in stations:
+        first = b.reply(s, intg[2], (20 + s) * UNITS_US + 53 * s, amplitude=1100, phase=0.5 * s,
+                        base=t0)
+        last_pair = max(last_pair, first + LEAD_UNITS + SPACING[b.stations[s][1]])
+
+    # Resync.  The entries on the old base are gone, so a later reply that
+    # both would match is unmatched.
+    sync_at = t0 + 20000
+    if 2 * sync_at < last_pair + 3000:
+        raise SystemExit("%s: resync before the last lookup" % sc.name)
+    sc.action(sync_at, "sync")
+
+    # Pulse list entries past their age, at 0, 17,000 and 16,384 + S units.
+    # A stale entry would pair with the last pulse, because the ages are
+    # held modulo 16,384 units.
+    list_start = 2 * sync_at + 1200
+    resync_end = 0
+    for s in stations:
+        spacing = SPACING[b.stations[s][1]]
+        for offset in (0, 17000, 16384 + spacing):
+            pulse(s, list_start + offset)
+        first = b.reply(s, intg[2], (45 + s) * UNITS_US + 29 * s, amplitude=1100,
+                        phase=0.3 * s, base=sync_at)
+        if first + LEAD_UNITS - (list_start + 16384 + spacing) < 4400:
+            raise SystemExit("%s: reply of station %d too close to the pulse list test" % (sc.name, s))
+        resync_end = max(resync_end, first + LEAD_UNITS + spacing)
+
+    # Two pulses 65,536 + S units apart.  Their distance is beyond the 16-bit
+    # pulse distance, so they must not pair.
+    far_start = resync_end + 6400
+    for s in stations:
+        spacing = SPACING[b.stations[s][1]]
+        pulse(s, far_start + 40 * s)
+        pulse(s, far_start + 40 * s + 65536 + spacing)
+    far_end = (far_start + 65536 + SPACING[1] + 40 * LANES) // 2
+
+    # Histogram clears on every station, and the edges of the register map,
+    # in the quiet gap between those pulses
+    b.reg_time = far_start // 2 + 1000
+    for s in stations:
+        b.write(0, tile_address(s, TILE_COMMAND), 1)
+    edges = [0x01C, 0x044, 0x0FC, REG_TILE_BASE + 0x38, REG_TILE_BASE + 0x3C,
+             tile_address(LANES - 1, TILE_CONFIG), tile_address(LANES - 1, 0x3C),
+             tile_address(LANES, TILE_CONFIG), tile_address(LANES, TILE_PULSES), 0x7FC,
+             0xBFC, REG_BEARING_BASE, 0xFFC]
+    for addr in edges:
+        b.read(0, addr)
+    b.write(0, REG_HIST_STATION, LANES)
+    b.read(0, REG_HIST_BASE)
+    if b.reg_time > far_end - 2000:
+        raise SystemExit("%s: register accesses reach the far pulse" % sc.name)
+    return far_end
 
 
 CASES = [case_workload, case_ready, case_reset_core, case_reset_reg, case_range, case_gating,
