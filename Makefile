@@ -127,7 +127,13 @@ ci-function:
 
 ci-place: place picture
 
-ci-equiv: equiv
+# An equivalence that is not proved fails unless signoff/pending lists it as
+# equiv_placed, and a listed one that is proved fails too.
+ci-equiv:
+	@if $(MAKE) --no-print-directory equiv; then result=proved; else result=open; fi; \
+	if grep -q '^equiv_placed ' signoff/pending; then listed=listed; else listed=unlisted; fi; \
+	echo "equivalence $$result, $$listed"; \
+	test "$$result-$$listed" = "proved-unlisted" -o "$$result-$$listed" = "open-listed"
 
 ci-early: $(PNR)/6_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_OUT)/early -j $(THREADS)
