@@ -15,6 +15,7 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 03   one clock gate per unit       synthesis       \-        \-         \-       \-        \-     130,618 cells
 04   first placement, 13 lanes     placement       -2.63     -61        -0.10    \-        \-     2.50 mm² at 68.0%
 05   regional resets, sizing       placement       -0.20     -2.90      +0.002   \-        \-     2.46 mm² at 57.5%
+06   arbiter read, clean checkout  placement       +0.022    0          +0.001   \-        \-     2.46 mm² at 57.5%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks. No run

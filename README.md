@@ -9,46 +9,51 @@ the position solver. It is built flat in IHP SG13G2, in two revisions from one
 RTL tree: DME (`dme_rp`) and DME/TACAN (`dme_rp_tacan`), with one outline and
 identical pins.
 
-![Placed layout, run 05](doc/layout.png)
+![Placed layout, run 06](doc/layout.png)
 
-The picture shows the placed design of run 05: the 17 SRAM macros in two
+The picture shows the placed design of run 06: the 17 SRAM macros in two
 columns at the west and east edges with the capture registers in their
 channels, the station tiles beside them, and the association engine and
 spine in the middle.
 
 ## Status
 
-The figures below come from commit `a252a9c` and the runs named in the table (`runs/`).
+The figures below come from commit `c25d990` and the runs named in the table (`runs/`).
 The design is **not signed off**: it is placed, and has not yet had its clock
 tree, routing or a full `signoff` run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 160 MHz, slack >= 0 | -0.20 ns at placement, ideal clocks (a recovery path); +0.27 ns on clk paths | 05 |
-| Hold, slow and fast | slack >= 0 | +0.002 ns at placement, slow, ideal clocks; fast not run | 05 |
-| Register clock | 40 MHz | met at placement | 05 |
-| Synthesized size | about 100,000 cells (DME) | 100,815 cells, 25,690 registers | 05 |
-| SRAM macros | `LANES` + 4 | 17 | 05 |
-| Utilization, cells over core less macros | 59% | 57.5% | 05 |
-| Outline | near 4:3, under 7 mm² | core 2,633.8 x 1,988.3 um (0.755), 5.11 mm² | 05 |
-| Scan | 8 chains | 8 chains of 3,211 or 3,212 flops | 05 |
-| Association rate | at most 2.0 cycles a pair | 1.455 | bench |
-| Sample-to-pair latency | at most 64 cycles | 40 cycles | bench |
+| Core clock, slow corner, setup | 160 MHz, slack >= 0 | +0.022 ns at placement, ideal clocks | 06 |
+| Hold, slow and fast | slack >= 0 | +0.001 ns at placement, slow, ideal clocks; fast not run | 06 |
+| Register clock | 40 MHz | met at placement | 06 |
+| Synthesized size | about 100,000 cells (DME) | 100,837 cells, 25,690 registers | 06 |
+| SRAM macros | `LANES` + 4 | 17 | 06 |
+| Utilization, cells over core less macros | 59% | 57.5% | 06 |
+| Outline | near 4:3, under 7 mm² | core 2,634.2 x 1,988.3 um (0.755), 5.11 mm² | 06 |
+| Scan | 8 chains | 8 chains of 3,211 or 3,212 flops | 06 |
+| Equivalence, placed netlist against RTL | proved | proved | 06 |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30; control passes | 06 |
+| Association rate | at most 2.0 cycles a pair | 1.455 | 06, testbench |
+| Sample-to-pair latency | at most 64 cycles | 40 cycles | testbench |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
 Closed: the specification and reference model, the full RTL of the DME
-revision, the self-checking testbench (nine runs pass), the constraints of
-both modes, synthesis, the floorplan, power grid, scan insertion and
-placement, the early sign-off on the placed DEF, and equivalence of the placed
-netlist with the RTL.
+revision, the self-checking testbench (nine runs pass, mutants pass), the
+constraints of both modes, synthesis, the floorplan, power grid, scan
+insertion and placement with slack met at the slow corner, the early
+sign-off on the placed DEF, and equivalence of the placed netlist with the
+RTL. `make ci` passes from a clean checkout in about 22 minutes (run 06).
 
-Open, each listed in `signoff/pending` or below:
+Open (`signoff/pending` has no row, because no check that CI runs fails):
 
-- Placed setup slack is -0.20 ns, on the recovery of one lane's bank registers
-  from its regional reset; the clock tree and its repair come next.
-- The testbench's nine runs take about 80 s together in Verilator, against an
-  aim of 40 s (run 03 in `runs/`).
+- The testbench's nine runs take about 85 s together in Verilator, against an
+  aim of 40 s (run 03 in `runs/`). Gate simulation and mutants repeat them, so
+  they are slow.
+- Four surviving mutants change nothing seen at the ports, and one more
+  (a pair decoder's queue state in one lane) is not yet explained; the test
+  plan lists them.
 - The DME/TACAN logic (burst recognition and the bearing correlator) is not
   written yet; its ports, record format and register addresses are reserved.
 - Clock tree, routing, GDS, power, IR drop, DRC, LVS and the full sign-off
