@@ -249,6 +249,23 @@ outline. The core is therefore the macro area plus the placed cell area over
 first synthesis's cell area plus 10%, and the outline is fixed from the
 measured placed area at base RTL freeze.
 
+Until then the core follows the synthesized area and the growth to placement
+measured at 13 lanes: the scan swap adds about 19% and placement repair about
+7%, so the floorplan takes the synthesized area plus 28%. The resulting
+outline is listed in the following table (run 06 of the run record).
+
+=================================  =======================================
+Figure                             Value
+=================================  =======================================
+Synthesized standard-cell area     1.97 mm²
+Placed standard-cell area          2.46 mm²
+Macro area, 17 macros              0.84 mm²
+Core area                          5.11 mm²
+Die                                2,634.2 x 1,988.3 um, 5.24 mm²
+Height over width                  0.755 (4:3 is 0.75)
+Utilization                        57.5%
+=================================  =======================================
+
 7.2 Macros
 ----------
 

@@ -30,7 +30,7 @@ tree, routing or a full `signoff` run.
 | Synthesized size | about 100,000 cells (DME) | 100,837 cells, 25,690 registers | 06 |
 | SRAM macros | `LANES` + 4 | 17 | 06 |
 | Utilization, cells over core less macros | 59% | 57.5% | 06 |
-| Outline | near 4:3, under 7 mm² | core 2,634.2 x 1,988.3 um (0.755), 5.11 mm² | 06 |
+| Outline | near 4:3, under 7 mm² | die 2,634.2 x 1,988.3 um (0.755), 5.24 mm²; core 5.11 mm² | 06 |
 | Scan | 8 chains | 8 chains of 3,211 or 3,212 flops | 06 |
 | Equivalence, placed netlist against RTL | proved | proved | 06 |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30; control passes | 06 |
