@@ -277,8 +277,10 @@ placed R0 or MX, never rotated, because their Metal4 supply pins must stay
 vertical under the Metal5 straps. Each macro's signal pins lie on one long
 edge, on Metal2. Macros are paired with their pin edges facing an 80 um
 channel, which holds only the capture registers, the hold cells of the SRAM
-inputs and the tie cells. Each column holds, from south to north, one log page
-and seven banks in five channels, 1,469 um in all.
+inputs and the tie cells. At 13 lanes the west column holds, from south to
+north, one log page and banks 0 to 6 in five channels (1,469 um), and the east
+column one log page and banks 7 to 12, whose top bank has a channel of its
+own.
 
 7.3 Regions
 -----------
@@ -288,8 +290,8 @@ The regions are listed in the following table.
 ====================  ===============================================  ==============================================================
 Region                Place                                            Contents
 ====================  ===============================================  ==============================================================
-Macro columns         west and east core edges, 417 um wide            log pages, banks 0 to 6 (west) and 7 to 13 (east), capture registers
-Tile stripes          beside the columns, seven a side                 one tile each, at its bank's channel mouth
+Macro columns         west and east core edges, 417 um wide            log pages, banks 0 to 6 (west) and 7 to 12 (east), capture registers
+Tile stripes          beside the columns, as many as the banks         one tile each, at its bank's channel mouth
 Spine, south          middle, south edge                               ingress, log readout, report arbiter, correlator space
 Spine, middle         middle                                           association engine, interrogation table
 Spine, north          middle, north edge                               register port, global registers, reset synchronizers
