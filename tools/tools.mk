@@ -15,3 +15,7 @@ PNR_COMMAND = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) 
 
 # Pictures and the open tools' reading of a DEF
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# The tree builder spends skew on timing unless it is bounded, which moves
+# port registers off the mean arrival; a bound of 0 spends none
+export CTS_TOOL_ARGS = -max_skew 0
