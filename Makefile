@@ -10,6 +10,7 @@ include tools/tools.mk
 BUILD   ?= build/$(DESIGN)
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 PNR     := $(BUILD)/pnr
+FINAL   := $(BUILD)/final
 STAMPS  := $(BUILD)/stamps
 
 DESIGN_JSON := designs/$(DESIGN).json
@@ -18,8 +19,11 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 export DESIGN_FILES  := $(RTL_FILES)
 export SYNTH_SDC     := $(FUNC_SDC)
 export SYNTH_NETLIST := $(NETLIST)
+export FINAL_DIR     := $(FINAL)
 
-.PHONY: all synth floorplan place picture check early clean FORCE
+PYTHON_EXE ?= python3
+
+.PHONY: all synth floorplan place cts global_route route eco clock_report gds picture check early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -74,8 +78,47 @@ $(eval $(call stage,4_global_place,flow/global_place.tcl,$(PNR)/3_pdn.odb))
 $(eval $(call stage,5_stitch,flow/scan_stitch.tcl,$(PNR)/4_global_place.odb))
 $(eval $(call stage,6_place,flow/place.tcl,$(PNR)/5_stitch.odb))
 
+$(eval $(call stage,7_cts,flow/cts.tcl,$(PNR)/6_place.odb,flow/corners.tcl))
+$(eval $(call stage,8_global_route,flow/global_route.tcl,$(PNR)/7_cts.odb,flow/corners.tcl))
+$(eval $(call stage,9_route,flow/route.tcl,$(PNR)/8_global_route.odb,flow/corners.tcl))
+$(eval $(call stage,10_eco,flow/eco.tcl,$(PNR)/9_route.odb,flow/corners.tcl $(PNR)/8_global_route.guide))
+
 floorplan: $(PNR)/3_pdn.odb
 place: $(PNR)/6_place.odb
+cts: $(PNR)/7_cts.odb
+global_route: $(PNR)/8_global_route.odb
+route: $(PNR)/9_route.odb
+eco: $(PNR)/10_eco.odb
+
+# The global routing guides, and the routed DEF and netlist that sign-off
+# reads, which the routing stage writes and the ECO stage writes again
+$(PNR)/8_global_route.guide: $(PNR)/8_global_route.odb
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(PNR)/10_eco.odb
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+# Skew, insertion delay and SRAM clock lead at the slow corner, and clock slew
+# at the typical corner, where its limit applies
+CLOCK_REPORTS = $(PNR)/7_cts_clock_slow.rpt $(PNR)/7_cts_clock_typ.rpt
+
+clock_report: $(CLOCK_REPORTS)
+
+$(PNR)/7_cts_clock_%.rpt: $(PNR)/7_cts.odb flow/clock_report.tcl flow/corners.tcl
+	STAGE_IN=$< STAGE_OUT=$@ REPORT_CORNER=$* $(call PNR_COMMAND,flow/clock_report.tcl,$(PNR)/7_cts_clock_$*.log) > /dev/null
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+gds: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	STAGE_IN=$< STAGE_OUT=$@ $(call PICTURE_COMMAND,flow/picture.tcl,$(FINAL)/picture.log) > /dev/null
 
 # The placed DEF, netlist and report are written by the placement stage
 $(PNR)/6_place.def $(PNR)/6_place.v $(PNR)/6_place.rpt: $(PNR)/6_place.odb
@@ -96,7 +139,7 @@ early: $(PNR)/6_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
 clean:
-	rm -rf $(BUILD)/synth $(PNR) $(STAMPS)
+	rm -rf $(BUILD)/synth $(PNR) $(FINAL) $(STAMPS)
 
 include tools/equiv.mk
 

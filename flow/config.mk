@@ -19,6 +19,12 @@ export SRAM_LEF               := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32
 export SRAM_SLOW_LIB          := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 export SRAM_MASTER            := RM_IHPSG13_1P_256x32_c2_bm_bist
 export RC_FILE                := $(PLATFORM_DIR)/setRC.tcl
+
+# Hold corner and the typical corner of the clock slew limit
+export FAST_LIB               := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIB          := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+export TYP_LIB                := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIB           := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 export SIGNOFF_SDC_DIR        := /opt/signoff
 
 export FUNC_SDC               := constraints/func.sdc
@@ -76,3 +82,42 @@ export PLACE_DENSITY          := 0.65
 export PLACE_SEED             := 1
 export DONT_USE_CELLS         := sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_antennanp \
                                  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree, so no cluster is larger
+export CTS_CLUSTER_SIZE       := 8
+export CTS_BUFFER             := sg13g2_buf_8
+export CLOCK_TRIM_CELLS       := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+# Each SRAM clock pin leads its bank's registers by this much, within the
+# tolerance, so that the read data reach their capture registers in time
+export SRAM_CLOCK_ADVANCE     := 0.7
+export SRAM_ADVANCE_TOLERANCE := 0.1
+export HOLD_SLACK_MARGIN      := 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export ROUTE_MIN_LAYER        := Metal1
+export ROUTE_MAX_LAYER        := Metal5
+export LAYER_ADJUST_METAL2    := 0.35
+export LAYER_ADJUST_METAL3    := 0.2
+export LAYER_ADJUST_UPPER     := 0.05
+export RCX_RULES              := $(PLATFORM_DIR)/rcx_patterns.rules
+export ROUTE_TIME_LIMIT       := 4500
+export ANTENNA_CELL           := sg13g2_antennanp
+export ANTENNA_MARGIN         := 30
+export ECO_HOLD_MARGIN        := 0.03
+# Plain fill only, because decap cells break the Metal1 spacing rule M1.b
+export FILL_CELLS             := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+export KLAYOUT_TECH           := $(PLATFORM_DIR)/sg13g2.lyt
+export CELL_GDS               := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                                 $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds

@@ -1,0 +1,211 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : clock trees, SRAM clock advance and timing repair
+# ------------------------------------------------------------------------------
+
+source flow/corners.tcl
+load_corners $::env(STAGE_IN)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------------------
+# Slew and load
+# ------------------------------------------------------------------------------
+
+# Repaired ahead of the tree: behind it, this repair moved the arrivals of
+# whole gated branches by up to 1 ns, even with the tree's own cells kept
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder balances a macro clock pin against the registers, so the
+# SRAMs are taken off the clock here and joined to their own earlier branch
+# once the trees stand.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend srams $inst }
+}
+foreach sram $srams { [$sram findITerm A_CLK] disconnect }
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Both clocks enter at the north edge. No skew is spent on purpose, so that
+# port registers stay near the mean arrival that the port budgets count from.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock advance
+# ------------------------------------------------------------------------------
+
+# Free-running tree nets above a register, from the lowest up to the root,
+# each with the arrival at its driver. Nets below a clock gate are dropped,
+# because the SRAM clock must never stop.
+proc free_branches {register} {
+  set branches {}
+  set iterm [$register findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend branches [list $net $inst [$driver getMTerm]]
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL"} {
+      set branches {}
+    } else {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} break
+  }
+  lmap branch $branches {
+    lassign $branch net inst mterm
+    list $net [clock_arrival [get_pins [$inst getName]/[$mterm getName]]] $inst
+  }
+}
+
+# The SRAM clock buffer stands beside the branch driver, so that the branch
+# sees a short stub, and drives the wire to the macro. The branch is picked
+# with 0.35 ns for the buffers on the way, and delay cells ahead of the last
+# buffer make up the rest.
+set buffer_delay 0.35
+set advance      $::env(SRAM_CLOCK_ADVANCE)
+set tolerance    $::env(SRAM_ADVANCE_TOLERANCE)
+
+proc lead {sram} {
+  expr {[mean_arrival [dict get $::joined $sram]] - [clock_arrival [get_pins [$sram getName]/A_CLK]]}
+}
+
+# Takes the cell just ahead of a pin out again
+proc remove_trim {clock_pin} {
+  set output [$clock_pin getNet]
+  set cell   [[$output getFirstOutput] getInst]
+  set input  [[$cell findITerm A] getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  $clock_pin connect $input
+}
+
+# Delays an SRAM clock with the largest cells that keep its lead inside the
+# band. They go ahead of the buffer at the pin, which keeps the edge sharp.
+proc trim {sram} {
+  set name   [$sram getName]
+  set driver [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]
+  set input  [$driver findITerm A]
+  set box    [$driver getBBox]
+  set place  [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+  set cells 0
+  foreach cell $::env(CLOCK_TRIM_CELLS) {
+    while {[lead $sram] > $::advance + $::tolerance && $cells < 6} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/A] \
+        -location $place -buffer_name sram_clock_trim -net_name sram_clock_trim
+      estimate_parasitics -placement
+      if {[lead $sram] < $::advance - $::tolerance} {
+        remove_trim $input
+        estimate_parasitics -placement
+        break
+      }
+      incr cells
+    }
+  }
+  puts [format "cts: %-40s leads its %d registers by %.3f ns, %d trim cells added" \
+    $name [llength [dict get $::joined $sram]] [lead $sram] $cells]
+}
+
+set joined {}
+foreach sram $srams {
+  dict set joined $sram [joined_registers $sram]
+  set target [expr {[mean_arrival [dict get $joined $sram]] - $advance}]
+  set capture [lindex [lsort [lmap inst [dict get $joined $sram] {
+    expr {[string match *capture* [$inst getName]] ? [$inst getName] : [continue]}
+  }]] 0]
+
+  set chosen ""
+  foreach branch [free_branches [$block findInst $capture]] {
+    lassign $branch net time driver
+    if {$time eq "" || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
+    set chosen $branch
+    if {$time + $buffer_delay <= $target} break
+  }
+  lassign $chosen net time driver
+
+  # One buffer beside the branch driver takes the wire, one at the macro
+  # drives its pin
+  [$sram findITerm A_CLK] connect $net
+  foreach box [list [$driver getBBox] [[$sram findITerm A_CLK] getBBox]] {
+    insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins [get_pins [$sram getName]/A_CLK] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+  }
+}
+estimate_parasitics -placement
+foreach sram $srams { trim $sram }
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Tree held through repair
+# ------------------------------------------------------------------------------
+
+# Repair resizes, buffers and moves the cells of the tree unless they are
+# kept, which moved whole units by up to 1.5 ns and undid the SRAM leads.
+# Every clock net and its driver stay as built and where they stand, in this
+# stage and the later ones.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    [$iterm getInst] setDoNotTouch 1
+    [$iterm getInst] setPlacementStatus FIRM
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair behind the tree
+# ------------------------------------------------------------------------------
+
+# The port delays count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Registers stay beside their leaf buffers, which keeps the clock edges at
+# the registers as the tree left them
+repair_timing -setup -skip_cell_moves
+
+# Hold into the SRAMs needs a margin, and the fast corner binds
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [open $::env(PNR_DIR)/7_cts.rpt w]
+puts $report [format "cells          %d" [llength [$block getInsts]]]
+puts $report [format "setup slack    %.3f ns" [sta::worst_slack -max]]
+puts $report [format "setup tns      %.3f ns" [sta::total_negative_slack -max]]
+puts $report [format "hold slack     %.3f ns" [sta::worst_slack -min]]
+close $report
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(STAGE_OUT)
