@@ -16,7 +16,16 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 04   first placement, 13 lanes     placement       -2.63     -61        -0.10    \-        \-     2.50 mm² at 68.0%
 05   regional resets, sizing       placement       -0.20     -2.90      +0.002   \-        \-     2.46 mm² at 57.5%
 06   arbiter read, clean checkout  placement       +0.022    0          +0.001   \-        \-     2.46 mm² at 57.5%
+07   first clock tree, routing     routed          -0.871    -92.5      -0.233   3,724     0      \-
+08   skew bound, layer adjustment  ECO             -3.65     -2,182     +0.06    25        0      \-
+09   no skew, no repair at GR      global route    -3.93     -970       -0.85    15        \-     \-
+10   tree held do-not-touch        ECO             -0.181    -0.94      +0.026   7         0      3.476 mm²
+11   slew repair before the tree   ECO             +0.003    0          +0.034   12        0      3.438 mm²
+12   clock cells fixed in place    ECO             +0.017    0          +0.049   78        0      3.420 mm²
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
-Runs 01 to 03 are judged on the synthesized netlist with ideal clocks. No run
-has reached global routing, so overflow and DRC are not measured.
+Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
+to 06 at placement with ideal clocks, and runs 07 to 12 after the clock tree
+with the router's own extraction (run 09 at global route). DRC is the router's
+count of violations; area from run 10 on is the design area with the macros.
+Run 12 against sign-off reads -0.499 ns of setup (record of runs 07 to 12).

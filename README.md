@@ -19,8 +19,11 @@ spine in the middle.
 ## Status
 
 The figures below come from commit `c25d990` and the runs named in the table (`runs/`).
-The design is **not signed off**: it is placed, and has not yet had its clock
-tree, routing or a full `signoff` run.
+The design is **not signed off**. CI takes it to placement, where it meets
+timing. The clock tree, routing and ECO stages have routed the placement of
+run 05 with no router violation (run 12), but sign-off's timing and
+electrical checks still fail on that layout, and no full `signoff` run has
+been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,6 +39,11 @@ tree, routing or a full `signoff` run.
 | Mutants | 85% of 30, 70% of 20 | 26 of 30; control passes | 06 |
 | Association rate | at most 2.0 cycles a pair | 1.455 | 06, testbench |
 | Sample-to-pair latency | at most 64 cycles | 40 cycles | testbench |
+| Routed, sign-off setup, slow | slack >= 0 | -0.499 ns, 50 endpoints (`signoff --only slack`) | 12 |
+| Routed, sign-off hold, all corners | slack >= 0 | +0.008 ns | 12 |
+| Clock slew at typical | at most 150 ps | 189 ps on 8 of 25,692 pins | 12 |
+| SRAM clock lead over its bank | 0.6 to 0.8 ns | 0.609 to 0.810 ns | 12 |
+| Router violations | 0 | 0 | 12 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -56,8 +64,14 @@ Open (`signoff/pending` has no row, because no check that CI runs fails):
   plan lists them.
 - The DME/TACAN logic (burst recognition and the bearing correlator) is not
   written yet; its ports, record format and register addresses are reserved.
-- Clock tree, routing, GDS, power, IR drop, DRC, LVS and the full sign-off
-  run; RTL freeze has not been declared and the outline is not fixed.
+- On the routed layout (run 12): setup -0.499 ns at the slow corner by
+  sign-off's extraction, clock slew over 150 ps on 8 pins, 168 pins over
+  their slew limit, 22 SRAM outputs over their capacitance limit, and 171
+  ports without a buffer; global routing ends with a few overflowed edges
+  in the middle spine. The routing stages are not yet in CI.
+- Power, IR drop, DRC, LVS, equivalence of the routed netlist and the full
+  sign-off run; RTL freeze has not been declared and the outline is not
+  fixed.
 
 ## Layout of the repository
 
