@@ -52,7 +52,8 @@ revision, the self-checking testbench (nine runs pass, mutants pass), the
 constraints of both modes, synthesis, the floorplan, power grid, scan
 insertion and placement with slack met at the slow corner, the early
 sign-off on the placed DEF, and equivalence of the placed netlist with the
-RTL. `make ci` passes from a clean checkout in about 22 minutes (run 06).
+RTL. `make ci` passes from a clean checkout of commit `98167d4` in about 21
+minutes.
 
 Open (`signoff/pending` has no row, because no check that CI runs fails):
 
