@@ -60,7 +60,7 @@ Open (`signoff/pending` has no row, because no check that CI runs fails):
 - The testbench's nine runs take about 85 s together in Verilator, against an
   aim of 40 s (run 03 in `runs/`). Gate simulation and mutants repeat them, so
   they are slow.
-- Four surviving mutants change nothing seen at the ports, and one more
+- Five surviving mutants change nothing seen at the ports, and one more
   (a pair decoder's queue state in one lane) is not yet explained; the test
   plan lists them.
 - The DME/TACAN logic (burst recognition and the bearing correlator) is not
