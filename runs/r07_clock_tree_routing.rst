@@ -70,4 +70,12 @@ The router's extraction read setup about 0.5 ns better than sign-off's.
 The next round must time the ECO against sign-off's parasitics, buffer the
 SRAM outputs beyond their capture registers' pins (placement marks those nets
 do-not-touch), buffer the ports, and aim the tree's leaves at a lower slew.
-DRC, LVS, power, IR drop and equivalence of the routed netlist were not run.
+``signoff run --only drc,lvs`` on run 12's GDS passed LVS (10 of 10 items in
+33 minutes, the kit's SRAM compared as a black box)::
+
+  PASS  lvs          10 of 10 items passed, 1953 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+
+Its DRC, with the kit's extra rules, had not finished after 40 minutes and
+was stopped, so DRC is not known. Power, IR drop and equivalence of the
+routed netlist were not run.

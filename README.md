@@ -45,7 +45,8 @@ been made.
 | SRAM clock lead over its bank | 0.6 to 0.8 ns | 0.609 to 0.810 ns | 12 |
 | Router violations | 0 | 0 | 12 |
 | Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| LVS | clean | passes, 10 of 10 items | 12 |
+| DRC | clean | not finished (stopped after 40 minutes) | 12 |
 
 Closed: the specification and reference model, the full RTL of the DME
 revision, the self-checking testbench (nine runs pass, mutants pass), the
@@ -70,7 +71,7 @@ Open (`signoff/pending` has no row, because no check that CI runs fails):
   their slew limit, 22 SRAM outputs over their capacitance limit, and 171
   ports without a buffer; global routing ends with a few overflowed edges
   in the middle spine. The routing stages are not yet in CI.
-- Power, IR drop, DRC, LVS, equivalence of the routed netlist and the full
+- Power, IR drop, DRC, equivalence of the routed netlist and the full
   sign-off run; RTL freeze has not been declared and the outline is not
   fixed.
 
