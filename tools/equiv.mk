@@ -5,7 +5,7 @@
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
 EQUIV_DIR     = $(shell realpath -m $(BUILD))/equiv
-EQUIV_NETLIST = $(PNR)/6_place.v
+EQUIV_NETLIST = $(FINAL)/$(DESIGN).v
 
 .PHONY: equiv
 
