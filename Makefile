@@ -23,7 +23,8 @@ export FINAL_DIR     := $(FINAL)
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts global_route route eco clock_report gds picture check early clean FORCE
+.PHONY: all synth floorplan place cts global_route route eco clock_report gds picture check check_routed \
+        check_routed_selftest power_sources early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -135,6 +136,20 @@ $(PNR)/6_place.png: $(PNR)/6_place.def flow/picture.tcl
 check: $(PNR)/6_place.odb
 	STAGE_IN=$< $(call PNR_COMMAND,flow/check_floorplan.tcl,$(PNR)/check.log)
 
+# Supplies, wiring, macros and router violations of the routed database; the
+# self-test plants one fault of each kind and passes only if all are found
+check_routed: $(PNR)/10_eco.odb
+	STAGE_IN=$< DRC_REPORT=$(PNR)/10_eco_drc.rpt $(call PNR_COMMAND,flow/check_routed.tcl,$(PNR)/check_routed.log)
+
+check_routed_selftest: $(PNR)/10_eco.odb
+	STAGE_IN=$< DRC_REPORT=$(PNR)/10_eco_drc.rpt CHECK_FAULTS=1 \
+	  $(call PNR_COMMAND,flow/check_routed.tcl,$(PNR)/check_routed_selftest.log)
+
+# Feed points of the sign-off power and IR-drop checks, at the strap ends of
+# the final layout
+power_sources: $(FINAL)/$(DESIGN).def flow/power_sources.py
+	$(PYTHON_EXE) flow/power_sources.py $< signoff/$(DESIGN)_power.toml
+
 early: $(PNR)/6_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
@@ -142,16 +157,18 @@ clean:
 	rm -rf $(BUILD)/synth $(PNR) $(FINAL) $(STAMPS)
 
 include tools/equiv.mk
+include tools/gate.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks, the flow at full size as far as it goes, equivalence of
-# its last netlist, the early sign-off on the placed DEF, and the floorplan and
-# slack checks. Every step runs, and the last line counts them.
+# The function checks, the flow at full size through detailed routing and the
+# ECO, equivalence of the routed netlist, the early sign-off on the placed DEF,
+# the floorplan, routing and slack checks, and the gate-level scan and reset
+# checks with their self-tests. Every step runs, and the last line counts them.
 CI_OUT   = build/ci
-CI_STEPS = ci-function ci-place ci-equiv ci-early ci-floorplan ci-slack
+CI_STEPS = ci-function ci-layout ci-equiv ci-early ci-floorplan ci-routed ci-slack ci-gate
 
 .PHONY: ci $(CI_STEPS)
 
@@ -166,15 +183,15 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 
-ci-place: place picture
+ci-layout: place picture eco gds
 
 # An equivalence that is not proved fails unless signoff/pending lists it as
-# equiv_placed, and a listed one that is proved fails too.
+# equiv_routed, and a listed one that is proved fails too.
 ci-equiv:
 	@if $(MAKE) --no-print-directory equiv; then result=proved; else result=open; fi; \
-	if grep -q '^equiv_placed ' signoff/pending; then listed=listed; else listed=unlisted; fi; \
+	if grep -q '^equiv_routed ' signoff/pending; then listed=listed; else listed=unlisted; fi; \
 	echo "equivalence $$result, $$listed"; \
 	test "$$result-$$listed" = "proved-unlisted" -o "$$result-$$listed" = "open-listed"
 
@@ -183,5 +200,22 @@ ci-early: $(PNR)/6_place.def
 
 ci-floorplan: check
 
-ci-slack: $(PNR)/6_place.rpt
-	python3 flow/check_slack.py $< signoff/pending
+ci-routed: check_routed check_routed_selftest
+
+ci-slack: $(PNR)/6_place.rpt $(PNR)/10_eco.odb
+	python3 flow/check_slack.py $(PNR)/6_place.rpt signoff/pending placed
+	python3 flow/check_slack.py $(PNR)/10_eco.rpt signoff/pending routed
+
+ci-gate: $(FINAL)/$(DESIGN).v
+	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every result from the sources to GDS, the own checks, then the whole
+# sign-off run. Its verdict is the last line; an open item keeps it at OPEN.
+signoff: eco gds picture power_sources
+	$(MAKE) --no-print-directory check check_routed check_routed_selftest equiv
+	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)

@@ -1,16 +1,21 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# check_slack.py : placed slack against the open items
+# check_slack.py : stage slack against the open items
 # ------------------------------------------------------------------------------
-"""Fails on negative placed slack that signoff/pending does not list, and on
-a listed slack item that no longer fails."""
+"""Fails on negative slack of a stage that signoff/pending does not list, and
+on a listed slack item that no longer fails.
+
+    check_slack.py REPORT PENDING [STAGE]
+
+STAGE (placed or routed, default placed) names the open items, such as
+placed_setup_slack."""
 
 import re
 import sys
 
 ITEMS = {
-    "setup slack": "placed_setup_slack",
-    "hold slack": "placed_hold_slack",
+    "setup slack": "setup_slack",
+    "hold slack": "hold_slack",
 }
 
 
@@ -38,12 +43,14 @@ def read_pending(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_slack.py PLACED_REPORT PENDING")
+    if len(sys.argv) not in (3, 4):
+        sys.exit(__doc__)
+    stage = sys.argv[3] if len(sys.argv) == 4 else "placed"
     figures = read_report(sys.argv[1])
     listed = read_pending(sys.argv[2])
     failures = 0
-    for name, key in ITEMS.items():
+    for name, item in ITEMS.items():
+        key = f"{stage}_{item}"
         slack = figures[name]
         if slack < 0 and key not in listed:
             print(f"FAIL  {name} {slack:.3f} ns is negative and {key} is not listed as open")

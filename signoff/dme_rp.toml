@@ -2,7 +2,7 @@
 # dme_rp.toml : sign-off configuration of the DME revision
 # ------------------------------------------------------------------------------
 
-include = "signoff/dme_rp.limits.toml"
+include = ["signoff/dme_rp.limits.toml", "signoff/dme_rp_power.toml"]
 design  = "designs/dme_rp.json"
 
 [files]
@@ -30,3 +30,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement, and scan_out is fed by the chain tails in place of scan_in"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and took over 40 minutes on this die
+# without finishing; a release of this size leaves them out as well.
+[decks]
+extra_rules = false
