@@ -39,3 +39,44 @@ reason = "the chains are stitched after placement, and scan_out is fed by the ch
 # without finishing; a release of this size leaves them out as well.
 [decks]
 extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from reg_clk flops to clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+          "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-addressed, and no register field lies above bit 19"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.acknowledge"]
+reason = "four-phase request and acknowledge of the register port, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+reason = "request bundle, held from the request's rise to the acknowledge and taken in clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_hold"]
+reason = "read data, held under the acknowledge and taken in reg_clk under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through the core and register port reset synchronizers"
