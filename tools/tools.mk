@@ -19,3 +19,6 @@ PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -thr
 # The tree builder spends skew on timing unless it is bounded, which moves
 # port registers off the mean arrival; a bound of 0 spends none
 export CTS_TOOL_ARGS = -max_skew 0
+
+# Router commands that the layout stages call through hooks
+export PNR_HOOKS = tools/pnr_hooks.tcl

@@ -1,0 +1,31 @@
+# ------------------------------------------------------------------------------
+# pnr_hooks.tcl : router commands beyond OpenROAD's, for the layout stages
+# ------------------------------------------------------------------------------
+
+# Sourced by flow/load.tcl and flow/corners.tcl. Each procedure stands for one
+# step that OpenROAD has no command for.
+
+# ------------------------------------------------------------------------------
+# Timing as sign-off reads it
+# ------------------------------------------------------------------------------
+
+# After the constraints: the stages time late data with the coupling and
+# stacking that sign-off's reading adds, so that repair aims at it. Run 13's
+# ECO read +0.03 ns on extracted wires where sign-off read -0.32 ns, on a
+# net whose neighbours slowed its edge by over 1 ns.
+proc hook_constraints {} {
+  set_signoff_aim
+}
+
+# ------------------------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------------------------
+
+# Setup, hold, slew and load on extracted wires, in rounds that route and
+# extract again and are undone where they lose
+proc hook_routed_repair {hold_margin route_args} {
+  repair_routed_timing \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args   $route_args
+}
