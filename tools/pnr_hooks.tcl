@@ -2,7 +2,7 @@
 # pnr_hooks.tcl : router commands beyond OpenROAD's, for the layout stages
 # ------------------------------------------------------------------------------
 
-# Sourced by flow/load.tcl and flow/corners.tcl. Each procedure stands for one
+# Sourced by the layout stages that call them. Each procedure stands for one
 # step that OpenROAD has no command for.
 
 # ------------------------------------------------------------------------------
