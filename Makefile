@@ -23,7 +23,7 @@ export FINAL_DIR     := $(FINAL)
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts global_route route eco clock_report gds picture check check_routed \
+.PHONY: all synth floorplan place cts global_route route eco clock_report gds picture check check_selftest check_routed \
         check_routed_selftest power_sources early signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -77,12 +77,12 @@ $(eval $(call stage,2_scan,flow/scan_swap.tcl,$(PNR)/1_floorplan.odb))
 $(eval $(call stage,3_pdn,flow/pdn.tcl,$(PNR)/2_scan.odb))
 $(eval $(call stage,4_global_place,flow/global_place.tcl,$(PNR)/3_pdn.odb))
 $(eval $(call stage,5_stitch,flow/scan_stitch.tcl,$(PNR)/4_global_place.odb))
-$(eval $(call stage,6_place,flow/place.tcl,$(PNR)/5_stitch.odb))
+$(eval $(call stage,6_place,flow/place.tcl,$(PNR)/5_stitch.odb,flow/repair.tcl))
 
-$(eval $(call stage,7_cts,flow/cts.tcl,$(PNR)/6_place.odb,flow/corners.tcl))
+$(eval $(call stage,7_cts,flow/cts.tcl,$(PNR)/6_place.odb,flow/corners.tcl flow/repair.tcl))
 $(eval $(call stage,8_global_route,flow/global_route.tcl,$(PNR)/7_cts.odb,flow/corners.tcl))
 $(eval $(call stage,9_route,flow/route.tcl,$(PNR)/8_global_route.odb,flow/corners.tcl))
-$(eval $(call stage,10_eco,flow/eco.tcl,$(PNR)/9_route.odb,flow/corners.tcl $(PNR)/8_global_route.guide))
+$(eval $(call stage,10_eco,flow/eco.tcl,$(PNR)/9_route.odb,flow/corners.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
 
 floorplan: $(PNR)/3_pdn.odb
 place: $(PNR)/6_place.odb
@@ -135,6 +135,16 @@ $(PNR)/6_place.png: $(PNR)/6_place.def flow/picture.tcl
 
 check: $(PNR)/6_place.odb
 	STAGE_IN=$< $(call PNR_COMMAND,flow/check_floorplan.tcl,$(PNR)/check.log)
+
+# The floorplan check's self-test: with a utilization target ten points
+# below the layout's, the check must fail, and on utilization
+check_selftest: $(PNR)/6_place.odb
+	@if STAGE_IN=$< CORE_UTILIZATION=$$(($(CORE_UTILIZATION) - 10)) \
+	  $(call PNR_COMMAND,flow/check_floorplan.tcl,$(PNR)/check_selftest.log) > /dev/null; then \
+	  echo "check_selftest: the floorplan check passed a utilization target 10 points off"; exit 1; \
+	elif grep -q "utilization .* is more than" $(PNR)/check_selftest.log; then \
+	  echo "check_selftest: the utilization target 10 points off failed the check, as it must"; \
+	else echo "check_selftest: the check stopped without a utilization failure"; exit 1; fi
 
 # Supplies, wiring, macros and router violations of the routed database; the
 # self-test plants one fault of each kind and passes only if all are found
@@ -198,7 +208,7 @@ ci-equiv:
 ci-early: $(PNR)/6_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(CI_OUT)/early -j $(THREADS)
 
-ci-floorplan: check
+ci-floorplan: check check_selftest
 
 ci-routed: check_routed check_routed_selftest
 
@@ -216,6 +226,6 @@ ci-gate: $(FINAL)/$(DESIGN).v
 # Every result from the sources to GDS, the own checks, then the whole
 # sign-off run. Its verdict is the last line; an open item keeps it at OPEN.
 signoff: eco gds picture power_sources
-	$(MAKE) --no-print-directory check check_routed check_routed_selftest equiv
+	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest equiv
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)

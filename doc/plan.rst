@@ -249,22 +249,32 @@ outline. The core is therefore the macro area plus the placed cell area over
 first synthesis's cell area plus 10%, and the outline is fixed from the
 measured placed area at base RTL freeze.
 
-Until then the core follows the synthesized area and the growth to placement
-measured at 13 lanes: the scan swap adds about 19% and placement repair about
-7%, so the floorplan takes the synthesized area plus 28%. The resulting
-outline is listed in the following table (run 06 of the run record).
+The outline was fixed at RTL freeze from run 13, whose placement measured
+2,456,008 um² of standard cells. With the macros' 841,304 um² this gives a
+core of 5.004 mm² at 59%, which is snapped to the site and row grid at a
+height over width of 0.75. The frozen outline is listed in the following
+table, with run 14's placement on it.
 
 =================================  =======================================
 Figure                             Value
 =================================  =======================================
-Synthesized standard-cell area     1.97 mm²
-Placed standard-cell area          2.46 mm²
-Macro area, 17 macros              0.84 mm²
-Core area                          5.11 mm²
-Die                                2,634.2 x 1,988.3 um, 5.24 mm²
-Height over width                  0.755 (4:3 is 0.75)
-Utilization                        57.5%
+Core                               2,583.36 x 1,939.14 um, 5.009 mm²
+Die                                2,607.36 x 1,969.38 um, 5.135 mm²
+Height over width, die             0.755 (4:3 is 0.75)
+Macro area, 17 macros              0.841 mm²
+Placed standard-cell area, run 14  2.463 mm²
+Utilization, run 14                59.1%
 =================================  =======================================
+
+DME/TACAN keeps this outline; its 8% more logic gives about 64%.
+
+7.1.1 RTL freeze
+~~~~~~~~~~~~~~~~
+
+The RTL of the DME revision is frozen at the state of run 13, whose layout
+runs called for no RTL change: every miss had a layout cause. A later RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, and is recorded in the run record.
 
 7.2 Macros
 ----------

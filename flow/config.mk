@@ -43,14 +43,16 @@ export UTILIZATION_TOLERANCE  := 3
 export PLACED_AREA_GAIN       := 28
 export CORE_ASPECT            := 0.75
 export CORE_MARGIN            := 12
-# Frozen outline, width and height of the core in um (empty until RTL freeze)
-export CORE_SIZE              ?=
+# Outline frozen at RTL freeze, width and height of the core in um: the macro
+# area and run 13's placed cell area (2,456,008 um2) at 59%, near 4:3
+export CORE_SIZE              ?= 2583.36 1939.14
 
 export CHANNEL_WIDTH          := 80
 export MACRO_HALO             := 2
 export SPINE_MIN_WIDTH        := 150
 export SPINE_MAX_WIDTH        := 600
 export REGION_DENSITY         := 78
+export SPINE_DENSITY          := 68
 export REGION_GAP             := 10
 export PIN_FILE               := flow/pins.txt
 export PIN_LAYER              := Metal4
@@ -80,6 +82,8 @@ export MIN_ROUTING_LAYER      := Metal2
 export MAX_ROUTING_LAYER      := Metal5
 export PLACE_DENSITY          := 0.65
 export PLACE_SEED             := 1
+# Buffer at each port that buffer_ports leaves out
+export PORT_BUFFER_CELL       := sg13g2_buf_4
 export DONT_USE_CELLS         := sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_antennanp \
                                  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*
 
@@ -96,6 +100,9 @@ export CLOCK_TRIM_CELLS       := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g
 export SRAM_CLOCK_ADVANCE     := 0.7
 export SRAM_ADVANCE_TOLERANCE := 0.1
 export HOLD_SLACK_MARGIN      := 0.1
+export CLOCK_LEAF_SLEW        := 0.18
+export SCAN_IN_DELAY_CELL     := sg13g2_dlygate4sd3_1
+export SCAN_IN_DELAY_CELLS    := 2
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -104,7 +111,7 @@ export HOLD_SLACK_MARGIN      := 0.1
 export ROUTE_MIN_LAYER        := Metal1
 export ROUTE_MAX_LAYER        := Metal5
 export LAYER_ADJUST_METAL2    := 0.35
-export LAYER_ADJUST_METAL3    := 0.2
+export LAYER_ADJUST_METAL3    := 0.15
 export LAYER_ADJUST_UPPER     := 0.05
 export RCX_RULES              := $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTE_TIME_LIMIT       := 4500

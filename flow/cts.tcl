@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/corners.tcl
+source flow/repair.tcl
 load_corners $::env(STAGE_IN)
 
 set block [ord::get_db_block]
@@ -16,7 +17,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Repaired ahead of the tree: behind it, this repair moved the arrivals of
 # whole gated branches by up to 1 ns, even with the tree's own cells kept
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_ports
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -40,6 +41,51 @@ foreach sram $srams { [$sram findITerm A_CLK] disconnect }
 # port registers stay near the mean arrival that the port budgets count from.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Leaf slew
+# ------------------------------------------------------------------------------
+
+# The clock slew limit holds at the typical corner, where run 13 had 17
+# register pins between 150 and 165 ps. A leaf buffer whose sinks see more
+# than CLOCK_LEAF_SLEW at the slow corner, about 0.75 of the typical slew
+# later, is given the next size, before the SRAM leads are set.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    set size [lsearch $buffer_sizes [$master getName]]
+    if {$size < 0 || $size == [llength $buffer_sizes] - 1} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $::env(CLOCK_LEAF_SLEW)} {
+      replace_cell [get_cells [[$driver getInst] getName]] [lindex $buffer_sizes [expr {$size + 1}]]
+      incr resized
+    }
+  }
+  puts "cts: leaf slew round $round, $resized buffers resized"
+  if {!$resized} break
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# The capture registers keep their size and place from here on, so that the
+# SRAM outputs keep their short wires
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { $inst setDoNotTouch 1 }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # SRAM clock advance
@@ -167,6 +213,43 @@ foreach net [$block getNets] {
     [$iterm getInst] setPlacementStatus FIRM
   }
 }
+
+# ------------------------------------------------------------------------------
+# Scan inputs
+# ------------------------------------------------------------------------------
+
+# In shift the scan inputs may change at the clock edge, and the chain heads
+# see the clock after the tree's insertion delay: run 13 missed hold there by
+# 0.037 ns at the fast corner, and run 14, with one delay cell, by 0.056 ns.
+# The functional constraints leave these paths out of hold repair, so each
+# scan input gets SCAN_IN_DELAY_CELLS delay cells beside its chain head,
+# behind its port buffer, which stays at the port (run 14 put the delay cell
+# ahead of it, and the port lost its buffer).
+proc input_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set net [[[lindex $iterms 0] getInst] findITerm X]
+    set net [$net getNet]
+  }
+  set loads [input_loads $net]
+  set box [[lindex [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? [continue] : $iterm}
+  }] 0] getBBox]
+  for {set cell 0} {$cell < $::env(SCAN_IN_DELAY_CELLS)} {incr cell} {
+    insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -load_pins $loads \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name scan_in_delay -net_name scan_in_delay
+  }
+}
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Timing repair behind the tree

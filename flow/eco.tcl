@@ -6,6 +6,12 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $::env(STAGE_IN)
 
+# Timing from here on as sign-off reads it. Earlier stages time by the
+# tables alone: aimed at sign-off from placement on, run 14 grew 9% in cell
+# area and missed setup by 2.4 ns before the tree.
+source $::env(PNR_HOOKS)
+hook_constraints
+
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 read_guides $::env(PNR_DIR)/8_global_route.guide
@@ -19,28 +25,22 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Fill is taken out so that new and resized cells find room, and only the
-# nets whose pins change are routed again. Slew and load are not repaired
-# here, because that repair strings buffers along the reset nets and cost
-# 1.5 ns of recovery time.
+# Fill is taken out so that new and resized cells find room. Each round
+# repairs setup, hold, slew and load, routes the changed nets again and
+# extracts; extracted wires leave little to guess, so a smaller hold margin
+# serves and costs fewer setup paths.
 remove_fillers
-global_route -start_incremental
-repair_timing -setup
-
-# Extracted wires leave little to guess, so a smaller hold margin serves and
-# costs fewer setup paths
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
-
-detailed_route -output_drc [file rootname $::env(STAGE_OUT)]_drc.rpt \
+hook_routed_repair $::env(ECO_HOLD_MARGIN) [list \
   -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas
 check_placement -verbose
+
+# The router's checker over the final wiring, fill included
+drt::check_drc -output_file [file rootname $::env(STAGE_OUT)]_drc.rpt
 
 write_db $::env(STAGE_OUT)
 write_def $::env(FINAL_DIR)/$::env(DESIGN_TOP).def

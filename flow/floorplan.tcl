@@ -230,20 +230,27 @@ set halo      $::env(MACRO_HALO)
 set west_edge [expr {$west_x + $macro_width + $halo}]
 set east_edge [expr {$east_x - $halo}]
 
+# Each regional reset synchronizer joins the region that it serves. Left
+# free, the south one was placed 2 mm from the log (run 14), and its output
+# became a chain of 60 buffers that missed recovery by 3.15 ns.
 set tile_cells {}
 for {set station 0} {$station < $lanes} {incr station} {
-  lappend tile_cells [unit_cells "^g_lane\\\\?\\\[$station\\\\?\\\]\\.u_(tile|bank)\\."]
+  lappend tile_cells [unit_cells "^g_lane(_reset)?\\\\?\\\[$station\\\\?\\\]\\.u_(tile|bank|lane_reset)\\."]
 }
-set south_cells  [unit_cells {^u_(ingress|log|report_arb)\.}]
-set middle_cells [unit_cells {^u_assoc\.}]
-set north_cells  [unit_cells {^u_(reg_port|regs|core_reset|reg_reset)\.}]
+set south_cells  [unit_cells {^u_(ingress|log|report_arb|south_reset)\.}]
+set middle_cells [unit_cells {^u_(assoc|engine_reset)\.}]
+set north_cells  [unit_cells {^u_(reg_port|regs|core_reset|reg_reset|north_reset)\.}]
 
 # The spine takes its units' share of the width between the columns, within
 # the limits of the settings, so that stripes and spine fill alike at any
-# number of lanes
+# number of lanes. It is widened to a lower density than the stripes, because
+# every lane's buses end in it and its sides were the most crowded edges of
+# global routing.
 set tile_area  [cell_area [concat {*}$tile_cells]]
 set spine_area [cell_area [concat $south_cells $middle_cells $north_cells]]
+set spine_density [expr {$::env(SPINE_DENSITY) / 100.0}]
 set spine_width [expr {($east_edge - $west_edge) * $spine_area / ($spine_area + $tile_area)}]
+set spine_width [expr {$spine_width * $density / $spine_density}]
 set spine_width [expr {max($::env(SPINE_MIN_WIDTH), min($::env(SPINE_MAX_WIDTH), $spine_width))}]
 set middle   [expr {($core_lx + $core_ux) / 2.0}]
 set spine_lx [expr {$middle - $spine_width / 2.0}]
@@ -295,7 +302,7 @@ foreach side {west east} first [list 0 $west_lanes] count [list $west_lanes [exp
 # Spine regions, south, middle and north, by area at the region density. The
 # spine left between them takes the time base and the port buffers.
 lassign [lmap cells [list $south_cells $middle_cells $north_cells] {
-  expr {[cell_area $cells] / $density / $spine_width}
+  expr {[cell_area $cells] / $spine_density / $spine_width}
 }] south_height middle_height north_height
 
 set south_top    [expr {$core_ly + $south_height}]

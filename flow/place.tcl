@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/repair.tcl
 load_design $::env(STAGE_IN)
 
 set block [ord::get_db_block]
@@ -21,6 +22,33 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
   }
 }
+
+# Every port but the clocks meets logic through a buffer of its own.
+# buffer_ports leaves out the ports that case analysis holds and the reset;
+# run 14 reached sign-off with 18 such ports unbuffered. Those get one each
+# here, at the port.
+buffer_ports -inputs -outputs
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {clk reg_clk}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $loads -location $place \
+      -buffer_name port_buffer -net_name port_buffer
+  } else {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] -location $place \
+      -buffer_name port_buffer -net_name port_buffer
+  }
+  incr buffered
+}
+puts "place: $buffered ports buffered besides buffer_ports"
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
@@ -101,7 +129,7 @@ puts "place: [llength $captures] capture registers fixed in their channels"
 estimate_parasitics -placement
 
 # scan_en and test_mode are held by case analysis here, yet need buffer trees
-repair_design -case_ports
+repair_design_with_test_ports
 detailed_placement
 
 # Legalization may leave repair buffers in a channel, where only capture
@@ -143,12 +171,14 @@ detailed_placement
 # once more on the legal places and timing by sizing alone, since new buffer
 # chains there string out along the channel mouths
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_ports
 repair_timing -setup -sequence size
 detailed_placement
 
+# The capture registers stay fixed in front of their pins. Left free, later
+# legalization moved upsized ones up to 500 um away (run 13), which put 97 fF
+# on an SRAM output whose limit is 64 fF.
 foreach blockage $closures { odb::dbBlockage_destroy $blockage }
-foreach inst $captures { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
