@@ -23,7 +23,7 @@ export FINAL_DIR     := $(FINAL)
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts global_route route eco clock_report gds picture check check_selftest check_routed \
+.PHONY: all synth floorplan place cts global_route route eco fix clock_report gds picture check check_selftest check_routed \
         check_routed_selftest power_sources early signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -83,6 +83,7 @@ $(eval $(call stage,7_cts,flow/cts.tcl,$(PNR)/6_place.odb,flow/corners.tcl flow/
 $(eval $(call stage,8_global_route,flow/global_route.tcl,$(PNR)/7_cts.odb,flow/corners.tcl))
 $(eval $(call stage,9_route,flow/route.tcl,$(PNR)/8_global_route.odb,flow/corners.tcl))
 $(eval $(call stage,10_eco,flow/eco.tcl,$(PNR)/9_route.odb,flow/corners.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
+$(eval $(call stage,11_fix,flow/fix.tcl,$(PNR)/10_eco.odb,flow/corners.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
 
 floorplan: $(PNR)/3_pdn.odb
 place: $(PNR)/6_place.odb
@@ -90,11 +91,12 @@ cts: $(PNR)/7_cts.odb
 global_route: $(PNR)/8_global_route.odb
 route: $(PNR)/9_route.odb
 eco: $(PNR)/10_eco.odb
+fix: $(PNR)/11_fix.odb
 
 # The global routing guides, and the routed DEF and netlist that sign-off
-# reads, which the routing stage writes and the ECO stage writes again
+# reads, which the routing stage writes and the ECO and fix stages write again
 $(PNR)/8_global_route.guide: $(PNR)/8_global_route.odb
-$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(PNR)/10_eco.odb
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(PNR)/11_fix.odb
 
 # ------------------------------------------------------------------------------
 # Clock report
@@ -148,11 +150,11 @@ check_selftest: $(PNR)/6_place.odb
 
 # Supplies, wiring, macros and router violations of the routed database; the
 # self-test plants one fault of each kind and passes only if all are found
-check_routed: $(PNR)/10_eco.odb
-	STAGE_IN=$< DRC_REPORT=$(PNR)/10_eco_drc.rpt $(call PNR_COMMAND,flow/check_routed.tcl,$(PNR)/check_routed.log)
+check_routed: $(PNR)/11_fix.odb
+	STAGE_IN=$< DRC_REPORT=$(PNR)/11_fix_drc.rpt $(call PNR_COMMAND,flow/check_routed.tcl,$(PNR)/check_routed.log)
 
-check_routed_selftest: $(PNR)/10_eco.odb
-	STAGE_IN=$< DRC_REPORT=$(PNR)/10_eco_drc.rpt CHECK_FAULTS=1 \
+check_routed_selftest: $(PNR)/11_fix.odb
+	STAGE_IN=$< DRC_REPORT=$(PNR)/11_fix_drc.rpt CHECK_FAULTS=1 \
 	  $(call PNR_COMMAND,flow/check_routed.tcl,$(PNR)/check_routed_selftest.log)
 
 # Feed points of the sign-off power and IR-drop checks, at the strap ends of
@@ -173,8 +175,8 @@ include tools/gate.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks, the flow at full size through detailed routing and the
-# ECO, equivalence of the routed netlist, the early sign-off on the placed DEF,
+# The function checks, the flow at full size through detailed routing, the
+# ECO and the fix stage, equivalence of the routed netlist, the early sign-off on the placed DEF,
 # the floorplan, routing and slack checks, and the gate-level scan and reset
 # checks with their self-tests. Every step runs, and the last line counts them.
 CI_OUT   = build/ci
@@ -195,7 +197,7 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 
-ci-layout: place picture eco gds
+ci-layout: place picture fix gds
 
 # An equivalence that is not proved fails unless signoff/pending lists it as
 # equiv_routed, and a listed one that is proved fails too.
@@ -212,9 +214,9 @@ ci-floorplan: check check_selftest
 
 ci-routed: check_routed check_routed_selftest
 
-ci-slack: $(PNR)/6_place.rpt $(PNR)/10_eco.odb
+ci-slack: $(PNR)/6_place.rpt $(PNR)/11_fix.odb
 	python3 flow/check_slack.py $(PNR)/6_place.rpt signoff/pending placed
-	python3 flow/check_slack.py $(PNR)/10_eco.rpt signoff/pending routed
+	python3 flow/check_slack.py $(PNR)/11_fix.rpt signoff/pending routed
 
 ci-gate: $(FINAL)/$(DESIGN).v
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
@@ -225,7 +227,7 @@ ci-gate: $(FINAL)/$(DESIGN).v
 
 # Every result from the sources to GDS, the own checks, then the whole
 # sign-off run. Its verdict is the last line; an open item keeps it at OPEN.
-signoff: eco gds picture power_sources
+signoff: fix gds picture power_sources
 	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest equiv
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)

@@ -49,6 +49,10 @@ export CORE_SIZE              ?= 2583.36 1939.14
 
 export CHANNEL_WIDTH          := 80
 export MACRO_HALO             := 2
+# Rows above and below a macro keep further off: with 2 um, the kit's rule
+# NW.b1 (1.8 um of p-well between n-wells of different nets) failed at four
+# macro edges on run 15, where a row of ties sat 2.18 um from the macro
+export MACRO_HALO_Y           := 4
 export SPINE_MIN_WIDTH        := 150
 export SPINE_MAX_WIDTH        := 600
 export REGION_DENSITY         := 78
@@ -118,6 +122,10 @@ export ROUTE_TIME_LIMIT       := 4500
 export ANTENNA_CELL           := sg13g2_antennanp
 export ANTENNA_MARGIN         := 30
 export ECO_HOLD_MARGIN        := 0.03
+# Last fixes on the routed database: delay cells added at each chain head,
+# and the setup margin of sizing
+export FIX_SCAN_IN_CELLS      := 1
+export FIX_SETUP_MARGIN       := 0.0
 # Plain fill only, because decap cells break the Metal1 spacing rule M1.b
 export FILL_CELLS             := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

@@ -42,9 +42,8 @@ check_placement -verbose
 # The router's checker over the final wiring, fill included
 drt::check_drc -output_file [file rootname $::env(STAGE_OUT)]_drc.rpt
 
+# The fix stage that follows writes the final DEF and netlist
 write_db $::env(STAGE_OUT)
-write_def $::env(FINAL_DIR)/$::env(DESIGN_TOP).def
-write_verilog $::env(FINAL_DIR)/$::env(DESIGN_TOP).v
 
 # ------------------------------------------------------------------------------
 # Reports

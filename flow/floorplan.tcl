@@ -149,8 +149,9 @@ set east_channels [place_column $east_column $east_x]
 set west_top [expr {[[[lindex $west_column end] getBBox] yMax] / double($dbu)}]
 set east_top [expr {[[[lindex $east_column end] getBBox] yMax] / double($dbu)}]
 
-# Rows under and beside the macros go, with a small halo
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+# Rows under and beside the macros go, with a small halo beside them and one
+# row more above and below, where their n-wells face the rows' n-wells
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_Y)
 
 # ------------------------------------------------------------------------------
 # Channel keep-outs

@@ -1,0 +1,143 @@
+# ------------------------------------------------------------------------------
+# fix.tcl : last fixes on the routed database, by script
+# ------------------------------------------------------------------------------
+
+# The repair rounds of the ECO stage stop where a round loses more in total
+# slack than it gains. The misses that sign-off then reads are mended here,
+# each by a change that is named below, and only the touched nets are routed
+# again.
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners $::env(STAGE_IN)
+source $::env(PNR_HOOKS)
+hook_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+read_guides $::env(PNR_DIR)/8_global_route.guide
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Each cell's master before the fixes, so that changed and new cells are known
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Shift hold at the chain heads
+# ------------------------------------------------------------------------------
+
+# Run 15 missed hold in shift at the fast corner by 0.009 ns, from scan_in[1]
+# through its two delay cells. Each scan input gets FIX_SCAN_IN_CELLS more,
+# beside its chain head. Shift setup on these paths has over 4 ns to spare.
+proc chain_head_net {bterm} {
+  set net [$bterm getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] != 1} { return $net }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return $net }
+    set net [[$inst findITerm X] getNet]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [chain_head_net $bterm]
+  set heads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  set box [[lindex $heads 0] getBBox]
+  set pins [lmap iterm $heads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  for {set cell 0} {$cell < $::env(FIX_SCAN_IN_CELLS)} {incr cell} {
+    insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -load_pins $pins \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name scan_in_fix -net_name scan_in_fix
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Setup by sizing
+# ------------------------------------------------------------------------------
+
+# Run 15's two setup misses lie on the register read bus from the north
+# spine to lane 0, where a buffer of drive 4 took 0.73 ns on 198 fF. Sizing
+# alone, with no new buffer and no cell moved, leaves the other paths' wires
+# as they are.
+estimate_parasitics -global_routing
+repair_timing -setup -sequence size -setup_margin $::env(FIX_SETUP_MARGIN)
+
+# ------------------------------------------------------------------------------
+# Legalization and routing of the touched nets
+# ------------------------------------------------------------------------------
+
+# Only new and resized cells move; their nets lose their wires and are
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    continue
+  }
+  lappend touched $inst
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "fix: [llength $touched] cells new or resized, [dict size $nets] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc [file rootname $::env(STAGE_OUT)]_route_drc.rpt \
+  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) \
+  -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas
+check_placement -verbose
+
+# The router's checker over the final wiring, fill included
+drt::check_drc -output_file [file rootname $::env(STAGE_OUT)]_drc.rpt
+
+write_db $::env(STAGE_OUT)
+write_def $::env(FINAL_DIR)/$::env(DESIGN_TOP).def
+write_verilog $::env(FINAL_DIR)/$::env(DESIGN_TOP).v
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set report [open [file rootname $::env(STAGE_OUT)].rpt w]
+puts $report [format "cells          %d" [llength [$block getInsts]]]
+puts $report [format "setup slack    %.3f ns" [sta::worst_slack -max]]
+puts $report [format "setup tns      %.3f ns" [sta::total_negative_slack -max]]
+puts $report [format "hold slack     %.3f ns" [sta::worst_slack -min]]
+close $report
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
