@@ -23,7 +23,7 @@ export FINAL_DIR     := $(FINAL)
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts global_route route eco fix clock_report gds picture check check_selftest check_routed \
+.PHONY: all synth floorplan place cts global_route route eco fix clock_report gds picture doc_picture check check_selftest check_routed \
         check_routed_selftest power_sources early signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -122,6 +122,11 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/gds.py
 
 $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	STAGE_IN=$< STAGE_OUT=$@ $(call PICTURE_COMMAND,flow/picture.tcl,$(FINAL)/picture.log) > /dev/null
+
+# The picture in the README: the final layout's, scaled and reduced in
+# colours (ImageMagick), committed as doc/layout.png
+doc_picture: $(FINAL)/$(DESIGN).png
+	convert $< -resize 1400x -colors 128 doc/layout.png
 
 # The placed DEF, netlist and report are written by the placement stage
 $(PNR)/6_place.def $(PNR)/6_place.v $(PNR)/6_place.rpt: $(PNR)/6_place.odb

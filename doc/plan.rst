@@ -253,7 +253,8 @@ The outline was fixed at RTL freeze from run 13, whose placement measured
 2,456,008 um² of standard cells. With the macros' 841,304 um² this gives a
 core of 5.004 mm² at 59%, which is snapped to the site and row grid at a
 height over width of 0.75. The frozen outline is listed in the following
-table, with run 14's placement on it.
+table, with the placement of run 16, the last layout taken through the whole
+sign-off run, on it.
 
 =================================  =======================================
 Figure                             Value
@@ -262,8 +263,8 @@ Core                               2,583.36 x 1,939.14 um, 5.009 mm²
 Die                                2,607.36 x 1,969.38 um, 5.135 mm²
 Height over width, die             0.755 (4:3 is 0.75)
 Macro area, 17 macros              0.841 mm²
-Placed standard-cell area, run 14  2.463 mm²
-Utilization, run 14                59.1%
+Placed standard-cell area, run 16  2.475 mm²
+Utilization, run 16                59.4%
 =================================  =======================================
 
 DME/TACAN keeps this outline; its 8% more logic gives about 64%.

@@ -22,6 +22,10 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 10   tree held do-not-touch        ECO             -0.181    -0.94      +0.026   7         0      3.476 mm²
 11   slew repair before the tree   ECO             +0.003    0          +0.034   12        0      3.438 mm²
 12   clock cells fixed in place    ECO             +0.017    0          +0.049   78        0      3.420 mm²
+13   first full flow, current RTL  ECO             +0.030    0          +0.034   41        0      3.409 mm²
+14   frozen outline                ECO (aimed)     -3.40     \-         +0.003   56 to 72  0      \-
+15   test port trees, port buffers ECO (aimed)     -0.809    -85.6      +0.026   11        0      3.443 mm²
+16   fix stage, macro row halo     fix (aimed)     -0.570    -24.1      +0.019   3         0      3.401 mm²
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -29,3 +33,12 @@ to 06 at placement with ideal clocks, and runs 07 to 12 after the clock tree
 with the router's own extraction (run 09 at global route). DRC is the router's
 count of violations; area from run 10 on is the design area with the macros.
 Run 12 against sign-off reads -0.499 ns of setup (record of runs 07 to 12).
+From run 14 on, the ECO stage, and from run 16 the fix stage, time late data
+as the router foretells sign-off's reading ("aimed"): at the default share of
+1.15 on run 14, at 1.02 from run 15 on. Overflow from run 13 on counts the
+gcell edges over the adjusted capacity after repair and antenna diodes; each
+had free tracks. Sign-off's own setup slack was -0.323 ns on run 13,
+-0.524 ns on run 14 and -0.214 ns on run 15; run 16's is in its record.
+
+The records of runs 13 to 16 give the stage figures before and after each
+change, and the sign-off lines.
