@@ -272,10 +272,14 @@ DME/TACAN keeps this outline; its 8% more logic gives about 64%.
 7.1.1 RTL freeze
 ~~~~~~~~~~~~~~~~
 
-The RTL of the DME revision is frozen at the state of run 13, whose layout
-runs called for no RTL change: every miss had a layout cause. A later RTL
-change needs a reason from a sign-off report, a review finding or a failing
-test, and is recorded in the run record.
+The RTL of the DME revision is frozen at the state of run 13. Runs 13 to 16
+took it through layout and the whole sign-off run with no RTL change: the
+misses of runs 13 to 15 had layout causes and were mended in the flow. A
+later RTL change needs a reason from a sign-off report, a review finding or
+a failing test, and is recorded in the run record. Run 16's sign-off report
+is such a reason for a register stage on the register read bus from the
+spine to the lanes, whose one-cycle broadcast misses setup at the far lanes;
+that change has not been made.
 
 7.2 Macros
 ----------

@@ -9,100 +9,126 @@ the position solver. It is built flat in IHP SG13G2, in two revisions from one
 RTL tree: DME (`dme_rp`) and DME/TACAN (`dme_rp_tacan`), with one outline and
 identical pins.
 
-![Placed layout, run 06](doc/layout.png)
+![Routed layout, run 16](doc/layout.png)
 
-The picture shows the placed design of run 06: the 17 SRAM macros in two
-columns at the west and east edges with the capture registers in their
-channels, the station tiles beside them, and the association engine and
-spine in the middle.
+The picture shows the routed DME revision of run 16 (`make doc_picture` scales
+the final layout's picture from `flow/picture.tcl`): the 17 SRAM macros in two
+columns at the west and east edges with their capture registers in the
+channels, the station tiles beside them, the association engine and the rest
+of the spine in the middle, and the TopMetal1 straps of the power grid.
 
 ## Status
 
-The figures below come from commit `c25d990` and the runs named in the table (`runs/`).
-The design is **not signed off**. CI takes it to placement, where it meets
-timing. The clock tree, routing and ECO stages have routed the placement of
-run 05 with no router violation (run 12), but sign-off's timing and
-electrical checks still fail on that layout, and no full `signoff` run has
-been made.
+The figures below come from run 16 (its record is in `runs/`), whose layout
+CI rebuilt bit for bit from commit `e9d6bd9`. The design is **not signed
+off**: the whole sign-off run, `signoff run signoff/dme_rp.toml`, ended
+`SIGNOFF FAIL` on that layout with 28 checks passed and one failed (slack:
+setup at the slow corner), and `signoff/pending` lists that item with its
+figure.
 
-| Target | Specification | Measured | Run |
+**RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
+the layout runs since then made no RTL change. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and is
+recorded in the run records (Design Plan, section 7.1.1).
+
+**Outline.** Frozen at RTL freeze from run 13's placed cell area by the
+specification's rule (59% over the core less the macros, near 4:3): core
+2,583.36 x 1,939.14 um (5.009 mm²), die 2,607.36 x 1,969.38 um (5.135 mm²,
+height over width 0.755). Run 16 places 2,475,159 um² of cells in it, 59.4%
+by `make check`.
+
+| Target | Specification | Measured (run 16 unless named) | Check |
 |---|---|---|---|
-| Core clock, slow corner, setup | 160 MHz, slack >= 0 | +0.022 ns at placement, ideal clocks | 06 |
-| Hold, slow and fast | slack >= 0 | +0.001 ns at placement, slow, ideal clocks; fast not run | 06 |
-| Register clock | 40 MHz | met at placement | 06 |
-| Synthesized size | about 100,000 cells (DME) | 100,837 cells, 25,690 registers | 06 |
-| SRAM macros | `LANES` + 4 | 17 | 06 |
-| Utilization, cells over core less macros | 59% | 57.5% | 06 |
-| Outline | near 4:3, under 7 mm² | die 2,634.2 x 1,988.3 um (0.755), 5.24 mm²; core 5.11 mm² | 06 |
-| Scan | 8 chains | 8 chains of 3,211 or 3,212 flops | 06 |
-| Equivalence, placed netlist against RTL | proved | proved | 06 |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30; control passes | 06 |
-| Association rate | at most 2.0 cycles a pair | 1.455 | 06, testbench |
-| Sample-to-pair latency | at most 64 cycles | 40 cycles | testbench |
-| Routed, sign-off setup, slow | slack >= 0 | -0.499 ns, 50 endpoints (`signoff --only slack`) | 12 |
-| Routed, sign-off hold, all corners | slack >= 0 | +0.008 ns | 12 |
-| Clock slew at typical | at most 150 ps | 189 ps on 8 of 25,692 pins | 12 |
-| SRAM clock lead over its bank | 0.6 to 0.8 ns | 0.609 to 0.810 ns | 12 |
-| Router violations | 0 | 0 | 12 |
-| Static IR drop | 3% per rail | not run | |
-| LVS | clean | passes, 10 of 10 items | 12 |
-| DRC | clean | not finished (stopped after 40 minutes) | 12 |
+| Core clock, setup, slow corner | 160 MHz, slack >= 0 | -0.259 ns on 17 of 52,926 endpoints (func, slow); +1.278 ns typical, +1.749 ns fast; shift +5.164 ns | sign-off slack |
+| Hold, all corners and both modes | slack >= 0 | +0.029 ns at worst (func and shift, fast) | sign-off slack |
+| Register clock | 40 MHz | met | sign-off slack |
+| Clock slew at typical | at most 150 ps | 115 ps | sign-off clocks |
+| Port registers about the mean clock arrival | within sign-off's window | passes, 16 of 16 items | sign-off clocks |
+| SRAM clock lead over its bank registers | 0.6 to 0.8 ns | 0.610 to 0.787 ns at the slow corner | `make clock_report` |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | passes, 19 of 19 items | sign-off electrical |
+| DRC (kit's deck, extra rules off) | clean | clean, 3 of 3 items | sign-off drc |
+| LVS | clean | clean, 10 of 10 items | sign-off lvs |
+| Router's checker, opens, shorts | clean | clean, 6 of 6 items | sign-off routing |
+| Static IR drop, fed at the TopMetal1 strap ends north and south | at most 3% | 0.72% (8.6 mV) | sign-off ir |
+| Power on the workload | reported | 79.2 mW | sign-off power |
+| Global route | no overflow | 3 gcell edges over the adjusted capacity by one track, each with free tracks | flow log |
+| Router violations after the fix stage | 0 | 0 | `make check_routed` |
+| Utilization, cells over core less macros | 59% | 59.4% | `make check` |
+| Scan | 8 chains, lockups, trees on `scan_en` and `test_mode` | 8 chains of 3,211 or 3,212 flops; shift through all pass | `make scan_shift` |
+| Reset, four-state | no control output unknown | none unknown | `make reset_x` |
+| Routed netlist against RTL | proved | proved | `make equiv`, sign-off equiv |
+| Coverage | 90% of lines and branches | passes | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | passes | sign-off mutants |
+| Gate simulation of the final netlist | the bench passes | 18 of 18 | sign-off gatesim |
+| Synthesized size | about 100,000 cells (DME) | 100,837 cells, 25,690 registers | synthesis |
 
 Closed: the specification and reference model, the full RTL of the DME
-revision, the self-checking testbench (nine runs pass, mutants pass), the
-constraints of both modes, synthesis, the floorplan, power grid, scan
-insertion and placement with slack met at the slow corner, the early
-sign-off on the placed DEF, and equivalence of the placed netlist with the
-RTL. `make ci` passes from a clean checkout of commit `98167d4` in about 21
-minutes.
+revision (frozen), the self-checking testbench with coverage and mutants, the
+constraints of both modes, synthesis, the frozen outline, power grid, scan
+insertion, placement, clock trees with the SRAM clock lead, routing, the ECO
+and fix stages to GDS, and every sign-off check but those listed below.
+`make ci` passes from a clean checkout of commit `e9d6bd9` in 34 minutes
+(8 of 8 steps), and rebuilds run 16's final DEF bit for bit.
 
-Open (`signoff/pending` has no row, because no check that CI runs fails):
+Open (each with its figure in `signoff/pending`):
 
-- The testbench's nine runs take about 85 s together in Verilator, against an
-  aim of 40 s (run 03 in `runs/`). Gate simulation and mutants repeat them, so
-  they are slow.
-- Five surviving mutants change nothing seen at the ports, and one more
-  (a pair decoder's queue state in one lane) is not yet explained; the test
-  plan lists them.
+- Setup at the slow corner: -0.259 ns on 17 of 52,926 endpoints, -2.17 ns in
+  all, on wires from the spine to the far lanes: the register read bus to
+  lane 8, the report arbiter's take strobe to lane 5 and the log flush
+  setting. The read bus is a one-cycle broadcast to all 13 lanes in the
+  frozen RTL; a register stage on it would be an RTL change, for which this
+  sign-off report is a reason, and has not been made.
+- The router's own readings that CI compares are listed too: setup
+  -0.750 ns at placement with ideal clocks (repaired behind the tree to
+  +0.160 ns), and -0.570 ns by its reading of sign-off after the fix stage.
+- Global routing ends with 3 gcell edges in the spine over the capacity that
+  the layer adjustments leave (Metal2 0.35, Metal3 0.15), by one track each;
+  every one has free tracks, and detailed routing is clean.
+- The router's reading of sign-off timing in the ECO and fix stages is
+  pessimistic on this design (run 15: -0.81 ns read, -0.21 ns at sign-off),
+  so repair there chases paths that sign-off passes.
 - The DME/TACAN logic (burst recognition and the bearing correlator) is not
   written yet; its ports, record format and register addresses are reserved.
-- On the routed layout (run 12): setup -0.499 ns at the slow corner by
-  sign-off's extraction, clock slew over 150 ps on 8 pins, 168 pins over
-  their slew limit, 22 SRAM outputs over their capacitance limit, and 171
-  ports without a buffer; global routing ends with a few overflowed edges
-  in the middle spine. The routing stages are not yet in CI.
-- Power, IR drop, DRC, equivalence of the routed netlist and the full
-  sign-off run; RTL freeze has not been declared and the outline is not
-  fixed.
+  The DME/TACAN revision has not been taken through layout.
+- The testbench's runs take about 85 s together in Verilator, against an aim
+  of 40 s, which makes gate simulation and mutants slow.
+- The kit's extra DRC rules and metal density are not run
+  (`[decks] extra_rules = false`: over 40 minutes on one core without
+  finishing), and the SRAMs are black boxes to DRC and LVS.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; revision packages set `LANES` and the revision |
-| `tb/` | self-checking top-level testbench and its test plan |
+| `tb/` | self-checking top-level testbench and its test plan; `tb/gate/` the scan-shift and reset checks of the final netlist |
 | `model/` | bit-accurate reference model and the case generator |
 | `tests/cases/` | cases written by the generator |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | layout stages (floorplan, scan, power grid, placement), pin list, checks |
-| `tools/` | synthesis script, equivalence job and the make include of the tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations, locked limits and the open items |
+| `flow/` | layout stages from floorplan to the fix stage, GDS merge, pictures, pin list and the own checks |
+| `tools/` | synthesis script, router hooks, equivalence job, gate-level simulation and the make include of the tools; see `tools/README.rst` |
+| `signoff/` | sign-off configurations, locked limits, power feed points and the open items |
 | `designs/` | design descriptions of both revisions |
-| `doc/` | specification (`plan.rst`, `interface.rst`) and design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `doc/` | specification (`plan.rst`, `interface.rst`), design review and the layout picture |
+| `runs/` | table of runs, a record of each run that decided something, and the sign-off figures (`signoff.csv`) |
 
 ## Building and testing
 
 The project needs the installed sign-off command `signoff` (run `signoff help`)
 and the synthesis, layout, simulation and equivalence tools that
 `tools/README.rst` lists, with the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds
-every result and can be a link to a cache folder.
+every result and can be a link to a cache folder. Every stage runs on eight
+threads (`THREADS` in `flow/config.mk`), and a stage is redone when the content
+of one of its inputs changes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks with mutants, the flow to placement, equivalence, early sign-off, floorplan and slack checks |
-| `make place` | synthesis and the flow through placement |
-| `make check` | floorplan and scan targets on the placed design |
-| `make equiv` | placed netlist against the RTL |
-| `make early` | early sign-off on the placed DEF |
+| `make ci` | the test command: function checks with coverage and mutants, the flow at full size to GDS, equivalence of the routed netlist, early sign-off, the floorplan, routed-database and slack checks with their self-tests, and the gate-level scan and reset checks |
+| `make signoff` | every result from a clean checkout to GDS, the own checks, then the whole sign-off run |
+| `make place`, `make fix`, `make gds` | the flow through placement, through the fix stage, and the GDS and picture |
+| `make check`, `make check_selftest` | utilization, floorplan and scan targets, and the check's self-test |
+| `make check_routed`, `make check_routed_selftest` | supplies, wiring, macros and router violations of the final database |
+| `make clock_report` | skew, insertion delay, port registers and SRAM clock lead |
+| `make equiv` | routed netlist against the RTL |
+| `make scan_shift`, `make reset_x` | the gate-level scan shift and four-state reset checks, with `_selftest` variants |
 | `signoff run signoff/dme_rp.toml --only design,bench` | the testbench on the RTL |
