@@ -51,6 +51,11 @@ the SRAM clock pins lead their bank registers by 0.610 to 0.787 ns.
 
 Sign-off ended ``SIGNOFF FAIL dme_rp (not signed off): 28 passed; failed:
 slack``; ``signoff/pending`` was still empty then, and lists the item since.
+The whole run was made again from commit ``f5708b1``, with the pending list
+in place and without ``--record``, in 53 minutes. It ended ``SIGNOFF OPEN
+dme_rp (not signed off): 29 passed; open: slack``, with the same slack, and
+its record check passed (16 of 16 figures within 2% of ``runs/signoff.csv``).
+
 The one check that failed::
 
   FAIL  slack  41 of 42 items passed

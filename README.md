@@ -21,10 +21,11 @@ of the spine in the middle, and the TopMetal1 straps of the power grid.
 
 The figures below come from run 16 (its record is in `runs/`), whose layout
 CI rebuilt bit for bit from commit `e9d6bd9`. The design is **not signed
-off**: the whole sign-off run, `signoff run signoff/dme_rp.toml`, ended
-`SIGNOFF FAIL` on that layout with 28 checks passed and one failed (slack:
-setup at the slow corner), and `signoff/pending` lists that item with its
-figure.
+off**. The whole sign-off run, `signoff run signoff/dme_rp.toml`, on that
+layout from commit `f5708b1` ends `SIGNOFF OPEN dme_rp (not signed off): 29
+passed; open: slack`: setup at the slow corner misses, and `signoff/pending`
+lists it with its figure. Its first run on the layout, before the list was
+written, ended `SIGNOFF FAIL` on the same item.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
 the layout runs since then made no RTL change. A later RTL change needs a
