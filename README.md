@@ -69,7 +69,8 @@ constraints of both modes, synthesis, the frozen outline, power grid, scan
 insertion, placement, clock trees with the SRAM clock lead, routing, the ECO
 and fix stages to GDS, and every sign-off check but those listed below.
 `make ci` passes from a clean checkout of commit `e9d6bd9` in 34 minutes
-(8 of 8 steps), and rebuilds run 16's final DEF bit for bit.
+and of commit `d69680d` in 37 minutes (8 of 8 steps each), and rebuilds run
+16's final DEF bit for bit.
 
 Open (each with its figure in `signoff/pending`):
 
