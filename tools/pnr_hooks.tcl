@@ -20,6 +20,14 @@ proc hook_constraints {} {
   set_signoff_aim -share 1.02
 }
 
+# After the constraints: timing by the tables alone, as sign-off's timer reads
+# a SPEF file, with no factor on late data and no coupling on top of the
+# extracted capacitance. Runs 14 to 16 aimed late data 2% high with coupling,
+# which stood in for the via resistance that the platform's figures leave out.
+proc hook_table_timing {} {
+  set_signoff_aim -placed
+}
+
 # ------------------------------------------------------------------------------
 # Repair on the routed database
 # ------------------------------------------------------------------------------
