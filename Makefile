@@ -63,7 +63,7 @@ $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
 # $(1) stage name, $(2) script, $(3) input database or netlist, $(4) more inputs.
 # The stamp waits for the input database, so that it sums the new one.
 define stage
-INPUTS_$(1)   = $(2) flow/load.tcl flow/config.mk tools/tools.mk $(FUNC_SDC) $(3) $(4)
+INPUTS_$(1)   = $(2) flow/load.tcl flow/rc.tcl flow/config.mk tools/tools.mk $(FUNC_SDC) $(3) $(4)
 SETTINGS_$(1) = $$(SETTINGS_COMMON) $$(call PNR_COMMAND,$(2),log)
 $(STAMPS)/$(1).sum: $(3)
 $(PNR)/$(1).odb: $(STAMPS)/$(1).sum

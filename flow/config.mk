@@ -18,7 +18,8 @@ export SLOW_LIB               := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_1
 export SRAM_LEF               := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 export SRAM_SLOW_LIB          := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 export SRAM_MASTER            := RM_IHPSG13_1P_256x32_c2_bm_bist
-export RC_FILE                := $(PLATFORM_DIR)/setRC.tcl
+export PLATFORM_RC_FILE       := $(PLATFORM_DIR)/setRC.tcl
+export RC_FILE                := flow/rc.tcl
 
 # Hold corner and the typical corner of the clock slew limit
 export FAST_LIB               := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -123,9 +124,14 @@ export ANTENNA_CELL           := sg13g2_antennanp
 export ANTENNA_MARGIN         := 30
 export ECO_HOLD_MARGIN        := 0.03
 # Last fixes on the routed database: delay cells added at each chain head,
-# and the setup margin of sizing
+# repair rounds, their setup margin, and sign-off's capacitance factors at
+# the slow and fast corners. Run 17's fix stage read setup 0.004 ns below
+# sign-off's reading.
 export FIX_SCAN_IN_CELLS      := 1
-export FIX_SETUP_MARGIN       := 0.0
+export FIX_ROUNDS             := 3
+export FIX_SETUP_MARGIN       := 0.05
+export SLOW_CAP_SCALE         := 1.12
+export FAST_CAP_SCALE         := 0.88
 # Plain fill only, because decap cells break the Metal1 spacing rule M1.b
 export FILL_CELLS             := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

@@ -6,11 +6,12 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $::env(STAGE_IN)
 
-# Timing from here on as sign-off reads it. Earlier stages time by the
-# tables alone: aimed at sign-off from placement on, run 14 grew 9% in cell
-# area and missed setup by 2.4 ns before the tree.
+# Timing by the tables on extracted wires, as sign-off's timer reads them.
+# Runs 14 to 16 added coupling and a 2% share on late data here, which made
+# up for vias counted at 2 ohms; with the LEF's via resistance (rc.tcl) that
+# reading was 1.1 ns worse than sign-off's on the lane broadcast nets.
 source $::env(PNR_HOOKS)
-hook_constraints
+hook_table_timing
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)

@@ -3,32 +3,54 @@
 # ------------------------------------------------------------------------------
 
 # The repair rounds of the ECO stage stop where a round loses more in total
-# slack than it gains. The misses that sign-off then reads are mended here,
-# each by a change that is named below, and only the touched nets are routed
-# again.
+# slack than it gains. The misses that sign-off then reads are mended here in
+# a few rounds, each timed on parasitics as sign-off extracts them, and only
+# the touched nets are routed again.
 
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $::env(STAGE_IN)
 source $::env(PNR_HOOKS)
-hook_constraints
+hook_table_timing
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 read_guides $::env(PNR_DIR)/8_global_route.guide
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# ------------------------------------------------------------------------------
+# Parasitics by corner
+# ------------------------------------------------------------------------------
+
+# Sign-off's extraction counts capacitance 12% higher at the slow corner and
+# 12% lower at the fast one (the capacitance unit of its SPEF files). On run
+# 16 the slow corner's wire-heavy paths read 0.4 ns faster without it.
+proc read_corner_parasitics {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(PNR_DIR)/11_fix_nominal.spef
+  write_spef $nominal
+  foreach corner {slow fast} {
+    set scale $::env([string toupper $corner]_CAP_SCALE)
+    set spef $::env(PNR_DIR)/11_fix_$corner.spef
+    exec sed -e "0,/^\\*C_UNIT/s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $nominal > $spef
+    read_spef -corner $corner $spef
+  }
+  file delete $nominal
+}
+
+proc timing_summary {label} {
+  puts [format "fix: %-8s setup %.3f ns, tns %.3f ns, hold %.3f ns" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+read_corner_parasitics
+timing_summary start
 
 # Each cell's master before the fixes, so that changed and new cells are known
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
 remove_fillers
-global_route -start_incremental
 
 # ------------------------------------------------------------------------------
 # Shift hold at the chain heads
@@ -48,6 +70,8 @@ proc chain_head_net {bterm} {
     set net [[$inst findITerm X] getNet]
   }
 }
+
+global_route -start_incremental
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   set net [chain_head_net $bterm]
@@ -62,52 +86,58 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
-# Setup by sizing
+# Repair rounds
 # ------------------------------------------------------------------------------
 
-# Run 15's two setup misses lie on the register read bus from the north
-# spine to lane 0, where a buffer of drive 4 took 0.73 ns on 198 fF. Sizing
-# alone, with no new buffer and no cell moved, leaves the other paths' wires
-# as they are.
-estimate_parasitics -global_routing
-repair_timing -setup -sequence size -setup_margin $::env(FIX_SETUP_MARGIN)
-
-# ------------------------------------------------------------------------------
-# Legalization and routing of the touched nets
-# ------------------------------------------------------------------------------
-
-# Only new and resized cells move; their nets lose their wires and are
-# routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    continue
+# Sizing and buffering only, with no cell moved, so that the other paths'
+# wires stay as they are. Only new and resized cells are legalized, and
+# their nets lose their wires and are routed again.
+proc route_touched {before} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+      continue
+    }
+    lappend touched $inst
   }
-  lappend touched $inst
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-}
-set nets {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    dict set nets [$net getName] $net
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
   }
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "fix: [llength $touched] cells new or resized, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc [file rootname $::env(STAGE_OUT)]_route_drc.rpt \
+    -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT)
 }
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "fix: [llength $touched] cells new or resized, [dict size $nets] nets routed again"
-global_route -end_incremental
 
-detailed_route -output_drc [file rootname $::env(STAGE_OUT)]_route_drc.rpt \
-  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+for {set round 1} {$round <= $::env(FIX_ROUNDS)} {incr round} {
+  if {$round > 1} {
+    read_corner_parasitics
+    timing_summary "round $round"
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} break
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    global_route -start_incremental
+  }
+  repair_timing -setup -sequence size,buffer -setup_margin $::env(FIX_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  route_touched $before
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -125,7 +155,8 @@ write_verilog $::env(FINAL_DIR)/$::env(DESIGN_TOP).v
 # Reports
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_corner_parasitics
+timing_summary final
 
 set report [open [file rootname $::env(STAGE_OUT)].rpt w]
 puts $report [format "cells          %d" [llength [$block getInsts]]]
