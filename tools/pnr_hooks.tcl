@@ -9,17 +9,6 @@
 # Timing as sign-off reads it
 # ------------------------------------------------------------------------------
 
-# After the constraints: the stages time late data with the coupling and
-# stacking that sign-off's reading adds, so that repair aims at it. Run 13's
-# ECO read +0.03 ns on extracted wires where sign-off read -0.32 ns, on a
-# net whose neighbours slowed its edge by over 1 ns. The share on late data
-# is given: the default for a design with clock gates, 1.15, read -3.40 ns on
-# run 14 where sign-off read -0.52 ns. 1.01 is a quiet stage as sign-off
-# reads it; 1.02 keeps 1% in hand.
-proc hook_constraints {} {
-  set_signoff_aim -share 1.02
-}
-
 # After the constraints: timing by the tables alone, as sign-off's timer reads
 # a SPEF file, with no factor on late data and no coupling on top of the
 # extracted capacitance. Runs 14 to 16 aimed late data 2% high with coupling,
