@@ -48,6 +48,15 @@ global_route -start_incremental
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement
 global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Final global routes
+# ------------------------------------------------------------------------------
+
+# The incremental routes of the repair left 65 gcell edges over the adjusted
+# capacity on run 18, in the middle of the spine; routing all nets again on
+# the final placement left one.
+global_route -congestion_report_file [file rootname $::env(STAGE_OUT)]_congestion.rpt
 write_guides $guides
 check_antennas
 
