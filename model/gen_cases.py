@@ -30,6 +30,11 @@ ACCESS_SPACING = 64             # cycles between scheduled register accesses
 TAIL = 1000                     # cycles after the last access
 TRAIN_SPACING = 960             # units between the pulses of a dense train (3 us)
 
+# Two overlapping pulses of nearly opposite phase, which ripple the envelope
+# around a threshold of 4,000 so that the detector times two pulses about 15
+# units apart: (start offset in units, I, Q)
+DOUBLET = ((0, 1416, 0), (209, -1492, 348))
+
 # Uncertainty windows, cycles relative to the model's nominal times
 TICK_EARLY, TICK_LATE = 250, 150
 
@@ -600,7 +605,7 @@ def case_range():
 
     # Every lane, from the end of the ticks.  Its increments fall in words 1
     # and 2, which the histogram reads above leave alone.
-    far_end = lane_sequence(b, stop_at + 500)
+    far_end, doublets = lane_sequence(b, stop_at + 500)
     sc.end = far_end + 20000
     model = settle(sc)
     words = {}
@@ -613,8 +618,13 @@ def case_range():
     b.access(b.reg_time, "check_matched", missing=0)
     sc.end = b.reg_time + TAIL
     model = settle(sc)
-    if any(c["pairs"] != 2 for c in model.tile_counters[6:]):
-        raise SystemExit("range: a lane decodes other pairs than its two replies")
+    if any(c["pairs"] != 4 for c in model.tile_counters[6:]):
+        raise SystemExit("range: a lane decodes other pairs than its two replies and two doublets")
+    for s in range(LANES):
+        found = [t for arrival, station, t, _ in sorted(model.pair_events)
+                 if station == s and doublets[0] <= arrival < doublets[1]]
+        if len(found) != 2 or not 0 < (found[0] - found[1]) & UNIT_MASK <= PAIR_TOLERANCE:
+            raise SystemExit("range: the doublets of station %d give pairs %s" % (s, found))
     return sc, model, False
 
 
@@ -827,7 +837,7 @@ def case_tracker():
 def lane_sequence(b, t0):
     """Every lane through a resync, the interrogation table slots, pulse list
     ages and a histogram clear, from cycle t0 with no ticks running.
-    Returns the cycle after the last pulse."""
+    Returns the cycle after the last pulse and the cycles of the doublets."""
     sc = b.sc
     stations = range(LANES)
 
@@ -842,6 +852,19 @@ def lane_sequence(b, t0):
     for s in stations:
         for k, intg_time in enumerate(intg):
             b.event(t0 + 400 + 12 * s + 4 * k, s, intg_time)
+
+    # Doublets one spacing apart on every lane, before the replies and too
+    # early for the events to match.  The first pulse of the second doublet
+    # must pair with the newer entry only, which leaves the older entry to
+    # the second pulse.
+    for s in stations:
+        channel, mode = b.stations[s]
+        sample = t0 + 600 + (sc.slot_of(channel) - t0 - 600) % SAMPLE_CYCLES
+        for units in (2 * sample, 2 * sample + SPACING[mode]):
+            for offset, amp_i, amp_q in DOUBLET:
+                sc.add_pulse(units + offset, channel, amp_i, amp_q)
+    doublets = (t0, t0 + 8000)
+
     last_pair = 0
     for s in stations:
         first = b.reply(s, intg[2], (20 + s) * UNITS_US + 53 * s, amplitude=1100, phase=0.5 * s,
@@ -894,7 +917,7 @@ def lane_sequence(b, t0):
     b.read(0, REG_HIST_BASE)
     if b.reg_time > far_end - 2000:
         raise SystemExit("%s: register accesses reach the far pulse" % sc.name)
-    return far_end
+    return far_end, doublets
 
 
 CASES = [case_workload, case_ready, case_reset_core, case_reset_reg, case_range, case_gating,
