@@ -83,7 +83,7 @@ $(eval $(call stage,7_cts,flow/cts.tcl,$(PNR)/6_place.odb,flow/corners.tcl flow/
 $(eval $(call stage,8_global_route,flow/global_route.tcl,$(PNR)/7_cts.odb,flow/corners.tcl))
 $(eval $(call stage,9_route,flow/route.tcl,$(PNR)/8_global_route.odb,flow/corners.tcl))
 $(eval $(call stage,10_eco,flow/eco.tcl,$(PNR)/9_route.odb,flow/corners.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
-$(eval $(call stage,11_fix,flow/fix.tcl,$(PNR)/10_eco.odb,flow/corners.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
+$(eval $(call stage,11_fix,flow/fix.tcl,$(PNR)/10_eco.odb,flow/corners.tcl flow/repair.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
 
 floorplan: $(PNR)/3_pdn.odb
 place: $(PNR)/6_place.odb

@@ -124,12 +124,11 @@ export ANTENNA_CELL           := sg13g2_antennanp
 export ANTENNA_MARGIN         := 30
 export ECO_HOLD_MARGIN        := 0.03
 # Last fixes on the routed database: delay cells added at each chain head,
-# repair rounds, their setup margin, and sign-off's capacitance factors at
-# the slow and fast corners. Run 17's fix stage read setup 0.004 ns below
-# sign-off's reading.
+# repair rounds, their margin on setup slack, and sign-off's capacitance
+# factors at the slow and fast corners
 export FIX_SCAN_IN_CELLS      := 1
 export FIX_ROUNDS             := 3
-export FIX_SETUP_MARGIN       := 0.05
+export FIX_SETUP_MARGIN       := 0.15
 export SLOW_CAP_SCALE         := 1.12
 export FAST_CAP_SCALE         := 0.88
 # Plain fill only, because decap cells break the Metal1 spacing rule M1.b

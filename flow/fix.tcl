@@ -8,6 +8,7 @@
 # the touched nets are routed again.
 
 source flow/corners.tcl
+source flow/repair.tcl
 set ::clock_tree_built 1
 load_corners $::env(STAGE_IN)
 source $::env(PNR_HOOKS)
@@ -38,9 +39,19 @@ proc read_corner_parasitics {} {
   file delete $nominal
 }
 
+# Slew and load limits are counted with the test ports free, because sign-off
+# reads the scan enable tree's slew in both modes
+proc limit_violations {} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 $test_ports
+  return $count
+}
+
 proc timing_summary {label} {
-  puts [format "fix: %-8s setup %.3f ns, tns %.3f ns, hold %.3f ns" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  puts [format "fix: %-8s setup %.3f ns, tns %.3f ns, hold %.3f ns, %d pins over slew or load limits" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [limit_violations]]
 }
 
 read_corner_parasitics
@@ -90,8 +101,11 @@ foreach bterm [$block getBTerms] {
 # ------------------------------------------------------------------------------
 
 # Sizing and buffering only, with no cell moved, so that the other paths'
-# wires stay as they are. Only new and resized cells are legalized, and
-# their nets lose their wires and are routed again.
+# wires stay as they are. Only new and resized cells are legalized, new
+# buffers in the region of their loads, and their nets lose their wires and
+# are routed again. The margins cover the
+# difference between this extraction and sign-off's, which was up to
+# 0.07 ns of setup slack on the register read nets of runs 17 to 19.
 proc route_touched {before} {
   set block [ord::get_db_block]
   set touched {}
@@ -103,6 +117,7 @@ proc route_touched {before} {
     }
     lappend touched $inst
   }
+  join_regions
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
@@ -125,15 +140,62 @@ proc route_touched {before} {
     -droute_time_limit $::env(ROUTE_TIME_LIMIT)
 }
 
+# Slew and load by sizing alone: the driver of each pin over a limit takes
+# the next larger cell of its function. Slew and load repair over the whole
+# routed design also buffered 170 reset nets against crosstalk on run 19's
+# layout and lost 2.4 ns of recovery time.
+proc size_up_limit_drivers {} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set_case_analysis 0 $test_ports
+
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+
+  set resized 0
+  foreach inst [dict values $drivers] {
+    set master [[$inst getMaster] getName]
+    set lib_cell [lindex [get_lib_cells */$master] 0]
+    set area [get_property $lib_cell area]
+    if {![regexp {^(.*)_[0-9]+$} $master -> family]} continue
+    set next ""
+    foreach cell [get_lib_cells */${family}_*] {
+      set name [get_name $cell]
+      if {![regexp "^${family}_\[0-9\]+\$" $name] || ![sta::equiv_cells $lib_cell $cell]} continue
+      if {[lsearch -glob $::env(DONT_USE_CELLS) $name] >= 0} continue
+      set cell_area [get_property $cell area]
+      if {$cell_area > $area && ($next eq "" || $cell_area < $next_area)} {
+        set next $name
+        set next_area $cell_area
+      }
+    }
+    if {$next eq "" || [$inst isDoNotTouch]} continue
+    replace_cell [$inst getName] $next
+    incr resized
+  }
+  puts "fix: [dict size $drivers] drivers of pins over slew or load limits, $resized sized up"
+}
+
 for {set round 1} {$round <= $::env(FIX_ROUNDS)} {incr round} {
   if {$round > 1} {
     read_corner_parasitics
     timing_summary "round $round"
-    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} break
+    if {[sta::worst_slack -max] >= $::env(FIX_SETUP_MARGIN) && [sta::worst_slack -min] >= 0
+        && [limit_violations] == 0} break
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
     global_route -start_incremental
   }
+  size_up_limit_drivers
   repair_timing -setup -sequence size,buffer -setup_margin $::env(FIX_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   route_touched $before
