@@ -23,8 +23,8 @@ export FINAL_DIR     := $(FINAL)
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts global_route route eco fix clock_report gds picture doc_picture check check_selftest check_routed \
-        check_routed_selftest power_sources early signoff clean FORCE
+.PHONY: all synth floorplan place cts global_route route eco fix clock_report gds handoff picture doc_picture check check_selftest \
+        check_routed check_routed_selftest power_sources early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -132,6 +132,46 @@ doc_picture: $(FINAL)/$(DESIGN).png
 $(PNR)/6_place.def $(PNR)/6_place.v $(PNR)/6_place.rpt: $(PNR)/6_place.odb
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_FILES   := $(HANDOFF)/$(DESIGN).lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+                   $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+
+INPUTS_handoff   = flow/handoff.tcl flow/corners.tcl flow/rc.tcl flow/config.mk tools/tools.mk $(FUNC_SDC) $(PNR_HOOKS) \
+                   $(PNR)/11_fix.odb
+SETTINGS_handoff = $(SETTINGS_COMMON) $(call PNR_COMMAND,flow/handoff.tcl,log)
+$(STAMPS)/handoff.sum: $(PNR)/11_fix.odb
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	STAGE_IN=$(PNR)/11_fix.odb HANDOFF_DIR=$(@D) HANDOFF_VIEW=abstract \
+	  $(call PNR_COMMAND,flow/handoff.tcl,$(PNR)/handoff_abstract.log) > /dev/null \
+	  || { tail -30 $(PNR)/handoff_abstract.log; exit 1; }
+
+# Each corner's model is written in a session with only that corner loaded.
+# With the slow and fast corners loaded together, the fast model took the
+# slow corner's minimum period.
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	STAGE_IN=$(PNR)/11_fix.odb HANDOFF_DIR=$(@D) HANDOFF_VIEW=$* \
+	  $(call PNR_COMMAND,flow/handoff.tcl,$(PNR)/handoff_$*.log) > /dev/null \
+	  || { tail -30 $(PNR)/handoff_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/%: $(FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
 # Picture, checks and early sign-off
 # ------------------------------------------------------------------------------
 
@@ -171,7 +211,7 @@ early: $(PNR)/6_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
 clean:
-	rm -rf $(BUILD)/synth $(PNR) $(FINAL) $(STAMPS)
+	rm -rf $(BUILD)/synth $(PNR) $(FINAL) $(HANDOFF) $(STAMPS)
 
 include tools/equiv.mk
 include tools/gate.mk
