@@ -253,7 +253,7 @@ The outline was fixed at RTL freeze from run 13, whose placement measured
 2,456,008 um² of standard cells. With the macros' 841,304 um² this gives a
 core of 5.004 mm² at 59%, which is snapped to the site and row grid at a
 height over width of 0.75. The frozen outline is listed in the following
-table, with the placement of run 16, the last layout taken through the whole
+table, with the placement of run 20, the last layout taken through the whole
 sign-off run, on it.
 
 =================================  =======================================
@@ -263,8 +263,8 @@ Core                               2,583.36 x 1,939.14 um, 5.009 mm²
 Die                                2,607.36 x 1,969.38 um, 5.135 mm²
 Height over width, die             0.755 (4:3 is 0.75)
 Macro area, 17 macros              0.841 mm²
-Placed standard-cell area, run 16  2.475 mm²
-Utilization, run 16                59.4%
+Placed standard-cell area, run 20  2.475 mm²
+Utilization, run 20                59.4%
 =================================  =======================================
 
 DME/TACAN keeps this outline; its 8% more logic gives about 64%.
@@ -272,14 +272,18 @@ DME/TACAN keeps this outline; its 8% more logic gives about 64%.
 7.1.1 RTL freeze
 ~~~~~~~~~~~~~~~~
 
-The RTL of the DME revision is frozen at the state of run 13. Runs 13 to 16
-took it through layout and the whole sign-off run with no RTL change: the
-misses of runs 13 to 15 had layout causes and were mended in the flow. A
-later RTL change needs a reason from a sign-off report, a review finding or
+The RTL of the DME revision is frozen at the state of run 13. Runs 13 to 20
+took it through layout and the whole sign-off run with no RTL change, and
+the misses of runs 13 to 19 had layout causes that were mended in the flow.
+A later RTL change needs a reason from a sign-off report, a review finding or
 a failing test, and is recorded in the run record. Run 16's sign-off report
-is such a reason for a register stage on the register read bus from the
-spine to the lanes, whose one-cycle broadcast misses setup at the far lanes;
-that change has not been made.
+showed setup misses on the register read bus from the spine to the far lanes,
+a one-cycle broadcast to all 13 lanes, which could have called for a
+register stage on it. Runs 17 and 18 traced them to the flow, which counted
+each via at 2 ohms where the technology LEF and sign-off count 20 ohms, and
+left out sign-off's capacitance factor at the slow corner. With both in the
+flow the frozen RTL meets setup on that bus, so the register stage was not
+added.
 
 7.2 Macros
 ----------

@@ -9,9 +9,9 @@ the position solver. It is built flat in IHP SG13G2, in two revisions from one
 RTL tree: DME (`dme_rp`) and DME/TACAN (`dme_rp_tacan`), with one outline and
 identical pins.
 
-![Routed layout, run 16](doc/layout.png)
+![Routed layout, run 20](doc/layout.png)
 
-The picture shows the routed DME revision of run 16 (`make doc_picture` scales
+The picture shows the routed DME revision of run 20 (`make doc_picture` scales
 the final layout's picture from `flow/picture.tcl`): the 17 SRAM macros in two
 columns at the west and east edges with their capture registers in the
 channels, the station tiles beside them, the association engine and the rest
@@ -19,13 +19,13 @@ of the spine in the middle, and the TopMetal1 straps of the power grid.
 
 ## Status
 
-The figures below come from run 16 (its record is in `runs/`), whose layout
-CI rebuilt bit for bit from commit `e9d6bd9`. The design is **not signed
-off**. The whole sign-off run, `signoff run signoff/dme_rp.toml`, on that
-layout from commit `f5708b1` ends `SIGNOFF OPEN dme_rp (not signed off): 29
-passed; open: slack`: setup at the slow corner misses, and `signoff/pending`
-lists it with its figure. Its first run on the layout, before the list was
-written, ended `SIGNOFF FAIL` on the same item.
+The figures below come from run 20 (its record is in `runs/`). The whole
+sign-off run, `signoff run signoff/dme_rp.toml -j 8 --record`, on that layout
+from commit `4fcb019` ends `SIGNOFF PASS dme_rp: 29 passed`. `make ci` from
+a clean checkout of the same commit passes 8 of 8 steps in 33 minutes,
+rebuilds the final DEF bit for bit and runs the own checks on it, which
+pass, so the **DME revision is signed off**. The DME/TACAN revision is not
+written or laid out yet, so the block as a whole is not signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
 the layout runs since then made no RTL change. A later RTL change needs a
@@ -35,68 +35,62 @@ recorded in the run records (Design Plan, section 7.1.1).
 **Outline.** Frozen at RTL freeze from run 13's placed cell area by the
 specification's rule (59% over the core less the macros, near 4:3): core
 2,583.36 x 1,939.14 um (5.009 mm²), die 2,607.36 x 1,969.38 um (5.135 mm²,
-height over width 0.755). Run 16 places 2,475,159 um² of cells in it, 59.4%
+height over width 0.755). Run 20 places 2,475,208 um² of cells in it, 59.4%
 by `make check`.
 
-| Target | Specification | Measured (run 16 unless named) | Check |
+| Target | Specification | Measured (run 20) | Check |
 |---|---|---|---|
-| Core clock, setup, slow corner | 160 MHz, slack >= 0 | -0.259 ns on 17 of 52,926 endpoints (func, slow); +1.278 ns typical, +1.749 ns fast; shift +5.164 ns | sign-off slack |
-| Hold, all corners and both modes | slack >= 0 | +0.029 ns at worst (func and shift, fast) | sign-off slack |
+| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.100 ns (func, slow); +1.174 ns typical, +1.724 ns fast; shift +5.185 ns | sign-off slack |
+| Hold, all corners and both modes | slack >= 0 | +0.042 ns at worst (func and shift, fast) | sign-off slack |
 | Register clock | 40 MHz | met | sign-off slack |
-| Clock slew at typical | at most 150 ps | 115 ps | sign-off clocks |
-| Port registers about the mean clock arrival | within sign-off's window | passes, 16 of 16 items | sign-off clocks |
-| SRAM clock lead over its bank registers | 0.6 to 0.8 ns | 0.610 to 0.787 ns at the slow corner | `make clock_report` |
+| Clock slew at typical | at most 150 ps | 118 ps | sign-off clocks |
+| Port registers about the mean clock arrival | within sign-off's window | passes, 16 of 16 items (clk 0.172 ns, reg_clk 0.013 ns at slow) | sign-off clocks |
+| SRAM clock lead over its bank registers | 0.6 to 0.8 ns | 0.602 to 0.798 ns at the slow corner | `make clock_report` |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | passes, 19 of 19 items | sign-off electrical |
 | DRC (kit's deck, extra rules off) | clean | clean, 3 of 3 items | sign-off drc |
 | LVS | clean | clean, 10 of 10 items | sign-off lvs |
 | Router's checker, opens, shorts | clean | clean, 6 of 6 items | sign-off routing |
-| Static IR drop, fed at the TopMetal1 strap ends north and south | at most 3% | 0.72% (8.6 mV) | sign-off ir |
-| Power on the workload | reported | 79.2 mW | sign-off power |
-| Global route | no overflow | 3 gcell edges over the adjusted capacity by one track, each with free tracks | flow log |
+| Static IR drop, fed at the TopMetal1 strap ends north and south | at most 3% | 0.83% (9.95 mV) on VDD, 0.72% on VSS | sign-off ir |
+| Power on the workload | reported | 83.7 mW at typical (clock 25.4 mW) | sign-off power |
+| Global route | no overflow | 2 gcell edges over the adjusted capacity by one track, each with free tracks | flow log |
 | Router violations after the fix stage | 0 | 0 | `make check_routed` |
 | Utilization, cells over core less macros | 59% | 59.4% | `make check` |
 | Scan | 8 chains, lockups, trees on `scan_en` and `test_mode` | 8 chains of 3,211 or 3,212 flops; shift through all pass | `make scan_shift` |
 | Reset, four-state | no control output unknown | none unknown | `make reset_x` |
 | Routed netlist against RTL | proved | proved | `make equiv`, sign-off equiv |
-| Coverage | 90% of lines and branches | passes | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | passes | sign-off mutants |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | Gate simulation of the final netlist | the bench passes | 18 of 18 | sign-off gatesim |
-| Synthesized size | about 100,000 cells (DME) | 100,837 cells, 25,690 registers | synthesis |
+| Synthesized size | about 100,000 cells (DME) | 100,820 cells, 25,690 registers | synthesis |
 
 Closed: the specification and reference model, the full RTL of the DME
 revision (frozen), the self-checking testbench with coverage and mutants, the
 constraints of both modes, synthesis, the frozen outline, power grid, scan
 insertion, placement, clock trees with the SRAM clock lead, routing, the ECO
-and fix stages to GDS, and every sign-off check but those listed below.
-`make ci` passes from a clean checkout of commit `e9d6bd9` in 34 minutes
-and of commit `d69680d` in 37 minutes (8 of 8 steps each), and rebuilds run
-16's final DEF bit for bit.
+and fix stages to GDS, the hand-off views, and every sign-off check of the
+DME revision.
 
-Open (each with its figure in `signoff/pending`):
+Open (the first two with their figures in `signoff/pending`):
 
-- Setup at the slow corner: -0.259 ns on 17 of 52,926 endpoints, -2.17 ns in
-  all, on wires from the spine to the far lanes: the register read bus to
-  lane 8, the report arbiter's take strobe to lane 5 and the log flush
-  setting. The read bus is a one-cycle broadcast to all 13 lanes in the
-  frozen RTL; a register stage on it would be an RTL change, for which this
-  sign-off report is a reason, and has not been made.
-- The router's own readings that CI compares are listed too: setup
-  -0.750 ns at placement with ideal clocks (repaired behind the tree to
-  +0.160 ns), and -0.570 ns by its reading of sign-off after the fix stage.
-- Global routing ends with 3 gcell edges in the spine over the capacity that
+- Global routing ends with 2 gcell edges in the spine over the capacity that
   the layer adjustments leave (Metal2 0.35, Metal3 0.15), by one track each;
   every one has free tracks, and detailed routing is clean.
-- The router's reading of sign-off timing in the ECO and fix stages is
-  pessimistic on this design (run 15: -0.81 ns read, -0.21 ns at sign-off),
-  so repair there chases paths that sign-off passes.
+- Placement with ideal clocks reads -1.059 ns on the lane reset nets, which
+  the clock tree and the repair behind it mend (+0.073 ns at global route).
+- The fix stage times on its own extraction with sign-off's capacitance
+  factors; on runs 17 to 20 it differed from sign-off by up to 0.07 ns of
+  setup slack, which its margin of 0.15 ns covers.
 - The DME/TACAN logic (burst recognition and the bearing correlator) is not
   written yet; its ports, record format and register addresses are reserved.
   The DME/TACAN revision has not been taken through layout.
-- The testbench's runs take about 85 s together in Verilator, against an aim
+- The testbench's runs take about 83 s together in Verilator, against an aim
   of 40 s, which makes gate simulation and mutants slow.
+- Five mutants of the RTL survive that cannot change the ports; the test plan
+  (`tb/README.rst`) gives the reason for each.
 - The kit's extra DRC rules and metal density are not run
   (`[decks] extra_rules = false`: over 40 minutes on one core without
-  finishing), and the SRAMs are black boxes to DRC and LVS.
+  finishing), and the SRAMs are black boxes to DRC and LVS. Power leaves out
+  glitches, and IR drop is static only.
 
 ## Layout of the repository
 
