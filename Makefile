@@ -270,9 +270,10 @@ ci-gate: $(FINAL)/$(DESIGN).v
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every result from the sources to GDS, the own checks, then the whole
-# sign-off run. Its verdict is the last line; an open item keeps it at OPEN.
-signoff: fix gds picture power_sources
+# Every result from the sources to GDS and the hand-off views, the own
+# checks, then the whole sign-off run. Its verdict is the last line; an open
+# item keeps it at OPEN.
+signoff: fix gds picture power_sources handoff
 	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest equiv
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)

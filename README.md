@@ -120,7 +120,7 @@ of one of its inputs changes.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: function checks with coverage and mutants, the flow at full size to GDS, equivalence of the routed netlist, early sign-off, the floorplan, routed-database and slack checks with their self-tests, and the gate-level scan and reset checks |
-| `make signoff` | every result from a clean checkout to GDS, the own checks, then the whole sign-off run |
+| `make signoff` | every result from a clean checkout to GDS and the hand-off views, the own checks, then the whole sign-off run |
 | `make place`, `make fix`, `make gds` | the flow through placement, through the fix stage, and the GDS and picture |
 | `make handoff` | the views for chip integration in `build/dme_rp/handoff/`: the LEF abstract, a Liberty model and SPEF parasitics for each of the slow, typical and fast corners, the final netlist and GDS, and both SDC files |
 | `make check`, `make check_selftest` | utilization, floorplan and scan targets, and the check's self-test |
