@@ -136,7 +136,11 @@ proved. The clock report above was read on run 20's clock trees.
   with free tracks, where the aim is none. On run 18's global-route
   database a full route left one edge, and with 100 congestion rounds, with
   no adjustment on Metal4 and Metal5, or with 0.3 on Metal2 it left one to
-  three. The edges lie in the spine at y 561 um and 914 um.
+  three; on run 20's, 200 congestion rounds left one and a route without
+  timing weights three. The edges lie in the spine at y 561 um, 28 um below
+  the top of its south region, and at y 914 um, where the gcells have 15 and
+  18 vertical tracks against 23 in most of the spine. Their cause was not
+  found.
 * Placement with ideal clocks reads -1.059 ns on the lane reset nets, which
   the tree and the repair behind it mend.
 * The fix stage's extraction differs from sign-off's by up to 0.07 ns on the
