@@ -24,7 +24,9 @@ sign-off run, `signoff run signoff/dme_rp.toml -j 8 --record`, on that layout
 from commit `4fcb019` ends `SIGNOFF PASS dme_rp: 29 passed`. `make ci` from
 a clean checkout of the same commit passes 8 of 8 steps in 33 minutes,
 rebuilds the final DEF bit for bit and runs the own checks on it, which
-pass, so the **DME revision is signed off**. The DME/TACAN revision is not
+pass, so the **DME revision is signed off**. CI from a clean checkout of
+commit `3676c8a`, which adds the hand-off views and documents, passed the
+same way. The DME/TACAN revision is not
 written or laid out yet, so the block as a whole is not signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
