@@ -8,10 +8,10 @@ source $::env(PLATFORM_RC_FILE)
 #
 # The platform's figures give every via 2 ohms, the technology LEF 20 ohms
 # for Via1 to Via4, and sign-off's extraction takes the LEF's. Run 16's
-# register read nets to lane 8 crossed 130 to 160 vias each, and with 2 ohms
-# a via the router read that path 1.7 ns faster than sign-off did. The LEF
-# is read again because the platform's figures, once set, are kept in the
-# database in place of the LEF's.
+# register read nets to lane 8 crossed 130 to 160 vias each, and at 2 ohms a
+# via the router read that path 1.3 ns faster than it did with the LEF's
+# figure. The LEF is read again because the platform's figures, once set,
+# are kept in the database in place of the LEF's.
 set lef_file [open $::env(TECH_LEF)]
 set lef [read $lef_file]
 close $lef_file
