@@ -26,7 +26,9 @@ a clean checkout of the same commit passes 8 of 8 steps in 33 minutes,
 rebuilds the final DEF bit for bit and runs the own checks on it, which
 pass, so the **DME revision is signed off**. CI from a clean checkout of
 commit `3676c8a`, which adds the hand-off views and documents, passed the
-same way. The DME/TACAN revision is not
+same way, and `make signoff` from a clean checkout of commit `45c081f`
+rebuilt the same DEF, passed the own checks and ended `SIGNOFF PASS dme_rp`
+(record 14 of 14 figures within 2%; lock not compared in that checkout). The DME/TACAN revision is not
 written or laid out yet, so the block as a whole is not signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
