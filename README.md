@@ -28,7 +28,7 @@ pass, so the **DME revision is signed off**. CI from a clean checkout of
 commit `3676c8a`, which adds the hand-off views and documents, passed the
 same way, and `make signoff` from a clean checkout of commit `45c081f`
 rebuilt the same DEF, passed the own checks and ended `SIGNOFF PASS dme_rp`
-(record 14 of 14 figures within 2%; lock not compared in that checkout). The DME/TACAN revision is not
+(record 16 of 16 items; lock not compared in that checkout). The DME/TACAN revision is not
 written or laid out yet, so the block as a whole is not signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
