@@ -30,3 +30,28 @@ proc hook_routed_repair {hold_margin route_args} {
     -design_args  [list -case_ports] \
     -route_args   $route_args
 }
+
+# ------------------------------------------------------------------------------
+# Global route overflow
+# ------------------------------------------------------------------------------
+
+# A full global route with the given options. Returns the number of gcell
+# edges left over the adjusted capacity, read from the router's final
+# congestion table and its overflow message; the congestion report file may
+# hold an earlier pass. An output that has no final table is an error.
+proc hook_global_route_overflow {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route -verbose {*}$args} message]
+  set text [utl::teeStringEnd]
+  if {$failed} { error $message }
+  set number {[0-9]+}
+  if {![regexp -line "^Total\\s+$number\\s+$number\\s+\[0-9.\]+%\\s+($number)\\s*/\\s*($number)\\s*/\\s*($number)\\s*$" \
+          $text -> horizontal vertical total]} {
+    error "hook_global_route_overflow: the router printed no final congestion table"
+  }
+  if {$total == 0} { return 0 }
+  if {![regexp "($number) gcell edges exceed the adjusted capacity" $text -> edges]} {
+    error "hook_global_route_overflow: congestion $total with no count of gcell edges"
+  }
+  return $edges
+}
