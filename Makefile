@@ -24,7 +24,7 @@ export FINAL_DIR     := $(FINAL)
 PYTHON_EXE ?= python3
 
 .PHONY: all synth floorplan place cts global_route route eco fix clock_report gds handoff picture doc_picture check check_selftest \
-        check_routed check_routed_selftest power_sources early signoff clean FORCE
+        check_routed check_routed_selftest check_overflow power_sources early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -80,7 +80,7 @@ $(eval $(call stage,5_stitch,flow/scan_stitch.tcl,$(PNR)/4_global_place.odb))
 $(eval $(call stage,6_place,flow/place.tcl,$(PNR)/5_stitch.odb,flow/repair.tcl))
 
 $(eval $(call stage,7_cts,flow/cts.tcl,$(PNR)/6_place.odb,flow/corners.tcl flow/repair.tcl))
-$(eval $(call stage,8_global_route,flow/global_route.tcl,$(PNR)/7_cts.odb,flow/corners.tcl))
+$(eval $(call stage,8_global_route,flow/global_route.tcl,$(PNR)/7_cts.odb,flow/corners.tcl $(PNR_HOOKS)))
 $(eval $(call stage,9_route,flow/route.tcl,$(PNR)/8_global_route.odb,flow/corners.tcl))
 $(eval $(call stage,10_eco,flow/eco.tcl,$(PNR)/9_route.odb,flow/corners.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
 $(eval $(call stage,11_fix,flow/fix.tcl,$(PNR)/10_eco.odb,flow/corners.tcl flow/repair.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
@@ -95,7 +95,7 @@ fix: $(PNR)/11_fix.odb
 
 # The global routing guides, and the routed DEF and netlist that sign-off
 # reads, which the routing stage writes and the ECO and fix stages write again
-$(PNR)/8_global_route.guide: $(PNR)/8_global_route.odb
+$(PNR)/8_global_route.guide $(PNR)/8_global_route.rpt: $(PNR)/8_global_route.odb
 $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(PNR)/11_fix.odb
 
 # ------------------------------------------------------------------------------
@@ -202,6 +202,12 @@ check_routed_selftest: $(PNR)/11_fix.odb
 	STAGE_IN=$< DRC_REPORT=$(PNR)/11_fix_drc.rpt CHECK_FAULTS=1 \
 	  $(call PNR_COMMAND,flow/check_routed.tcl,$(PNR)/check_routed_selftest.log)
 
+# Gcell edges over the adjusted capacity after the final global route, against
+# the open items, and the check's self-test on bad reports
+check_overflow: $(PNR)/8_global_route.rpt flow/check_overflow.py
+	python3 flow/check_overflow.py --selftest
+	python3 flow/check_overflow.py $< signoff/pending
+
 # Feed points of the sign-off power and IR-drop checks, at the strap ends of
 # the final layout
 power_sources: $(FINAL)/$(DESIGN).def flow/power_sources.py
@@ -222,7 +228,7 @@ include tools/gate.mk
 
 # The function checks, the flow at full size through detailed routing, the
 # ECO and the fix stage, equivalence of the routed netlist, the early sign-off on the placed DEF,
-# the floorplan, routing and slack checks, and the gate-level scan and reset
+# the floorplan, routing, slack and overflow checks, and the gate-level scan and reset
 # checks with their self-tests. Every step runs, and the last line counts them.
 CI_OUT   = build/ci
 CI_STEPS = ci-function ci-layout ci-equiv ci-early ci-floorplan ci-routed ci-slack ci-gate
@@ -262,6 +268,7 @@ ci-routed: check_routed check_routed_selftest
 ci-slack: $(PNR)/6_place.rpt $(PNR)/11_fix.odb
 	python3 flow/check_slack.py $(PNR)/6_place.rpt signoff/pending placed
 	python3 flow/check_slack.py $(PNR)/11_fix.rpt signoff/pending routed
+	$(MAKE) --no-print-directory check_overflow
 
 ci-gate: $(FINAL)/$(DESIGN).v
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
@@ -274,6 +281,6 @@ ci-gate: $(FINAL)/$(DESIGN).v
 # checks, then the whole sign-off run. Its verdict is the last line; an open
 # item keeps it at OPEN.
 signoff: fix gds picture power_sources handoff
-	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest equiv
+	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest check_overflow equiv
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/corners.tcl
+source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
 load_corners $::env(STAGE_IN)
 
@@ -56,7 +57,12 @@ global_route -end_incremental
 # The incremental routes of the repair left 65 gcell edges over the adjusted
 # capacity on run 18, in the middle of the spine; routing all nets again on
 # the final placement left one.
-global_route -congestion_report_file [file rootname $::env(STAGE_OUT)]_congestion.rpt
+# The hook counts the gcell edges that stay over the adjusted capacity, which
+# the report below gives, since the congestion report file may stand from an
+# earlier pass. The earlier calls' file goes first.
+set congestion [file rootname $::env(STAGE_OUT)]_congestion.rpt
+file delete $congestion
+set overflow_edges [hook_global_route_overflow -congestion_report_file $congestion]
 write_guides $guides
 check_antennas
 
@@ -78,6 +84,7 @@ puts $report [format "cells          %d" [llength [$block getInsts]]]
 puts $report [format "setup slack    %.3f ns" [sta::worst_slack -max]]
 puts $report [format "setup tns      %.3f ns" [sta::total_negative_slack -max]]
 puts $report [format "hold slack     %.3f ns" [sta::worst_slack -min]]
+puts $report [format "overflow       %d edges" $overflow_edges]
 close $report
 
 report_design_area
