@@ -57,7 +57,12 @@ export MACRO_HALO_Y           := 4
 export SPINE_MIN_WIDTH        := 150
 export SPINE_MAX_WIDTH        := 600
 export REGION_DENSITY         := 78
-export SPINE_DENSITY          := 68
+# The spine's vertical routes were full from 550 to 1,650 um on run 20: the
+# association engine's own nets and the lanes' report and register buses that
+# cross it share two vertical layers, and the final global route left 2 gcell
+# edges over the adjusted capacity. At 56% the spine is 21% wider at the same
+# heights, and its vertical demand per gcell edge falls (run 21).
+export SPINE_DENSITY          := 56
 export REGION_GAP             := 10
 export PIN_FILE               := flow/pins.txt
 export PIN_LAYER              := Metal4
