@@ -76,6 +76,18 @@ proc sweep {insts descending} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# A first stage at the end of a list changes place with the last flop before
+# it that is none
+proc off_end {order} {
+  set tail [llength $order]
+  while {$tail > 1 && [first_stage [lindex $order [expr {$tail - 1}]]]} { incr tail -1 }
+  if {$tail < [llength $order]} {
+    set order [concat [lrange $order 0 [expr {$tail - 2}]] [lrange $order $tail end] \
+                      [lrange $order [expr {$tail - 1}] [expr {$tail - 1}]]]
+  }
+  return $order
+}
+
 set by_x [lmap inst $flops { list [lindex [centre $inst] 0] $inst }]
 set by_x [lmap entry [lsort -integer -index 0 $by_x] { lindex $entry 1 }]
 set total [llength $by_x]
@@ -94,16 +106,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach inst $order {
     if {[domain $inst] eq "reg_clk"} { lappend port_flops $inst } else { lappend core_flops $inst }
   }
-  set order [concat $port_flops $core_flops]
 
-  # A first stage at the tail changes place with the flop before it
-  set tail [llength $order]
-  while {$tail > 1 && [first_stage [lindex $order [expr {$tail - 1}]]]} { incr tail -1 }
-  if {$tail < [llength $order]} {
-    set order [concat [lrange $order 0 [expr {$tail - 2}]] [lrange $order $tail end] \
-                      [lrange $order [expr {$tail - 1}] [expr {$tail - 1}]]]
-  }
-  lappend orders $order
+  # Each part ends on a flop that is no first stage: the chain's tail, and
+  # the last reg_clk flop, which drives the lockup latch. Run 21's chain 3
+  # had the register reset's first stage ahead of its lockup latch.
+  lappend orders [concat [off_end $port_flops] [off_end $core_flops]]
 }
 
 # ------------------------------------------------------------------------------
