@@ -80,14 +80,21 @@ dict for {clock times} $arrivals {
 
 puts $report ""
 puts $report "SRAM clock lead over the registers joined to each macro (ns)"
+set outside 0
 puts $report [format "%-40s %9s %8s %8s %8s" macro registers mean sram lead]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} continue
   set registers [joined_registers $inst]
   set mean [mean_arrival $registers $corner]
   set sram [clock_arrival [get_pins [$inst getName]/A_CLK] $corner]
-  puts $report [format "%-40s %9d %8.3f %8.3f %8.3f" [$inst getName] [llength $registers] $mean $sram [expr {$mean - $sram}]]
+  set lead [expr {$mean - $sram}]
+  set low  [expr {$::env(SRAM_CLOCK_ADVANCE) - $::env(SRAM_ADVANCE_TOLERANCE)}]
+  set high [expr {$::env(SRAM_CLOCK_ADVANCE) + $::env(SRAM_ADVANCE_TOLERANCE)}]
+  set band [expr {$lead >= $low && $lead <= $high ? "" : "  outside"}]
+  if {$band ne ""} { incr outside }
+  puts $report [format "%-40s %9d %8.3f %8.3f %8.3f%s" [$inst getName] [llength $registers] $mean $sram $lead $band]
 }
+puts $report [format "SRAM leads outside %.2f to %.2f ns: %d" $low $high $outside]
 close $report
 
 # ------------------------------------------------------------------------------

@@ -140,8 +140,11 @@ proc remove_trim {clock_pin} {
   $clock_pin connect $input
 }
 
-# Delays an SRAM clock with the largest cells that keep its lead inside the
-# band. They go ahead of the buffer at the pin, which keeps the edge sharp.
+# Delays an SRAM clock toward the middle of its band: each round tries every
+# trim cell ahead of the buffer at the pin, which keeps the edge sharp, and
+# keeps the one that brings the lead nearest the aim, while one does. Run 21,
+# which took the largest cells that kept the lead inside the band, left lane
+# 3's lead at 0.600 ns, and legalization took it to 0.596 ns.
 proc trim {sram} {
   set name   [$sram getName]
   set driver [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]
@@ -149,18 +152,26 @@ proc trim {sram} {
   set box    [$driver getBBox]
   set place  [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
   set cells 0
-  foreach cell $::env(CLOCK_TRIM_CELLS) {
-    while {[lead $sram] > $::advance + $::tolerance && $cells < 6} {
+  while {$cells < 6 && [lead $sram] > $::advance} {
+    set error [expr {abs([lead $sram] - $::advance)}]
+    set best ""
+    foreach cell $::env(CLOCK_TRIM_CELLS) {
       insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/A] \
         -location $place -buffer_name sram_clock_trim -net_name sram_clock_trim
       estimate_parasitics -placement
-      if {[lead $sram] < $::advance - $::tolerance} {
-        remove_trim $input
-        estimate_parasitics -placement
-        break
+      set trial [expr {abs([lead $sram] - $::advance)}]
+      remove_trim $input
+      estimate_parasitics -placement
+      if {$trial < $error} {
+        set error $trial
+        set best $cell
       }
-      incr cells
     }
+    if {$best eq ""} break
+    insert_buffer -buffer_cell $best -load_pins [get_pins [$driver getName]/A] \
+      -location $place -buffer_name sram_clock_trim -net_name sram_clock_trim
+    estimate_parasitics -placement
+    incr cells
   }
   puts [format "cts: %-40s leads its %d registers by %.3f ns, %d trim cells added" \
     $name [llength [dict get $::joined $sram]] [lead $sram] $cells]
