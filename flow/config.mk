@@ -129,11 +129,15 @@ export ANTENNA_CELL           := sg13g2_antennanp
 export ANTENNA_MARGIN         := 30
 export ECO_HOLD_MARGIN        := 0.03
 # Last fixes on the routed database: delay cells added at each chain head,
-# repair rounds, their margin on setup slack, and sign-off's capacitance
+# repair rounds, their margin on setup slack, slow stages, and sign-off's capacitance
 # factors at the slow and fast corners
 export FIX_SCAN_IN_CELLS      := 1
 export FIX_ROUNDS             := 3
 export FIX_SETUP_MARGIN       := 0.15
+# A stage of a late path slower than this whose driver has no larger size is
+# buffered beside its driver
+export FIX_SLOW_STAGE         := 0.5
+export FIX_STAGE_BUFFER       := sg13g2_buf_8
 export SLOW_CAP_SCALE         := 1.12
 export FAST_CAP_SCALE         := 0.88
 # Plain fill only, because decap cells break the Metal1 spacing rule M1.b

@@ -185,6 +185,58 @@ proc size_up_limit_drivers {} {
   puts "fix: [dict size $drivers] drivers of pins over slew or load limits, $resized sized up"
 }
 
+# A stage on a late path whose driver has no larger size and takes longer
+# than FIX_SLOW_STAGE gets a buffer beside the driver, which then drives only
+# the buffer, and the buffer the wire. On run 22's layout a nand2b_2 and a
+# nor2_2 of the register read decode took 1.0 and 1.2 ns on 0.27 and 0.14 pF
+# into lane 7's tracker clock gate, and setup repair, which buffers and sizes
+# on estimated wires, left that path at -0.175 ns.
+proc larger_size {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_[0-9]+$} $master -> family]} { return "" }
+  set lib_cell [lindex [get_lib_cells */$master] 0]
+  set area [get_property $lib_cell area]
+  foreach cell [get_lib_cells */${family}_*] {
+    set name [get_name $cell]
+    if {![regexp "^${family}_\[0-9\]+\$" $name] || ![sta::equiv_cells $lib_cell $cell]} continue
+    if {[lsearch -glob $::env(DONT_USE_CELLS) $name] >= 0} continue
+    if {[get_property $cell area] > $area} { return $name }
+  }
+  return ""
+}
+
+proc buffer_slow_stages {} {
+  set block [ord::get_db_block]
+  set buffered {}
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+              -slack_max $::env(FIX_SETUP_MARGIN) -sort_by_slack]
+  foreach end $ends {
+    set arrival ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set time [get_property $point arrival]
+      set late [expr {$arrival ne "" && $time - $arrival > $::env(FIX_SLOW_STAGE)}]
+      set arrival $time
+      if {!$late || [get_property $pin direction] ne "output"} continue
+      set inst [db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [larger_size $inst] ne ""} continue
+      # Delay cells are slow on purpose, for hold
+      if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+      if {[dict exists $buffered [$net getName]]} continue
+      set box [$inst getBBox]
+      dict set buffered [$net getName] [$inst getName]
+      insert_buffer -buffer_cell $::env(FIX_STAGE_BUFFER) -net [get_nets [$net getName]] \
+        -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]] \
+        -buffer_name slow_stage -net_name slow_stage
+    }
+  }
+  dict for {net driver} $buffered { puts "fix: $driver drives $net through a new buffer" }
+  puts "fix: [dict size $buffered] slow stages buffered"
+}
+
 for {set round 1} {$round <= $::env(FIX_ROUNDS)} {incr round} {
   if {$round > 1} {
     read_corner_parasitics
@@ -196,6 +248,7 @@ for {set round 1} {$round <= $::env(FIX_ROUNDS)} {incr round} {
     global_route -start_incremental
   }
   size_up_limit_drivers
+  buffer_slow_stages
   repair_timing -setup -sequence size,buffer -setup_margin $::env(FIX_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   route_touched $before
