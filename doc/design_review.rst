@@ -41,12 +41,12 @@ The findings are listed in the following table.
      - The 50 um pin channels between macros cannot hold two banks' controllers, capture registers and hold cells (about 90% full before the clock tree).
      - high
      - Channels are 80 um and hold only capture registers, hold cells and ties; the bank controller stands in the tile stripe; a histogram macro takes 8 data and 4 mask nets.
-     - floorplan check, runs 04 and 05; routing of run 20, with no overflow in the channels
+     - floorplan check, runs 04 and 05; routing of run 22, with no overflow in the channels or anywhere else
    * - R4
      - Counting macros in utilization, 59% for the base gives 62% for DME/TACAN, not 64%; reaching 64% would need 13% more logic.
      - high
      - Utilization is placed cell area over the core area less the macro area.
-     - floorplan check, runs 05 and 20 (59.4%)
+     - floorplan check, runs 05 and 22 (59.2%)
    * - R5
      - The cell-area estimate had no room for the flops that the plan names: the first outline would sit at 71%.
      - medium
@@ -56,7 +56,7 @@ The findings are listed in the following table.
      - SRAM input hold was understated: 1.0 ns at slow and 0.36 ns at fast against a 0.2 to 0.4 ns clock advance, on 1,350 pins.
      - medium
      - SRAM clock pins 0.6 to 0.8 ns ahead of their bank's registers, one delay cell a pin budgeted in the channel.
-     - ``make clock_report`` and sign-off hold on run 20 (lead 0.602 to 0.798 ns, hold +0.042 ns at worst)
+     - ``make clock_report`` and sign-off hold on run 22 (lead 0.621 to 0.747 ns, hold +0.040 ns at worst)
    * - R7
      - Pulse times lag by the filter's group delay and the filtered pulse's later crossing: every reply lands about 1.28 us late, a third of a bin.
      - medium

@@ -315,17 +315,17 @@ over the stations.
 Report records leave on ``rpt_data``. Their fields are listed in the following
 table.
 
-=======  ======  ==================================================
-Bits     Field   Range (type 1) and lost (type 2) records
-=======  ======  ==================================================
-63:60    type    1 range, 2 lost, 3 bearing (DME/TACAN only)
+=======  =======  ==================================================
+Bits     Field    Range (type 1) and lost (type 2) records
+=======  =======  ==================================================
+63:60    type     1 range, 2 lost, 3 bearing (DME/TACAN only)
 59:56    station
-55:54    state   tracker state after the event
-53:51            0
-50:27    range   floor(r / 32), time units with 3 fraction bits
-26:11    rate    v saturated to 16 bits signed
-10:0     count   replies in the gate since the last report
-=======  ======  ==================================================
+55:54    state    tracker state after the event
+53:51             0
+50:27    range    floor(r / 32), time units with 3 fraction bits
+26:11    rate     v saturated to 16 bits signed
+10:0     count    replies in the gate since the last report
+=======  =======  ==================================================
 
 The bearing record (type 3) is reserved for DME/TACAN. Its bits 55:40 hold the
 bearing in units of 1/65,536 turn and bits 39:0 are reserved. The DME revision

@@ -253,7 +253,7 @@ The outline was fixed at RTL freeze from run 13, whose placement measured
 2,456,008 um² of standard cells. With the macros' 841,304 um² this gives a
 core of 5.004 mm² at 59%, which is snapped to the site and row grid at a
 height over width of 0.75. The frozen outline is listed in the following
-table, with the placement of run 20, the last layout taken through the whole
+table, with the placement of run 22, the last layout taken through the whole
 sign-off run, on it.
 
 =================================  =======================================
@@ -263,8 +263,8 @@ Core                               2,583.36 x 1,939.14 um, 5.009 mm²
 Die                                2,607.36 x 1,969.38 um, 5.135 mm²
 Height over width, die             0.755 (4:3 is 0.75)
 Macro area, 17 macros              0.841 mm²
-Placed standard-cell area, run 20  2.475 mm²
-Utilization, run 20                59.4%
+Placed standard-cell area, run 22  2.468 mm²
+Utilization, run 22                59.2%
 =================================  =======================================
 
 DME/TACAN keeps this outline; its 8% more logic gives about 64%.
@@ -272,9 +272,9 @@ DME/TACAN keeps this outline; its 8% more logic gives about 64%.
 7.1.1 RTL freeze
 ~~~~~~~~~~~~~~~~
 
-The RTL of the DME revision is frozen at the state of run 13. Runs 13 to 20
+The RTL of the DME revision is frozen at the state of run 13. Runs 13 to 22
 took it through layout and the whole sign-off run with no RTL change, and
-the misses of runs 13 to 19 had layout causes that were mended in the flow.
+the misses of runs 13 to 21 had layout causes that were mended in the flow.
 A later RTL change needs a reason from a sign-off report, a review finding or
 a failing test, and is recorded in the run record. Run 16's sign-off report
 showed setup misses on the register read bus from the spine to the far lanes,
@@ -316,7 +316,10 @@ Spine, middle         middle                                           associati
 Spine, north          middle, north edge                               register port, global registers, reset synchronizers
 ====================  ===============================================  ==============================================================
 
-The south-edge pins lie between the columns. The north edge takes the register
+The tile stripes fill to 78% and the spine regions to 56% (68% up to run
+20), because the spine's two vertical routing layers carry the association
+engine's own nets and the lanes' buses that cross it, and were full at 68%
+(record of runs 21 and 22). The south-edge pins lie between the columns. The north edge takes the register
 port, the clocks, the resets and the test pins. Space for the DME/TACAN logic
 is left in every tile stripe and south of the engine.
 
@@ -379,6 +382,7 @@ Scan is full, in 8 chains of nearly equal length, so that one load takes about
 a tenth of a millisecond at 25 MHz. Flops are swapped for their scan versions
 after the floorplan and stitched by location after the first global placement.
 A chain that passes from ``reg_clk`` flops to ``clk`` flops does so through a
-lockup latch. No chain ends on a synchronizer's first stage. ``scan_en`` and
+lockup latch. No chain ends on a synchronizer's first stage, and none drives a
+lockup latch. ``scan_en`` and
 ``test_mode`` get buffer trees. A scan-shift simulation runs through every
 chain.

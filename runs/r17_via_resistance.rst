@@ -1,6 +1,6 @@
-=====================================================
+===============================================================
 Run 17: Via Resistance and a Fix Stage on Sign-off's Parasitics
-=====================================================
+===============================================================
 
 1 Run
 =====

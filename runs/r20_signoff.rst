@@ -1,6 +1,6 @@
-=====================================================
+===================================================================
 Runs 18 to 20: Via Resistance in Every Stage and the Whole Sign-off
-=====================================================
+===================================================================
 
 1 Runs
 ======

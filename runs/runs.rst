@@ -24,12 +24,14 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 12   clock cells fixed in place    ECO             +0.017    0          +0.049   78        0      3.420 mm²
 13   first full flow, current RTL  ECO             +0.030    0          +0.034   41        0      3.409 mm²
 14   frozen outline                ECO (aimed)     -3.40     \-         +0.003   56 to 72  0      \-
-15   test port trees, port buffers ECO (aimed)     -0.809    -85.6      +0.026   11        0      3.443 mm²
+15   test port trees, port bufs    ECO (aimed)     -0.809    -85.6      +0.026   11        0      3.443 mm²
 16   fix stage, macro row halo     fix (aimed)     -0.570    -24.1      +0.019   3         0      3.401 mm²
 17   fix stage on SPEF, vias       fix (run 16)    +0.056    0          +0.061   \-        0      \-
 18   via resistance in all stages  fix             +0.054    0          +0.039   65        0      3.415 mm²
 19   full global route at the end  fix             +0.051    0          +0.039   2         0      3.415 mm²
 20   fix stage sizes for limits    fix             +0.155    0          +0.039   2         0      3.416 mm²
+21   spine at 56% density          fix             +0.156    0          +0.040   0         0      3.416 mm²
+22   chain order, SRAM trims       fix             +0.150    0          +0.044   0         0      3.399 mm²
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -45,8 +47,8 @@ technology LEF's via resistance (run 17 on run 16's ECO database, runs 18
 to 20 with it in every stage). Overflow from run 13 on counts the
 gcell edges over the adjusted capacity after repair and antenna diodes, and
 from run 19 after the global route that follows them; each had free tracks. Sign-off's own setup slack was -0.323 ns on run 13,
--0.524 ns on run 14 and -0.214 ns on run 15; the records of runs 16, 17 and 20 give theirs (run 20's covers runs 18
-and 19).
+-0.524 ns on run 14 and -0.214 ns on run 15; the records of runs 16, 17, 20 and 22 give theirs (run 20's covers runs 18
+and 19, and run 22's covers run 21, whose sign-off run stopped on the crossings check).
 
-The records of runs 13 to 20 give the stage figures before and after each
+The records of runs 13 to 22 give the stage figures before and after each
 change, and the sign-off lines.

@@ -9,9 +9,9 @@ the position solver. It is built flat in IHP SG13G2, in two revisions from one
 RTL tree: DME (`dme_rp`) and DME/TACAN (`dme_rp_tacan`), with one outline and
 identical pins.
 
-![Routed layout, run 20](doc/layout.png)
+![Routed layout, run 22](doc/layout.png)
 
-The picture shows the routed DME revision of run 20 (`make doc_picture` scales
+The picture shows the routed DME revision of run 22 (`make doc_picture` scales
 the final layout's picture from `flow/picture.tcl`): the 17 SRAM macros in two
 columns at the west and east edges with their capture registers in the
 channels, the station tiles beside them, the association engine and the rest
@@ -19,17 +19,15 @@ of the spine in the middle, and the TopMetal1 straps of the power grid.
 
 ## Status
 
-The figures below come from run 20 (its record is in `runs/`). The whole
-sign-off run, `signoff run signoff/dme_rp.toml -j 8 --record`, on that layout
-from commit `4fcb019` ends `SIGNOFF PASS dme_rp: 29 passed`. `make ci` from
-a clean checkout of the same commit passes 8 of 8 steps in 33 minutes,
+The figures below come from run 22 (its record is in `runs/`, with run 21).
+The whole sign-off run, `signoff run signoff/dme_rp.toml -j 8 --record`, on
+that layout from commit `02be7d4` ends `SIGNOFF PASS dme_rp: 29 passed`.
+`make ci` from a clean checkout of the same commit passes 8 of 8 steps,
 rebuilds the final DEF bit for bit and runs the own checks on it, which
-pass, so the **DME revision is signed off**. CI from a clean checkout of
-commit `3676c8a`, which adds the hand-off views and documents, passed the
-same way, and `make signoff` from a clean checkout of commit `45c081f`
-rebuilt the same DEF, passed the own checks and ended `SIGNOFF PASS dme_rp`
-(record 16 of 16 items; lock not compared in that checkout). The DME/TACAN revision is not
-written or laid out yet, so the block as a whole is not signed off.
+pass, so the **DME revision is signed off**. The final global route has no
+gcell edge over the adjusted capacity (runs 21 and 22, from a spine at 56%
+density; runs 19 and 20 left two). The DME/TACAN revision is
+not written or laid out yet, so the block as a whole is not signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
 the layout runs since then made no RTL change. A later RTL change needs a
@@ -39,26 +37,26 @@ recorded in the run records (Design Plan, section 7.1.1).
 **Outline.** Frozen at RTL freeze from run 13's placed cell area by the
 specification's rule (59% over the core less the macros, near 4:3): core
 2,583.36 x 1,939.14 um (5.009 mm²), die 2,607.36 x 1,969.38 um (5.135 mm²,
-height over width 0.755). Run 20 places 2,475,208 um² of cells in it, 59.4%
+height over width 0.755). Run 22 places 2,468,435 um² of cells in it, 59.2%
 by `make check`.
 
-| Target | Specification | Measured (run 20) | Check |
+| Target | Specification | Measured (run 22) | Check |
 |---|---|---|---|
-| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.100 ns (func, slow); +1.174 ns typical, +1.724 ns fast; shift +5.185 ns | sign-off slack |
-| Hold, all corners and both modes | slack >= 0 | +0.042 ns at worst (func and shift, fast) | sign-off slack |
+| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.127 ns (func, slow); +1.231 ns typical, +1.729 ns fast; shift +5.101 ns | sign-off slack |
+| Hold, all corners and both modes | slack >= 0 | +0.040 ns at worst (func and shift, fast) | sign-off slack |
 | Register clock | 40 MHz | met | sign-off slack |
-| Clock slew at typical | at most 150 ps | 118 ps | sign-off clocks |
-| Port registers about the mean clock arrival | within sign-off's window | passes, 16 of 16 items (clk 0.172 ns, reg_clk 0.013 ns at slow) | sign-off clocks |
-| SRAM clock lead over its bank registers | 0.6 to 0.8 ns | 0.602 to 0.798 ns at the slow corner | `make clock_report` |
+| Clock slew at typical | at most 150 ps | 120 ps | sign-off clocks |
+| Port registers about the mean clock arrival | within sign-off's window | passes, 16 of 16 items (clk 0.154 ns, reg_clk 0.011 ns at slow) | sign-off clocks |
+| SRAM clock lead over its bank registers | 0.6 to 0.8 ns | 0.621 to 0.747 ns at the slow corner, none outside | `make clock_report` |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | passes, 19 of 19 items | sign-off electrical |
 | DRC (kit's deck, extra rules off) | clean | clean, 3 of 3 items | sign-off drc |
 | LVS | clean | clean, 10 of 10 items | sign-off lvs |
 | Router's checker, opens, shorts | clean | clean, 6 of 6 items | sign-off routing |
-| Static IR drop, fed at the TopMetal1 strap ends north and south | at most 3% | 0.83% (9.95 mV) on VDD, 0.72% on VSS | sign-off ir |
-| Power on the workload | reported | 83.7 mW at typical (clock 25.4 mW) | sign-off power |
-| Global route | no overflow | 2 gcell edges over the adjusted capacity by one track, each with free tracks | flow log |
+| Static IR drop, fed at the TopMetal1 strap ends north and south | at most 3% | 0.74% (8.85 mV) on VDD, 0.70% on VSS | sign-off ir |
+| Power on the workload | reported | 82.0 mW at typical (clock 24.1 mW) | sign-off power |
+| Global route | no overflow | 0 gcell edges over the adjusted capacity after the final global route | `make check_overflow` |
 | Router violations after the fix stage | 0 | 0 | `make check_routed` |
-| Utilization, cells over core less macros | 59% | 59.4% | `make check` |
+| Utilization, cells over core less macros | 59% | 59.2% | `make check` |
 | Scan | 8 chains, lockups, trees on `scan_en` and `test_mode` | 8 chains of 3,211 or 3,212 flops; shift through all pass | `make scan_shift` |
 | Reset, four-state | no control output unknown | none unknown | `make reset_x` |
 | Routed netlist against RTL | proved | proved | `make equiv`, sign-off equiv |
@@ -74,20 +72,23 @@ insertion, placement, clock trees with the SRAM clock lead, routing, the ECO
 and fix stages to GDS, the hand-off views, and every sign-off check of the
 DME revision.
 
-Open (the first two with their figures in `signoff/pending`):
+Open (the first with its figure in `signoff/pending`):
 
-- Global routing ends with 2 gcell edges in the spine over the capacity that
-  the layer adjustments leave (Metal2 0.35, Metal3 0.15), by one track each;
-  every one has free tracks, and detailed routing is clean.
-- Placement with ideal clocks reads -1.059 ns on the lane reset nets, which
-  the clock tree and the repair behind it mend (+0.073 ns at global route).
+- Placement with ideal clocks reads -1.728 ns on the register read bus, which
+  the clock tree with its SRAM clock lead and the repair behind it mend
+  (+0.018 ns after the ECO stage, +0.150 ns in the fix stage).
+- The spine's vertical routes are near their capacity: run 22 routes clean
+  globally, but neighbouring settings of the spine density and the layer
+  adjustments left 1 to 7 gcell edges over the adjusted capacity (record of
+  runs 21 and 22). A later change there can bring overflow back, which
+  `make check_overflow` and CI then fail.
 - The fix stage times on its own extraction with sign-off's capacitance
-  factors; on runs 17 to 20 it differed from sign-off by up to 0.07 ns of
+  factors; on runs 17 to 22 it differed from sign-off by up to 0.07 ns of
   setup slack, which its margin of 0.15 ns covers.
 - The DME/TACAN logic (burst recognition and the bearing correlator) is not
   written yet; its ports, record format and register addresses are reserved.
   The DME/TACAN revision has not been taken through layout.
-- The testbench's runs take about 83 s together in Verilator, against an aim
+- The testbench's runs take about 93 s together in Verilator, against an aim
   of 40 s, which makes gate simulation and mutants slow.
 - Five mutants of the RTL survive that cannot change the ports; the test plan
   (`tb/README.rst`) gives the reason for each.
@@ -123,13 +124,14 @@ of one of its inputs changes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants, the flow at full size to GDS, equivalence of the routed netlist, early sign-off, the floorplan, routed-database and slack checks with their self-tests, and the gate-level scan and reset checks |
+| `make ci` | the test command: function checks with coverage and mutants, the flow at full size to GDS, equivalence of the routed netlist, early sign-off, the floorplan, routed-database, slack and overflow checks with their self-tests, and the gate-level scan and reset checks |
 | `make signoff` | every result from a clean checkout to GDS and the hand-off views, the own checks, then the whole sign-off run |
 | `make place`, `make fix`, `make gds` | the flow through placement, through the fix stage, and the GDS and picture |
 | `make handoff` | the views for chip integration in `build/dme_rp/handoff/`: the LEF abstract, a Liberty model and SPEF parasitics for each of the slow, typical and fast corners, the final netlist and GDS, and both SDC files |
 | `make check`, `make check_selftest` | utilization, floorplan and scan targets, and the check's self-test |
 | `make check_routed`, `make check_routed_selftest` | supplies, wiring, macros and router violations of the final database |
-| `make clock_report` | skew, insertion delay, port registers and SRAM clock lead |
+| `make check_overflow` | gcell edges over the adjusted capacity after the final global route, against the open items, with the check's self-test |
+| `make clock_report` | skew, insertion delay, port registers and SRAM clock lead, with the leads outside their band counted |
 | `make equiv` | routed netlist against the RTL |
 | `make scan_shift`, `make reset_x` | the gate-level scan shift and four-state reset checks, with `_selftest` variants |
 | `signoff run signoff/dme_rp.toml --only design,bench` | the testbench on the RTL |
