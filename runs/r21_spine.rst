@@ -71,7 +71,10 @@ So the spine is near its capacity in every setting, and the last few edges
 depend on the draw of the router's final passes: the count is no smooth
 function of the capacity. Run 21 takes 56%, which lowers the demand
 throughout the spine and routed clean; the margin is thin, which the open
-list says. Run 22 (section 4) routed clean at 56% too. The stage report's
+list says. Run 22 (section 4) routed clean at 56% too, in its stage; a
+second full route of run 22's saved database (fill placed) in a session of
+its own, at the same settings, left 2 edges (on two and on four threads),
+with Metal2 at 0.40 one and with Metal4 and Metal5 at 0.10 seven. The stage report's
 overflow line now fails CI and ``make signoff`` unless ``signoff/pending``
 lists it.
 
@@ -206,10 +209,10 @@ proved; each self-test failed on its bad input as it must.
 6 Open
 ======
 
-* The spine's vertical routes stay near capacity: run 22 routes clean, but
-  neighbouring settings left 1 to 7 edges over the adjusted capacity, so a
-  later change to the spine can bring overflow back, which CI would then
-  fail.
+* The spine's vertical routes stay near capacity: run 22's global-route
+  stage routes clean, but a second full route of its saved database left 2
+  edges and neighbouring settings 1 to 7, so a later change to the spine can
+  bring overflow back, which CI would then fail.
 * Placement with ideal clocks reads -2.310 ns on run 21 on the register read
   bus, which the clock tree (with the SRAM clock lead) and the repair behind
   it mend.

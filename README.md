@@ -77,11 +77,12 @@ Open (the first with its figure in `signoff/pending`):
 - Placement with ideal clocks reads -1.728 ns on the register read bus, which
   the clock tree with its SRAM clock lead and the repair behind it mend
   (+0.018 ns after the ECO stage, +0.150 ns in the fix stage).
-- The spine's vertical routes are near their capacity: run 22 routes clean
-  globally, but neighbouring settings of the spine density and the layer
-  adjustments left 1 to 7 gcell edges over the adjusted capacity (record of
-  runs 21 and 22). A later change there can bring overflow back, which
-  `make check_overflow` and CI then fail.
+- The spine's vertical routes are near their capacity: run 22's global-route
+  stage routes clean, but a second full route of its saved database in a
+  session of its own left 2 gcell edges over the adjusted capacity, and
+  neighbouring settings of the spine density and the layer adjustments 1 to 7
+  (record of runs 21 and 22). A later change there can bring overflow back,
+  which `make check_overflow` and CI then fail.
 - The fix stage times on its own extraction with sign-off's capacitance
   factors; on runs 17 to 22 it differed from sign-off by up to 0.07 ns of
   setup slack, which its margin of 0.15 ns covers.
