@@ -206,6 +206,13 @@ overflow 0 edges, scan shift through all eight chains (9,764 shifts), the
 four-state reset check, and equivalence of the routed netlist with the RTL
 proved; each self-test failed on its bad input as it must.
 
+``make signoff`` from a clean checkout of ``78fad36``, which adds this run's
+sign-off figures, rebuilt every result from the sources in 78 minutes with
+the same final DEF (MD5 ``d30fe661...``), passed the own checks (the
+equivalence proved) and ended ``SIGNOFF PASS dme_rp: 29 passed``, with the
+record's 16 of 16 figures as above; the lock was not compared in that
+checkout.
+
 6 Open
 ======
 

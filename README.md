@@ -26,7 +26,10 @@ that layout from commit `02be7d4` ends `SIGNOFF PASS dme_rp: 29 passed`.
 rebuilds the final DEF bit for bit and runs the own checks on it, which
 pass, so the **DME revision is signed off**. The final global route has no
 gcell edge over the adjusted capacity (runs 21 and 22, from a spine at 56%
-density; runs 19 and 20 left two). The DME/TACAN revision is
+density; runs 19 and 20 left two). `make signoff` from a clean checkout of
+commit `78fad36` rebuilt the same DEF in 78 minutes with the whole sign-off
+run, passed the own checks and ended `SIGNOFF PASS dme_rp: 29 passed`
+(record 16 of 16 items; lock not compared in that checkout). The DME/TACAN revision is
 not written or laid out yet, so the block as a whole is not signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
