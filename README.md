@@ -29,7 +29,9 @@ gcell edge over the adjusted capacity (runs 21 and 22, from a spine at 56%
 density; runs 19 and 20 left two). `make signoff` from a clean checkout of
 commit `78fad36` rebuilt the same DEF in 78 minutes with the whole sign-off
 run, passed the own checks and ended `SIGNOFF PASS dme_rp: 29 passed`
-(record 16 of 16 items; lock not compared in that checkout). The DME/TACAN revision is
+(record 16 of 16 items; lock not compared in that checkout), and `make ci` from a
+clean checkout of commit `ce081f6` passed 8 of 8 steps in 35 minutes with the
+same DEF. The DME/TACAN revision is
 not written or laid out yet, so the block as a whole is not signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
