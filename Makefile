@@ -80,7 +80,7 @@ $(eval $(call stage,5_stitch,flow/scan_stitch.tcl,$(PNR)/4_global_place.odb))
 $(eval $(call stage,6_place,flow/place.tcl,$(PNR)/5_stitch.odb,flow/repair.tcl))
 
 $(eval $(call stage,7_cts,flow/cts.tcl,$(PNR)/6_place.odb,flow/corners.tcl flow/repair.tcl))
-$(eval $(call stage,8_global_route,flow/global_route.tcl,$(PNR)/7_cts.odb,flow/corners.tcl $(PNR_HOOKS)))
+$(eval $(call stage,8_global_route,flow/global_route.tcl,$(PNR)/7_cts.odb,flow/corners.tcl flow/repair.tcl $(PNR_HOOKS)))
 $(eval $(call stage,9_route,flow/route.tcl,$(PNR)/8_global_route.odb,flow/corners.tcl))
 $(eval $(call stage,10_eco,flow/eco.tcl,$(PNR)/9_route.odb,flow/corners.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))
 $(eval $(call stage,11_fix,flow/fix.tcl,$(PNR)/10_eco.odb,flow/corners.tcl flow/repair.tcl $(PNR)/8_global_route.guide $(PNR_HOOKS)))

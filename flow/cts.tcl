@@ -18,6 +18,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # whole gated branches by up to 1 ns, even with the tree's own cells kept
 estimate_parasitics -placement
 repair_design_with_test_ports
+clear_channels {sg13g2_tie*}
+join_regions
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -75,6 +77,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$resized} break
   estimate_parasitics -placement
 }
+join_regions
 detailed_placement
 
 # The capture registers keep their size and place from here on, so that the
@@ -205,6 +208,7 @@ foreach sram $srams {
 }
 estimate_parasitics -placement
 foreach sram $srams { trim $sram }
+join_regions
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -260,6 +264,7 @@ foreach bterm [$block getBTerms] {
       -buffer_name scan_in_delay -net_name scan_in_delay
   }
 }
+join_regions
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -276,8 +281,14 @@ estimate_parasitics -placement
 # the registers as the tree left them
 repair_timing -setup -skip_cell_moves
 
+# Setup repair puts buffers in the macro channels, whose nets then climb
+# round the macros at the die edge. Ties and the SRAM hold cells stay there.
+clear_channels {sg13g2_tie*}
+estimate_parasitics -placement
+
 # Hold into the SRAMs needs a margin, and the fast corner binds
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -102,7 +102,7 @@ foreach bterm [$block getBTerms] {
 
 # Sizing and buffering only, with no cell moved, so that the other paths'
 # wires stay as they are. Only new and resized cells are legalized, new
-# buffers in the region of their loads, and their nets lose their wires and
+# cells in the region where they stand, and their nets lose their wires and
 # are routed again. The margins cover the
 # difference between this extraction and sign-off's, which was up to
 # 0.07 ns of setup slack on the register read nets of runs 17 to 19.

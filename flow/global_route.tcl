@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/corners.tcl
+source flow/repair.tcl
 source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
 load_corners $::env(STAGE_IN)
@@ -37,6 +38,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+join_regions
 detailed_placement
 global_route -end_incremental
 
@@ -47,6 +49,7 @@ global_route -end_incremental
 # The margin leaves room for the wires that detailed routing lengthens
 global_route -start_incremental
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+join_regions
 detailed_placement
 global_route -end_incremental
 

@@ -135,36 +135,14 @@ detailed_placement
 # Legalization may leave repair buffers in a channel, where only capture
 # registers, SRAM hold cells and ties belong. Those move to the channel mouth,
 # and hard blockages close the channels to them until placement ends.
-set channels [lmap blockage [$block getBlockages] {
-  if {![$blockage isSoft]} continue
-  $blockage getBBox
-}]
-set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
-set closures [lmap box $channels {
+set closures [lmap box [channel_boxes] {
   odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }]
-set moved 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
-  set cell [$inst getBBox]
-  foreach box $channels {
-    if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] &&
-        [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
-      if {[$box xMin] < $middle} {
-        $inst setLocation [expr {[$box xMax] + 5 * $dbu}] [$cell yMin]
-      } else {
-        $inst setLocation [expr {[$box xMin] - 5 * $dbu - [$master getWidth]}] [$cell yMin]
-      }
-      incr moved
-      break
-    }
-  }
-}
-puts "place: $moved cells moved out of the channels"
+clear_channels
 
 estimate_parasitics -placement
 repair_timing -setup
+join_regions
 detailed_placement
 
 # Legalization moves some drivers far from their loads, so slew is repaired
@@ -173,6 +151,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design_with_test_ports
 repair_timing -setup -sequence size
+join_regions
 detailed_placement
 
 # The capture registers stay fixed in front of their pins. Left free, later
