@@ -59,10 +59,12 @@ export SPINE_MAX_WIDTH        := 600
 export REGION_DENSITY         := 78
 # The spine's vertical routes were full from 550 to 1,650 um on run 20: the
 # association engine's own nets and the lanes' report and register buses that
-# cross it share two vertical layers, and the final global route left 2 gcell
-# edges over the adjusted capacity. At 56% the spine is 21% wider at the same
-# heights, and its vertical demand per gcell edge falls (run 21).
-export SPINE_DENSITY          := 56
+# cross it share two vertical layers. The spine's width follows one over its
+# density at the same region heights. At 68% the final global route left 2
+# gcell edges over the adjusted capacity, at 56% 0 to 2 by the draw; at 50%,
+# with the report arbiter in the middle spine, 0, and 0.8% of the die above
+# what detailed routing can fill, against 2.3 to 3.2% (runs 21 to 28).
+export SPINE_DENSITY          := 50
 export REGION_GAP             := 10
 export PIN_FILE               := flow/pins.txt
 export PIN_LAYER              := Metal4
@@ -76,6 +78,10 @@ export STRAP_WIDTH            := 2.2
 export STRAP_PITCH            := 75.6
 export MACRO_STRAP_WIDTH      := 2.0
 export MACRO_STRAP_PITCH      := 20.0
+# The via stacks from the rails to a TopMetal1 strap block about ten of the
+# 22 vertical tracks of a gcell on Metal2 and Metal4. At two via columns a
+# stack, 3.5% more vertical tracks are left to the router (run 23).
+export GRID_VIA_COLUMNS       := 2
 
 # ------------------------------------------------------------------------------
 # Scan

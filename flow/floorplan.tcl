@@ -238,8 +238,14 @@ set tile_cells {}
 for {set station 0} {$station < $lanes} {incr station} {
   lappend tile_cells [unit_cells "^g_lane(_reset)?\\\\?\\\[$station\\\\?\\\]\\.u_(tile|bank|lane_reset)\\."]
 }
-set south_cells  [unit_cells {^u_(ingress|log|report_arb|south_reset)\.}]
-set middle_cells [unit_cells {^u_(assoc|engine_reset)\.}]
+
+# The report arbiter stands with the engine in the middle of the spine. In
+# the south spine, the report buses of every lane above it ran down the
+# middle spine, a quarter of the routes that crossed it (run 23). The time
+# base joins them: left free, repair cells of its counter joined the regions
+# they stood in, and its carry chain spread over the die (run 27).
+set south_cells  [unit_cells {^u_(ingress|log|south_reset)\.}]
+set middle_cells [unit_cells {^u_(assoc|report_arb|timebase|engine_reset)\.}]
 set north_cells  [unit_cells {^u_(reg_port|regs|core_reset|reg_reset|north_reset)\.}]
 
 # The spine takes its units' share of the width between the columns, within
@@ -301,7 +307,7 @@ foreach side {west east} first [list 0 $west_lanes] count [list $west_lanes [exp
 }
 
 # Spine regions, south, middle and north, by area at the region density. The
-# spine left between them takes the time base and the port buffers.
+# spine left between them takes the port buffers.
 lassign [lmap cells [list $south_cells $middle_cells $north_cells] {
   expr {[cell_area $cells] / $spine_density / $spine_width}
 }] south_height middle_height north_height
