@@ -7,7 +7,9 @@ DME/TACAN Reply Processor: Design Review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan against the requirements added findings R13 to R15. Each
+reading of the plan against the requirements added findings R13 to R15, and
+a review of the floorplan change of run 28 (report arbiter and time base in
+the middle spine, spine at 50%, two-column grid vias) added R16. Each
 finding below is a failing case that was shown, not a preference. The fixes are
 in the plan and in the interface specification, and each finding names the
 testbench run or flow run that covers it. The testbench runs are described in
@@ -41,12 +43,12 @@ The findings are listed in the following table.
      - The 50 um pin channels between macros cannot hold two banks' controllers, capture registers and hold cells (about 90% full before the clock tree).
      - high
      - Channels are 80 um and hold only capture registers, hold cells and ties; the bank controller stands in the tile stripe; a histogram macro takes 8 data and 4 mask nets.
-     - floorplan check, runs 04 and 05; routing of run 22, with no overflow in the channels or anywhere else
+     - floorplan check, runs 04 and 05; routing of run 28, with no overflow in the channels or anywhere else, and repair cells moved out of the channels
    * - R4
      - Counting macros in utilization, 59% for the base gives 62% for DME/TACAN, not 64%; reaching 64% would need 13% more logic.
      - high
      - Utilization is placed cell area over the core area less the macro area.
-     - floorplan check, runs 05 and 22 (59.2%)
+     - floorplan check, runs 05 and 28 (59.1%)
    * - R5
      - The cell-area estimate had no room for the flops that the plan names: the first outline would sit at 71%.
      - medium
@@ -102,6 +104,11 @@ The findings are listed in the following table.
      - medium
      - The tracker's clock also opens on the tick, a report take and a register write; memory expiry is counted in ticks.
      - run ``tracker``
+   * - R16
+     - The plan listed 2 reset synchronizers where the RTL has 18 and did not describe the regional resets; with the report arbiter and the time base in the middle spine, their synchronizers (south and north) no longer stand in the region that they serve.
+     - low
+     - Plan sections 2.1 and 3.2 describe the regional resets and the two exceptions. Recovery on run 28 reads +1.333 ns from the south synchronizer to the arbiter and +0.67 ns from the north one to the time base, so the RTL's reset wiring is kept.
+     - sign-off slack on run 28
 
 3 Points found sound
 ====================
@@ -112,3 +119,11 @@ write, the two-entry pair queues at 16 tiles, the port rooms, the pin counts
 against the edges, the column height, the engine-to-bank distances, the
 IR-drop estimate, the scan chain length and the four-phase handshake in the
 absence of resets.
+
+The review of run 28's floorplan change recomputed the following and found
+them sound: the report ports' budgets from an arbiter in the middle spine
+(+0.688 ns from ``rpt_ready``, +0.577 ns to ``rpt_valid`` at the slow corner
+on run 28's fix-stage parasitics), the port registers within 0.3 ns of the
+mean clock arrival, the middle region's size (8,977 cells at 50% of
+401,628 um²), and the static drop through two-column via stacks, estimated
+from an earlier layout's drop map at no more than about 1.3% of the supply.

@@ -53,7 +53,7 @@ Module                     Copies  Function
 ``dme_regs``               1       global registers, register bus
 ``dme_clock_gate``         many    wrapper of ``sg13g2_slgcp_1``
 ``dme_sync``               many    two-stage synchronizer
-``dme_reset_sync``         2       reset synchronizer with scan bypass
+``dme_reset_sync``         18      reset synchronizer with scan bypass
 ``dme_sram_256x32``        L + 4   wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 =========================  ======  ==============================================================
 
@@ -123,7 +123,14 @@ synchronized request or acknowledge.
 ----------
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
-``dme_reset_sync`` in their own domains. In scan shift (``test_mode`` 1) the
+``dme_reset_sync`` in their own domains. The core reset is then released
+again by a regional synchronizer in each spine region (south, engine and
+north) and in each lane, all on the same clock edge, so that no reset net
+spans the die. Each regional synchronizer is placed in the region that it
+serves. The report arbiter (on the south reset) and the time base (on the
+north reset) stand in the middle region from run 28, so their reset nets
+reach from the south and north spine into the middle; sign-off reads their
+recovery slack with the rest. In scan shift (``test_mode`` 1) the
 synchronizer is bypassed and the reset pin reaches the flops directly. The
 request bundle of the register port and its read-data hold register have no
 reset, so that a reset of one side cannot corrupt an access in flight.
@@ -253,7 +260,7 @@ The outline was fixed at RTL freeze from run 13, whose placement measured
 2,456,008 um² of standard cells. With the macros' 841,304 um² this gives a
 core of 5.004 mm² at 59%, which is snapped to the site and row grid at a
 height over width of 0.75. The frozen outline is listed in the following
-table, with the placement of run 22, the last layout taken through the whole
+table, with the placement of run 28, the last layout taken through the whole
 sign-off run, on it.
 
 =================================  =======================================
@@ -263,8 +270,8 @@ Core                               2,583.36 x 1,939.14 um, 5.009 mm²
 Die                                2,607.36 x 1,969.38 um, 5.135 mm²
 Height over width, die             0.755 (4:3 is 0.75)
 Macro area, 17 macros              0.841 mm²
-Placed standard-cell area, run 22  2.468 mm²
-Utilization, run 22                59.2%
+Placed standard-cell area, run 28  2.463 mm²
+Utilization, run 28                59.1%
 =================================  =======================================
 
 DME/TACAN keeps this outline; its 8% more logic gives about 64%.
@@ -272,8 +279,9 @@ DME/TACAN keeps this outline; its 8% more logic gives about 64%.
 7.1.1 RTL freeze
 ~~~~~~~~~~~~~~~~
 
-The RTL of the DME revision is frozen at the state of run 13. Runs 13 to 22
-took it through layout and the whole sign-off run with no RTL change, and
+The RTL of the DME revision is frozen at the state of run 13. Runs 13 to 29
+took it through layout with no RTL change, and runs 20, 22 and 28 through
+the whole sign-off run, and
 the misses of runs 13 to 21 had layout causes that were mended in the flow.
 A later RTL change needs a reason from a sign-off report, a review finding or
 a failing test, and is recorded in the run record. Run 16's sign-off report
@@ -311,15 +319,20 @@ Region                Place                                            Contents
 ====================  ===============================================  ==============================================================
 Macro columns         west and east core edges, 417 um wide            log pages, banks 0 to 6 (west) and 7 to 12 (east), capture registers
 Tile stripes          beside the columns, as many as the banks         one tile each, at its bank's channel mouth
-Spine, south          middle, south edge                               ingress, log readout, report arbiter, correlator space
-Spine, middle         middle                                           association engine, interrogation table
+Spine, south          middle, south edge                               ingress, log readout, correlator space
+Spine, middle         middle                                           association engine, interrogation table, report arbiter, time base
 Spine, north          middle, north edge                               register port, global registers, reset synchronizers
 ====================  ===============================================  ==============================================================
 
-The tile stripes fill to 78% and the spine regions to 56% (68% up to run
-20), because the spine's two vertical routing layers carry the association
-engine's own nets and the lanes' buses that cross it, and were full at 68%
-(record of runs 21 and 22). The south-edge pins lie between the columns. The north edge takes the register
+The tile stripes fill to 78% and the spine regions to 50% (68% up to run
+20, 56% up to run 22), because the spine's two vertical routing layers carry
+the association engine's own nets and the lanes' buses that cross it. The
+report arbiter and the time base stand in the middle region from run 28: in
+the south spine, the report buses of the upper lanes ran the length of the
+middle spine, and the free time base spread over the die (record of runs 23
+to 29). Every cell that repair or the clock tree adds joins the region where
+it stands, and repair cells leave the macro channels. The south-edge pins lie
+between the columns. The north edge takes the register
 port, the clocks, the resets and the test pins. Space for the DME/TACAN logic
 is left in every tile stripe and south of the engine.
 
@@ -327,7 +340,8 @@ is left in every tile stripe and south of the engine.
 --------------
 
 The grid has Metal1 rails, vertical TopMetal1 straps that reach the rails by
-via stacks, and horizontal Metal5 straps over the macros, which join their
+via stacks of two columns (which leave more vertical tracks to the router
+than full-width stacks), and horizontal Metal5 straps over the macros, which join their
 Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``). ``VDDARRAY`` is on ``VDD``.
 The block's supply pins are its TopMetal1 straps. Signals are routed on Metal1
 to Metal5 only. The static drop is at most 3% of the supply on each rail. Its

@@ -32,6 +32,13 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 20   fix stage sizes for limits    fix             +0.155    0          +0.039   2         0      3.416 mm²
 21   spine at 56% density          fix             +0.156    0          +0.040   0         0      3.416 mm²
 22   chain order, SRAM trims       fix             +0.150    0          +0.044   0         0      3.399 mm²
+23   regions at legalization       global route    +0.504    0          +0.057   1         \-     \-
+24   spine 50%, two via columns    global route    +0.449    0          +0.060   2         \-     \-
+25   spine 45%, two via columns    global route    +0.199    0          +0.079   1         \-     \-
+26   arbiter in spine middle, 56%  global route    +0.315    0          +0.061   2         \-     \-
+27   arbiter in spine middle, 50%  fix             -0.295    -0.77      +0.053   0         0      \-
+28   time base in spine middle     fix             +0.184    0          +0.053   0         0      3.425 mm²
+29   run 28 at 56%                 fix             +0.150    0          +0.049   0         0      \-
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -48,7 +55,10 @@ to 20 with it in every stage). Overflow from run 13 on counts the
 gcell edges over the adjusted capacity after repair and antenna diodes, and
 from run 19 after the global route that follows them; each had free tracks. Sign-off's own setup slack was -0.323 ns on run 13,
 -0.524 ns on run 14 and -0.214 ns on run 15; the records of runs 16, 17, 20 and 22 give theirs (run 20's covers runs 18
-and 19, and run 22's covers run 21, whose sign-off run stopped on the crossings check).
+and 19, and run 22's covers run 21, whose sign-off run stopped on the crossings check; run 28's, +0.277 ns, is in the record of runs 23 to 29).
 
-The records of runs 13 to 22 give the stage figures before and after each
-change, and the sign-off lines.
+Runs 23 to 27 and 29 were taken in scratch builds from run 22's netlist, and
+their overflow and slack are those of the stage reached; run 27's ECO stage
+read +0.022 ns before the fix stage's extraction. The records of runs 13 to
+29 give the stage figures before and after each change, and the sign-off
+lines.

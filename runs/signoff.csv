@@ -1,15 +1,15 @@
 name,figure,value
 dme_rp,bench_assoc_cycles_per_pair,1.455
-dme_rp,cell_area_um2,2.5579e+06
+dme_rp,cell_area_um2,2.58367e+06
 dme_rp,core_area_um2,5.0095e+06
 dme_rp,die_area_um2,5.13488e+06
 dme_rp,excepted_endpoints,320
 dme_rp,exceptions,18
-dme_rp,hold_slack_ns,0.040289
+dme_rp,hold_slack_ns,0.055908
 dme_rp,max_delays_ns,6.25
 dme_rp,period_ns,6.25
-dme_rp,power_mw,81.9818
-dme_rp,setup_slack_ns,0.127412
+dme_rp,power_mw,78.4123
+dme_rp,setup_slack_ns,0.277423
 dme_rp,synth_cells,100820
 dme_rp,timed_endpoints,127252
-dme_rp,wire_length_um,1.00534e+07
+dme_rp,wire_length_um,9.89298e+06

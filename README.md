@@ -9,30 +9,30 @@ the position solver. It is built flat in IHP SG13G2, in two revisions from one
 RTL tree: DME (`dme_rp`) and DME/TACAN (`dme_rp_tacan`), with one outline and
 identical pins.
 
-![Routed layout, run 22](doc/layout.png)
+![Routed layout, run 28](doc/layout.png)
 
-The picture shows the routed DME revision of run 22 (`make doc_picture` scales
+The picture shows the routed DME revision of run 28 (`make doc_picture` scales
 the final layout's picture from `flow/picture.tcl`): the 17 SRAM macros in two
 columns at the west and east edges with their capture registers in the
-channels, the station tiles beside them, the association engine and the rest
-of the spine in the middle, and the TopMetal1 straps of the power grid.
+channels, the station tiles beside them, the association engine with the
+report arbiter and the time base in the middle of the spine, the log and
+ingress south of it, and the TopMetal1 straps of the power grid.
 
 ## Status
 
-The figures below come from run 22 (its record is in `runs/`, with run 21).
-The whole sign-off run, `signoff run signoff/dme_rp.toml -j 8 --record`, on
-that layout from commit `02be7d4` ends `SIGNOFF PASS dme_rp: 29 passed`.
-`make ci` from a clean checkout of the same commit passes 8 of 8 steps,
-rebuilds the final DEF bit for bit and runs the own checks on it, which
-pass, so the **DME revision is signed off**. The final global route has no
-gcell edge over the adjusted capacity (runs 21 and 22, from a spine at 56%
-density; runs 19 and 20 left two). `make signoff` from a clean checkout of
-commit `78fad36` rebuilt the same DEF in 78 minutes with the whole sign-off
-run, passed the own checks and ended `SIGNOFF PASS dme_rp: 29 passed`
-(record 16 of 16 items; lock not compared in that checkout), and `make ci` from a
-clean checkout of commit `ce081f6` passed 8 of 8 steps in 35 minutes with the
-same DEF. The DME/TACAN revision is
-not written or laid out yet, so the block as a whole is not signed off.
+The figures below come from run 28 (its record is in `runs/`, with runs 23
+to 29). The whole sign-off run, `signoff run signoff/dme_rp.toml -j 8
+--record`, on that layout as built by commit `4525ea6` ends
+`SIGNOFF PASS dme_rp: 29 passed`. `make ci` from a clean checkout of the
+same commit passes 8 of 8 steps in 29 minutes, rebuilds the final DEF bit for
+bit and runs the own checks on it, which pass, so the **DME revision is
+signed off**. `signoff/pending` lists no open item: placement with ideal clocks
+meets setup (+0.274 ns, -1.728 ns on run 22), and the final global route has
+no gcell edge over the adjusted capacity. The last `make signoff` from a
+clean checkout that has ended, of commit `78fad36`, built run 22's layout and
+ended `SIGNOFF PASS`; one on run 28's flow has not ended yet. The DME/TACAN
+revision is not written or laid out yet, so the block as a whole is not
+signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
 the layout runs since then made no RTL change. A later RTL change needs a
@@ -42,26 +42,26 @@ recorded in the run records (Design Plan, section 7.1.1).
 **Outline.** Frozen at RTL freeze from run 13's placed cell area by the
 specification's rule (59% over the core less the macros, near 4:3): core
 2,583.36 x 1,939.14 um (5.009 mm²), die 2,607.36 x 1,969.38 um (5.135 mm²,
-height over width 0.755). Run 22 places 2,468,435 um² of cells in it, 59.2%
+height over width 0.755). Run 28 places 2,463,073 um² of cells in it, 59.1%
 by `make check`.
 
-| Target | Specification | Measured (run 22) | Check |
+| Target | Specification | Measured (run 28) | Check |
 |---|---|---|---|
-| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.127 ns (func, slow); +1.231 ns typical, +1.729 ns fast; shift +5.101 ns | sign-off slack |
-| Hold, all corners and both modes | slack >= 0 | +0.040 ns at worst (func and shift, fast) | sign-off slack |
+| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.277 ns (func, slow); +1.381 ns typical, +1.866 ns fast; shift +5.156 ns | sign-off slack |
+| Hold, all corners and both modes | slack >= 0 | +0.056 ns at worst (func and shift, fast) | sign-off slack |
 | Register clock | 40 MHz | met | sign-off slack |
-| Clock slew at typical | at most 150 ps | 120 ps | sign-off clocks |
-| Port registers about the mean clock arrival | within sign-off's window | passes, 16 of 16 items (clk 0.154 ns, reg_clk 0.011 ns at slow) | sign-off clocks |
-| SRAM clock lead over its bank registers | 0.6 to 0.8 ns | 0.621 to 0.747 ns at the slow corner, none outside | `make clock_report` |
+| Clock slew at typical | at most 150 ps | 111 ps | sign-off clocks |
+| Port registers about the mean clock arrival | within sign-off's window | passes, 16 of 16 items (clk 0.199 ns, reg_clk 0.009 ns at slow) | sign-off clocks |
+| SRAM clock lead over its bank registers | 0.6 to 0.8 ns | 0.627 to 0.755 ns at the slow corner, none outside | `make clock_report` |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | passes, 19 of 19 items | sign-off electrical |
 | DRC (kit's deck, extra rules off) | clean | clean, 3 of 3 items | sign-off drc |
 | LVS | clean | clean, 10 of 10 items | sign-off lvs |
 | Router's checker, opens, shorts | clean | clean, 6 of 6 items | sign-off routing |
-| Static IR drop, fed at the TopMetal1 strap ends north and south | at most 3% | 0.74% (8.85 mV) on VDD, 0.70% on VSS | sign-off ir |
-| Power on the workload | reported | 82.0 mW at typical (clock 24.1 mW) | sign-off power |
+| Static IR drop, fed at the TopMetal1 strap ends north and south | at most 3% | 0.72% (8.63 mV) on VDD, 0.85% (10.2 mV) on VSS | sign-off ir |
+| Power on the workload | reported | 78.4 mW at typical (clock 21.0 mW) | sign-off power |
 | Global route | no overflow | 0 gcell edges over the adjusted capacity after the final global route | `make check_overflow` |
 | Router violations after the fix stage | 0 | 0 | `make check_routed` |
-| Utilization, cells over core less macros | 59% | 59.2% | `make check` |
+| Utilization, cells over core less macros | 59% | 59.1% | `make check` |
 | Scan | 8 chains, lockups, trees on `scan_en` and `test_mode` | 8 chains of 3,211 or 3,212 flops; shift through all pass | `make scan_shift` |
 | Reset, four-state | no control output unknown | none unknown | `make reset_x` |
 | Routed netlist against RTL | proved | proved | `make equiv`, sign-off equiv |
@@ -77,20 +77,19 @@ insertion, placement, clock trees with the SRAM clock lead, routing, the ECO
 and fix stages to GDS, the hand-off views, and every sign-off check of the
 DME revision.
 
-Open (the first with its figure in `signoff/pending`):
+Open (`signoff/pending` lists no item):
 
-- Placement with ideal clocks reads -1.728 ns on the register read bus, which
-  the clock tree with its SRAM clock lead and the repair behind it mend
-  (+0.018 ns after the ECO stage, +0.150 ns in the fix stage).
-- The spine's vertical routes are near their capacity: run 22's global-route
-  stage routes clean, but a second full route of its saved database in a
-  session of its own left 2 gcell edges over the adjusted capacity, and
-  neighbouring settings of the spine density and the layer adjustments 1 to 7
-  (record of runs 21 and 22). A later change there can bring overflow back,
-  which `make check_overflow` and CI then fail.
+- The spine's vertical routes stay the tightest part of the die: run 28's
+  final global route has no gcell edge over the adjusted capacity and 0.8%
+  of the die above what detailed routing can fill, but runs 23 to 26 at
+  other settings left 1 or 2 edges by the draw of the router's last passes
+  (record of runs 23 to 29).
 - The fix stage times on its own extraction with sign-off's capacitance
-  factors; on runs 17 to 22 it differed from sign-off by up to 0.07 ns of
-  setup slack, which its margin of 0.15 ns covers.
+  factors; on runs 17 to 22 it read up to 0.07 ns more setup slack than
+  sign-off, which its margin of 0.15 ns covers, and on run 28 0.093 ns less.
+- The report arbiter and the time base stand in the middle spine region,
+  away from their regional reset synchronizers in the south and north spine
+  (design review R16); recovery is met with over 0.6 ns in hand.
 - The DME/TACAN logic (burst recognition and the bearing correlator) is not
   written yet; its ports, record format and register addresses are reserved.
   The DME/TACAN revision has not been taken through layout.
