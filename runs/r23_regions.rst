@@ -194,8 +194,22 @@ item, scan shift through all eight chains, the four-state reset check, and
 equivalence of the routed netlist with the RTL proved; each self-test
 failed on its bad input as it must.
 
+``make signoff`` from a clean checkout of ``4525ea6`` rebuilt the same DEF
+(MD5 ``ef7672d0...``), passed the own checks, and ended::
+
+  SIGNOFF FAIL dme_rp (not signed off): 28 passed; failed: record
+  fail power_mw: 78.412, recorded as 81.982 (within 1.64)
+  fail setup_slack_ns: 0.27742, recorded as 0.12741 (within 0.125)
+
+That checkout's ``runs/signoff.csv`` still held run 22's figures, which the
+next commit replaced with run 28's; no release run from that commit has been
+made.
+
 6 Open
 ======
+
+* A release run (``make signoff`` from a clean checkout) with run 28's
+  recorded figures is still to be made.
 
 * The spine stays the tightest part of the die. Run 28 routes with no edge
   over the adjusted capacity and 0.8% of the die above what detailed routing
