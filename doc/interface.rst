@@ -15,8 +15,11 @@ revisions.
 
 This document states what is seen at the ports and registers. It is the
 reference for the testbench and for the reference model, which follow it bit
-for bit. Two revisions share it. DME/TACAN adds bearing records and the
-correlator registers, which are reserved here.
+for bit. Two revisions share it. DME/TACAN adds the recognition of TACAN
+reference groups in every tile and one bearing correlator, which sends bearing
+records on the report stream (sections 5.9 and 5.10). In the DME revision the
+tiles and the rest of the block behave exactly as in DME/TACAN with
+``CONFIG.BURSTS`` and ``BEARING_CONFIG.ENABLE`` at 0.
 
 1.1 Conventions
 ---------------
@@ -105,7 +108,10 @@ every entry of the interrogation table (section 5.5). The interrogator must
 assert it once after each core reset, before its first event, and may assert
 it again at any time. Interrogations timed on the interrogator's count before a
 sync are not matched afterwards. ``intg_sync`` and ``intg_valid`` may be 1 at
-the same edge, in which case the event's time is on the new base.
+the same edge, in which case the event's time is on the new base. In
+DME/TACAN the sync also restarts the reference runs of every tile and the
+bearing correlator (sections 5.9 and 5.10), because their times are counted on
+the time base.
 
 3.4 Interrogation events
 ------------------------
@@ -306,6 +312,187 @@ one report until the report stream takes it. A new report replaces a held one
 and increments ``OVERRUNS``. The report stream takes held reports round robin
 over the stations.
 
+5.9 TACAN reference groups (DME/TACAN)
+--------------------------------------
+
+A TACAN station sends 3,600 pulse pairs a second (7,200 pulses), reference
+groups included, and its replies and squitter fill what the groups leave. Its
+rotating antenna modulates the amplitude of every pulse. The groups are those
+of *Standard Tactical Air Navigation (TACAN) Signal* (MIL-STD-291C), sections
+5.5 to 5.7, and are listed in the following table. While a group is sent, the
+station sends no other pulse.
+
+==============  ========================  =====================================  ==================================
+Group           Rate                      Mode X                                 Mode Y
+==============  ========================  =====================================  ==================================
+Main            fr (15 Hz)                12 pairs: 24 pulses, spaced 12 and     13 single pulses 30 us apart
+                                          18 us alternately (342 us)             (360 us)
+Auxiliary       9 fr, except at the main  6 pairs: 12 pulses 12 us apart         13 single pulses 15 us apart
+                group                     (132 us)                               (180 us)
+==============  ========================  =====================================  ==================================
+
+The reference point of a group is its first pulse. The rotation rate fr is
+15 Hz within 0.8%, and the auxiliary groups are locked to the main groups. With
+tN the time since the latest main reference point and tR the time since the
+latest reference point of either group, a pulse has the amplitude
+
+    A = A0 * (1 + m15 * cos(2 pi (fr tN - b)) + m135 * cos(2 pi (9 fr tR - 9 b)))
+
+where b is the bearing in turns and m15 and m135 are 0.1 to 0.3. The bearing
+is 0 when the 15 Hz term peaks at the main reference point, and it grows with
+the delay of that peak.
+
+With ``CONFIG.BURSTS`` at 1, a tile follows two runs over its timed pulses
+(section 5.3), one for main groups and one for auxiliary groups of its mode.
+Each timed pulse of time t is compared with the pulse timed before it, at the
+interval u = t - t_prev in time units. Each run keeps its start time t0, its
+position count n, whether it has taken a double interval, the next spacing it
+expects (mode X main groups only) and whether it has been recognized. The
+spacings are listed in the following table, in time units.
+
+==============  ============================  ======  =========  =========
+Run             Single                        Double  Recognize  Span
+==============  ============================  ======  =========  =========
+Main, mode X    3,840 and 5,760 alternately   9,600   n >= 22    428
+Main, mode Y    9,600                         19,200  n >= 11    450
+Auxiliary, X    3,840                         7,680   n >= 10    165
+Auxiliary, Y    4,800                         9,600   n >= 11    225
+==============  ============================  ======  =========  =========
+
+For each timed pulse, each run takes the first of these steps that applies.
+
+1. If u is at least 2^15 units, or the pulse is the first since the run was
+   cleared, the run restarts at the pulse: t0 = t, n = 0, no double taken, not
+   recognized.
+2. If abs(u - S) <= 160 for the single spacing S that the run expects, then
+   n = n + 1. A mode X main run expects either spacing at n = 0, and then the
+   other one after each single step.
+3. If abs(u - D) <= 160 for the double spacing D and the run has taken no
+   double, then n = n + 2 and the double is taken. The expected spacing does
+   not change, and a mode X main run at n = 0 then expects 3,840.
+4. Otherwise the run restarts at the pulse, as in step 1.
+
+When n first reaches the recognize count, the group is recognized with the
+reference time t0, and ``REFERENCES`` is incremented. A run is recognized once
+until it restarts. A group with one pulse lost is still recognized, and its
+reference time is that of its first pulse received. The runs are cleared by a
+core reset, by ``intg_sync``, while ``ENABLE`` or ``BURSTS`` is 0, and when
+``MODE`` changes. The pulses of a group are also decoded as pairs (section
+5.4) and reach the association engine like any other pair.
+
+A tile is selected for bearing while ``BEARING_CONFIG.ENABLE`` is 1 and
+``BEARING_CONFIG.STATION`` is its station. A selected tile sends every timed
+pulse to the correlator as a pulse event, with bits 29:8 of t as its time and
+bits 15:4 of the peak p as its amplitude a. It sends every recognized group as
+a main or auxiliary reference event after the pulse event of the pulse that
+completed it, with bits 29:8 of t0 as its time and the tile's mode. Event
+times are counted in bearing units of 256 time units (0.8 us), modulo 2^22.
+
+5.10 Bearing correlator (DME/TACAN)
+-----------------------------------
+
+One correlator serves the selected station. It takes the events in the order
+in which the tile sent them, from an input buffer of four events. It spends at
+most 88 cycles on a pulse event and 8 on a reference event, and at most 400
+cycles on the end of a window, during which arriving events wait. An event
+that finds the buffer full is dropped and counted in ``EVENT_DROPS``. Because a
+tile times its pulses at least 96 cycles apart, this happens only when more
+than four events arrive while a window ends.
+
+The correlator restarts after a core reset, at ``intg_sync`` and at every write
+to ``BEARING_CONFIG``, ``BEARING_RATE`` or ``GROUP_INTERVAL``. A restart
+closes the window, clears the reference times and the prediction, empties the
+input buffer and discards the events that arrive in the next 32 cycles, which
+may have been sent before it. A register port reset does not restart it. After
+a restart the correlator waits for a main reference event.
+
+The correlator keeps the main reference time tm, the latest reference time
+tr, the mode and kind of the latest reference event, and the number g of
+auxiliary events since the main one (0 to 8). All times are in bearing units
+and all differences below are taken modulo 2^22. The group interval D is
+``GROUP_INTERVAL``, and the tolerance is w = floor(D / 128) + 2 (74 units at
+15 Hz, which covers the 0.8% of the rotation rate).
+
+Reference events are handled as follows.
+
+* Main, window closed: the window opens. tm = tr = the event time, g = 0, and
+  the sums and the rotation count are cleared.
+* Main, window open: the rotation count is incremented. If it reaches
+  ``WINDOW``, the window ends (below) and a new window opens at once with
+  cleared sums. In either case tm = tr = the event time and g = 0.
+* Auxiliary, window open: tr = the event time and g = min(g + 1, 8).
+* Auxiliary, window closed: ignored.
+
+A pulse event is ignored while the window is closed. Otherwise it is left out
+when it lies in the latest group or in the predicted one, that is when
+
+    (t - tr) < L(latest) + w,   or   (t - tr - D + w) < L(next) + 2 w
+
+where L is the span of the table in section 5.9 for a kind and the mode of the
+latest reference event, and the next group is a main group when g = 8 and an
+auxiliary group otherwise. A pulse that is not left out is correlated as
+follows, with bearing units n = t - tm and r = t - tr.
+
+1. The phases in 1/65,536 turn are
+
+       p15  = floor(n * K / 2^16) mod 2^16
+       p135 = floor(r * 9 * K / 2^16) mod 2^16
+
+   where K is ``BEARING_RATE`` (51,540 for 15 Hz).
+2. For each phase p, two vectors are rotated by p with the CORDIC below: the
+   amplitude vector (4a, 0) and the unit vector (16,384, 0).
+3. The x and y results are added to eight sums: XA15, YA15, XU15, YU15 for p15
+   and XA135, YA135, XU135, YU135 for p135. The amplitude sum SA = SA + a and
+   the count N = N + 1.
+
+The sums are kept wide enough for 2^20 pulses, which a window of seven
+rotations cannot exceed with pulses 96 cycles apart.
+
+The rotation works on integers. If bits 15:14 of p are 01 or 10, x0 is
+negated and z = p - 32,768, otherwise z = p, with z read as a 16-bit signed
+number. Then for i = 0 to 13,
+
+    if z >= 0:  x' = x - (y >> i),  y' = y + (x >> i),  z' = z - A[i]
+    else:       x' = x + (y >> i),  y' = y - (x >> i),  z' = z + A[i]
+
+where >> is the arithmetic shift (rounding down) and A[i] is listed in the
+following table (round(atan(2^-i) * 65,536 / 2 pi)). No result overflows.
+
+=====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+i      0     1     2     3     4    5    6    7   8   9   10  11  12  13
+A[i]   8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
+=====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+
+At the end of a window with N = 0, no record is sent. Otherwise:
+
+1. The mean is removed. With m = floor(16 * SA / N), each sum pair gives
+
+       C = XA - floor(m * XU / 65,536),   S = YA - floor(m * YU / 65,536)
+
+   for 15 Hz and for 135 Hz.
+2. Each pair (C, S) is shifted right arithmetically by the smallest s >= 0
+   that puts both in -32,768 to 32,767.
+3. Each pair gives an angle q in 1/65,536 turn by the CORDIC in vectoring
+   mode. It starts with x = C, y = S and z = 0, or x = -C, y = -S and
+   z = 32,768 if C < 0. Then for i = 0 to 13,
+
+       if y >= 0:  x' = x + (y >> i),  y' = y - (x >> i),  z' = z + A[i]
+       else:       x' = x - (y >> i),  y' = y + (x >> i),  z' = z - A[i]
+
+   and q = z mod 65,536. This gives q15 and q135.
+4. The fine angle q135 is nine times the bearing, modulo one turn. The
+   coarse angle picks its sector, k = floor((9 * q15 - q135 + 32,768) /
+   65,536) mod 9, and the bearing is b = floor((q135 + 65,536 * k) / 9).
+5. A bearing record is sent with b and N (section 6.1), and ``BEARING`` takes
+   b with ``VALID`` set.
+
+While a window is open, the correlator counts ticks since the latest main
+reference event. When the count reaches ``BEARING_LOSS`` (0 disables it), a
+loss record is sent and the correlator restarts. A record is held until the
+report stream takes it, and a new record replaces a held one. The report
+stream takes the correlator's record after station ``LANES`` - 1 in its round
+robin.
+
 6 Records
 =========
 
@@ -327,9 +514,19 @@ Bits     Field    Range (type 1) and lost (type 2) records
 10:0     count    replies in the gate since the last report
 =======  =======  ==================================================
 
-The bearing record (type 3) is reserved for DME/TACAN. Its bits 55:40 hold the
-bearing in units of 1/65,536 turn and bits 39:0 are reserved. The DME revision
-never sends it.
+The bearing record (type 3) is sent only by DME/TACAN. Its fields are listed in
+the following table.
+
+=======  =======  ==================================================
+Bits     Field    Bearing (type 3) records
+=======  =======  ==================================================
+63:60    type     3
+59:56    station  ``BEARING_CONFIG.STATION``
+55:40    bearing  b in 1/65,536 turn, 0 in a loss record
+39       loss     1 in a loss record
+38:20             0
+19:0     count    pulses correlated in the window, 0 in a loss record
+=======  =======  ==================================================
 
 6.2 Log records
 ---------------
@@ -406,8 +603,20 @@ Address  Name              Type  Reset      Function
 0x03C    LOG_DROPPED       RO    0          records lost at a full filling page
 0x040    INTG_DROPPED      RO    0          events for stations at or above LANES
 0x800    HISTOGRAM         RO               word w of station HIST_STATION at 0x800 + 4w; 0 at or above LANES
-0xC00    BEARING           RO    0          reserved for DME/TACAN, reads 0 in DME
+0xC00    BEARING           RO    0          bits 15:0 bearing of the last bearing record; bit 16 VALID
+0xC04    BEARING_CONFIG    RW    0          bits 3:0 STATION; bit 4 ENABLE; bits 10:8 WINDOW
+0xC08    BEARING_RATE      RW    51540      bits 23:0, rotation per bearing unit in 2^-32 turn
+0xC0C    GROUP_INTERVAL    RW    9259       bits 13:0, reference group interval in bearing units
+0xC10    BEARING_LOSS      RW    134        bits 15:0, ticks without a main group before loss
+0xC14    EVENT_DROPS       RO    0          events dropped at the correlator's full input buffer
 =======  ================  ====  =========  ===============================================
+
+The registers from 0xC00 exist only in DME/TACAN and read 0 in DME.
+``WINDOW`` is the window length in rotations, 2 to 7, and values 0 and 1 are
+taken as 2. ``VALID`` is set by a bearing record and cleared by a restart of
+the correlator. The reset values of ``BEARING_RATE`` and ``GROUP_INTERVAL``
+give 15 Hz. Other values let a test run the correlator on a faster signal.
+``EVENT_DROPS`` follows the rules of the global counters.
 
 The ID reads 0x444D010D in DME and 0x444D020D in DME/TACAN.
 
@@ -421,7 +630,7 @@ read 0. The tile registers are listed in the following table. Tile counters are
 ======  ============  ====  =====  ==================================================
 Offset  Name          Type  Reset  Function
 ======  ============  ====  =====  ==================================================
-0x00    CONFIG        RW    0      bit 0 ENABLE; bit 1 MODE (0 X, 1 Y); bits 12:8 CHANNEL; bit 16 reserved (TACAN bursts)
+0x00    CONFIG        RW    0      bit 0 ENABLE; bit 1 MODE (0 X, 1 Y); bits 12:8 CHANNEL; bit 16 BURSTS
 0x04    THRESHOLD     RW    1024   pulse threshold, bits 15:0
 0x08    ACQ_COUNT     RW    4      acquisition count, bits 7:0
 0x0C    GATE          RW    320    tracking gate in time units, bits 15:0
@@ -435,7 +644,11 @@ Offset  Name          Type  Reset  Function
 0x2C    OVERRUNS      RO    0      reports replaced before they were taken
 0x30    RANGE         RO    0      floor(r / 32), 24 bits
 0x34    RATE          RO    0      v saturated to 16 bits signed, in bits 15:0
+0x38    REFERENCES    RO    0      reference groups recognized (DME/TACAN)
 ======  ============  ====  =====  ==================================================
+
+``BURSTS`` and ``REFERENCES`` exist only in DME/TACAN. In DME, bit 16 of
+``CONFIG`` reads 0 and ``REFERENCES`` reads 0.
 
 8 Resets
 ========
@@ -448,7 +661,9 @@ it is asserted, and until its release reaches the core, ``intg_ready``,
 ``rpt_valid`` and ``log_valid`` are 0 and no sample or event is taken. It clears
 every core register to its reset value, empties the queues, the interrogation
 table, both log pages and the held reports, starts the clear of every
-histogram, and restarts the tick count. The time base restarts at an
+histogram, and restarts the tick count. In DME/TACAN it also clears the
+reference runs and restarts the correlator, whose held record is lost, and
+the correlator registers return to their reset values. The time base restarts at an
 unspecified value and must be synchronised (section 3.3).
 
 A register access that meets a core reset always completes. If the core had
@@ -495,4 +710,13 @@ Pairs of several stations at once                    taken round robin, in stati
 ``intg_sync`` and ``intg_valid`` at one edge          the event is written after the table is cleared
 Core reset during a register access                  performed after the reset (section 8.1)
 Register port reset during an access                 section 8.2
+Restart of the correlator inside a window            the window ends without a record (section 5.10)
+``intg_sync`` and a ``BEARING_CONFIG`` write at once  one restart
+Main reference event and the loss tick at once       the event first, so no loss
+Event at the correlator's full input buffer          dropped, counted in EVENT_DROPS
+Read of ``BEARING`` as a record updates it            returns the value before the update
+Write to ``BEARING_LOSS`` inside a window             compared at the next tick, no restart
+Held bearing record and a new one                    the new one replaces it
+Bearing record and range reports at once             round robin, the correlator after station ``LANES`` - 1
+Write to ``CONFIG.BURSTS`` or ``MODE`` in a group     the runs are cleared, so that group is not recognized
 ===================================================  ============================================================
