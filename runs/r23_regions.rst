@@ -202,14 +202,16 @@ failed on its bad input as it must.
   fail setup_slack_ns: 0.27742, recorded as 0.12741 (within 0.125)
 
 That checkout's ``runs/signoff.csv`` still held run 22's figures, which the
-next commit replaced with run 28's; no release run from that commit has been
-made.
+next commit replaced with run 28's. ``make signoff`` from a clean checkout of
+``f64189f``, which holds run 28's figures, rebuilt the same DEF (MD5
+``ef7672d0...``), passed the own checks (scan shift, four-state reset,
+floorplan, routed, overflow and equivalence, each self-test failing on its bad
+input) and ended::
+
+  SIGNOFF PASS dme_rp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 6 Open
 ======
-
-* A release run (``make signoff`` from a clean checkout) with run 28's
-  recorded figures is still to be made.
 
 * The spine stays the tightest part of the die. Run 28 routes with no edge
   over the adjusted capacity and 0.8% of the die above what detailed routing

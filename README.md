@@ -28,14 +28,12 @@ same commit passes 8 of 8 steps in 29 minutes, rebuilds the final DEF bit for
 bit and runs the own checks on it, which pass, so the **DME revision is
 signed off**. `signoff/pending` lists no open item: placement with ideal clocks
 meets setup (+0.274 ns, -1.728 ns on run 22), and the final global route has
-no gcell edge over the adjusted capacity. `make signoff` from a
-clean checkout of `4525ea6` rebuilt the same DEF, passed the own checks and
-ended `SIGNOFF FAIL` on the record check alone (28 passed): that checkout's
-`runs/signoff.csv` still held run 22's figures (setup 0.127 ns, power
-81.98 mW), which commit `9efc33c` replaced with run 28's. A release run from
-`9efc33c` or later has not been made. The DME/TACAN
-revision is not written or laid out yet, so the block as a whole is not
-signed off.
+no gcell edge over the adjusted capacity. `make signoff` from a clean
+checkout of commit `f64189f` (release run, 8 threads) rebuilt the same final
+DEF (MD5 `ef7672d0...`), passed the own checks and ended
+`SIGNOFF PASS dme_rp: 29 passed`. The DME/TACAN revision's specification,
+model and RTL are under way; it is not laid out or signed off yet, so the
+block as a whole (both revisions) is not signed off.
 
 **RTL freeze.** The RTL of the DME revision is frozen at the state of run 13;
 the layout runs since then made no RTL change. A later RTL change needs a
