@@ -69,7 +69,8 @@
       "+test=gating",
       "+test=histogram",
       "+test=log_pages",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=bearing_x"
     ],
     "timescale": "1ns/1ps"
   },

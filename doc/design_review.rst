@@ -10,7 +10,8 @@ requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan against the requirements added findings R13 to R15, and
 a review of the floorplan change of run 28 (report arbiter and time base in
 the middle spine, spine at 50%, two-column grid vias) added R16. Each
-finding below is a failing case that was shown, not a preference. The fixes are
+finding below is a failing case that was shown, not a preference. Section 4
+holds the findings on the DME/TACAN revision. The fixes are
 in the plan and in the interface specification, and each finding names the
 testbench run or flow run that covers it. The testbench runs are described in
 the test plan (``tb/README.rst``).
@@ -127,3 +128,107 @@ on run 28's fix-stage parasitics), the port registers within 0.3 ns of the
 mean clock arrival, the middle region's size (8,977 cells at 50% of
 401,628 um²), and the static drop through two-column via stacks, estimated
 from an earlier layout's drop map at no more than about 1.3% of the supply.
+
+4 DME/TACAN revision
+====================
+
+The DME/TACAN plan (plan section 10) was reviewed in the same way before its
+RTL was written (T1 to T5). The interface specification's sections 5.9 and
+5.10, which depart from the plan where a test needed it, were then reviewed
+again by a reviewer who had only the requirements, the plan and the
+specification, and who simulated the correlation (T6 to T15). The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - ``intg_sync`` inside a window moves the time base under the stored reference times. A sync 0.1 rotation after a main group puts the coarse angle 48 degrees off, past the 20-degree half-sector, and a record gives b + 40 degrees as valid.
+     - high
+     - ``intg_sync`` restarts the correlator and clears every tile's reference runs (interface 3.3, 5.9, 5.10).
+     - run ``bearing_y``
+   * - T2
+     - A delay line that holds group pulses until the group is recognized needs 24 entries or more of 34 to 49 bits, which takes the frozen core to 65 to 66%.
+     - medium
+     - Blanking predicted from the group before, a 36-bit event word, and the forwarding chain counted in the size (plan 10.2, 10.3).
+     - synthesis and placement of DME/TACAN
+   * - T3
+     - "Either reset restarts the window" contradicts the register-port reset, which resets only the front end, and would need a new crossing.
+     - medium
+     - Only a core reset, ``intg_sync`` and writes to the correlator's settings restart it (interface 5.10, 8.2).
+     - run ``bearing_reset``
+   * - T4
+     - The signal rule counted the groups on top of 3,600 pairs and used the nominal rate, so a test 0.8% off the rate could not show the real bias.
+     - medium
+     - The 3,600 pairs include the groups, and the rule uses the set rate fr (interface 5.9).
+     - model self-test
+   * - T5
+     - Two timed pulses can come 96 cycles apart while a serial correlator needs 100 to 150 cycles, and the chain cannot stall.
+     - low
+     - At most 88 cycles a pulse event and an input buffer, with a drop rule and a counter (interface 5.10).
+     - run ``bearing_x``
+   * - T6
+     - With the plan's method, two-rotation windows at depths m15 = 0.1 and m135 = 0.3 resolved the wrong 40-degree sector in 1 to 4% of windows, and 0.3 and 0.1 put a third of the windows beyond 1 degree. Each tone leaks into the other's sums because the pulses come at random times.
+     - high
+     - None in this revision: a joint fit of both tones needs eight more sums and a 5 by 5 solve. The accuracy is stated from the model in plan section 10.6.
+     - model self-test and wider check
+   * - T7
+     - ``BEARING_LOSS`` at 134 ticks lies on two rotations, so one lost main group gave a loss record at 14.88 Hz and at some tick phases at 15 Hz.
+     - medium
+     - Reset value 150, which tolerates one lost main group at the lowest rate.
+     - run ``bearing_x``
+   * - T8
+     - Buffer drops depended on when an entry is freed, so two conforming designs gave different records with pulses 96 cycles apart after a window end.
+     - medium
+     - Six entries, freed when service starts, so legal input never fills the buffer and ``EVENT_DROPS`` stays 0.
+     - run ``bearing_x``
+   * - T9
+     - A restart during a window's end computation could send the old station's bearing under the new station's number and set ``VALID`` again.
+     - medium
+     - A restart drops the record under computation and a held record, and a loss record leaves the bearing alone.
+     - run ``bearing_y``
+   * - T10
+     - The span column of the group table read as time units, which would blank almost nothing.
+     - low
+     - The column is in bearing units.
+     - model and RTL agree on ``bearing_x``
+   * - T11
+     - ``N`` and the sums overflow for windows longer than 0.63 s, which settings allow.
+     - low
+     - A pulse that comes at N = 2^20 - 1 is left out.
+     - not reachable in a short run
+   * - T12
+     - A tolerance of 74 units did not cover a group whose first pulse was lost, which moves the reference time up to 38 units.
+     - low
+     - w = floor(D / 128) + 40.
+     - model wider check
+   * - T13
+     - The sector formula, written with a modulo of a possibly negative quotient, gives 39.5 degrees for 359.5 degrees under truncating division.
+     - low
+     - The formula adds 9 x 65,536 before the division.
+     - model self-test, bearing 359.95 degrees
+   * - T14
+     - After a ``BEARING_CONFIG`` write, the newly selected tile could send a main event inside the 32-cycle discard, so whether the first window opened was invisible at the ports.
+     - low
+     - Every write to ``BEARING_CONFIG`` also clears every tile's reference runs.
+     - run ``bearing_y``
+   * - T15
+     - The reference time was said to be the first received pulse, but a pulse before the group can fit the run.
+     - low
+     - The rule of section 5.9 governs, and the text says so.
+     - none needed
+
+The second review recomputed the following and found them sound: the units
+and constants (bearing unit, K = 51,540, D = 9,259), recognition with one
+pulse lost at the start, middle or end of every group kind, the group pairs
+offered to the engine (at most 900 a second), the phases and the bearing's
+sign, the rotation CORDIC's range and widths, the mean removal's scaling,
+the sector resolution at 0, at a sector edge and just under one turn, the
+rate bias (0.16 degree), the worth of the blanking, and the DME behaviour with
+``BURSTS`` and ``ENABLE`` at 0.

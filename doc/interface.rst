@@ -93,6 +93,21 @@ within those 32 cycles is free. The ingress has no ready and never stalls. A
 tile takes the samples whose channel equals its ``CHANNEL`` setting while its
 ``ENABLE`` bit is 1. Two enabled tiles may take the same channel.
 
+The fields of ``CONFIG`` apply by sample time. A ``CONFIG`` write that the core
+performs at time W (section 7.3) decides for every sample of time W - 1 or
+later whether the tile takes it, and ``MODE`` is kept with each sample taken. A
+pulse is paired in the mode kept with the sample that ends it, which is the
+first sample below its peak.
+
+A change of ``CHANNEL`` while ``ENABLE`` stays 1 does not restart the tile. The
+tile takes the new channel's samples from time W - 1 on and treats them as if
+they followed the old channel's samples 32 cycles apart, although the two slots
+can lie 1 to 63 cycles apart. The pulses that the tile times in the first 37
+samples of the new channel are therefore unspecified, and the pulse list keeps
+its entries, which can pair with pulses of the new channel. To change channels
+cleanly, ``ENABLE`` is cleared in one write and set together with the new
+``CHANNEL`` in a later one, which restarts the tile as in section 5.1.
+
 3.2 Time base
 -------------
 
@@ -196,6 +211,10 @@ where T_j is the time of sample j at the pins. The constant 493 is the lag of
 the filtered standard pulse's half-amplitude point behind the received
 pulse's, including the filter's group delay of 10 samples (640 units). It is
 derived in the plan, section 4.3. Each timed pulse increments ``PULSES``.
+
+A ``THRESHOLD`` write that the core performs at time W (section 7.3) applies
+from e[m] of the first sample m of time W - 28 or later. Every earlier envelope
+sample is compared with the old value, in the armed and in the waiting state.
 
 5.4 Pair decoding
 -----------------
@@ -348,7 +367,8 @@ Each timed pulse of time t is compared with the pulse timed before it, at the
 interval u = t - t_prev in time units. Each run keeps its start time t0, its
 position count n, whether it has taken a double interval, the next spacing it
 expects (mode X main groups only) and whether it has been recognized. The
-spacings are listed in the following table, in time units.
+spacings are listed in the following table, in time units, with each group's
+span from its first to its last pulse in bearing units (0.8 us, see below).
 
 ==============  ============================  ======  =========  =========
 Run             Single                        Double  Recognize  Span
@@ -374,10 +394,12 @@ For each timed pulse, each run takes the first of these steps that applies.
 
 When n first reaches the recognize count, the group is recognized with the
 reference time t0, and ``REFERENCES`` is incremented. A run is recognized once
-until it restarts. A group with one pulse lost is still recognized, and its
-reference time is that of its first pulse received. The runs are cleared by a
-core reset, by ``intg_sync``, while ``ENABLE`` or ``BURSTS`` is 0, and when
-``MODE`` changes. The pulses of a group are also decoded as pairs (section
+until it restarts. A group with one pulse lost is still recognized. Its
+reference time is its first pulse, one spacing late if that pulse was lost,
+or earlier if a pulse before the group happened to fit the run. The runs are
+cleared by a core reset, by ``intg_sync``, by every write to
+``BEARING_CONFIG``, while ``ENABLE`` or ``BURSTS`` is 0, and when ``MODE``
+changes. The pulses of a group are also decoded as pairs (section
 5.4) and reach the association engine like any other pair.
 
 A tile is selected for bearing while ``BEARING_CONFIG.ENABLE`` is 1 and
@@ -392,26 +414,32 @@ times are counted in bearing units of 256 time units (0.8 us), modulo 2^22.
 -----------------------------------
 
 One correlator serves the selected station. It takes the events in the order
-in which the tile sent them, from an input buffer of four events. It spends at
-most 88 cycles on a pulse event and 8 on a reference event, and at most 400
-cycles on the end of a window, during which arriving events wait. An event
-that finds the buffer full is dropped and counted in ``EVENT_DROPS``. Because a
-tile times its pulses at least 96 cycles apart, this happens only when more
-than four events arrive while a window ends.
+in which the tile sent them, from an input buffer of six events, and an event
+leaves the buffer when the correlator starts on it. It spends at most 88
+cycles on a pulse event and 8 on a reference event, and a main reference event
+that ends a window takes at most 400 cycles more, during which arriving events
+wait. An event that finds the buffer full is dropped and counted in
+``EVENT_DROPS``. A tile times its pulses at least 96 cycles apart and its
+groups thousands of cycles apart, so at most five events arrive while a window
+ends and the buffer never fills. ``EVENT_DROPS`` therefore stays 0 in
+operation. The events that a restart empties from the buffer or discards are
+not counted.
 
 The correlator restarts after a core reset, at ``intg_sync`` and at every write
 to ``BEARING_CONFIG``, ``BEARING_RATE`` or ``GROUP_INTERVAL``. A restart
-closes the window, clears the reference times and the prediction, empties the
-input buffer and discards the events that arrive in the next 32 cycles, which
-may have been sent before it. A register port reset does not restart it. After
+closes the window, drops the record under computation and a held record,
+clears the reference times and the prediction, empties the input buffer and
+discards the events that arrive in the next 32 cycles, which may have been
+sent before it. A register port reset does not restart it. After
 a restart the correlator waits for a main reference event.
 
 The correlator keeps the main reference time tm, the latest reference time
 tr, the mode and kind of the latest reference event, and the number g of
 auxiliary events since the main one (0 to 8). All times are in bearing units
 and all differences below are taken modulo 2^22. The group interval D is
-``GROUP_INTERVAL``, and the tolerance is w = floor(D / 128) + 2 (74 units at
-15 Hz, which covers the 0.8% of the rotation rate).
+``GROUP_INTERVAL``, and the tolerance is w = floor(D / 128) + 40 (112 units at
+15 Hz). It covers 0.8% of the rotation rate and a group before whose first
+pulse was lost (one spacing, up to 38 units).
 
 Reference events are handled as follows.
 
@@ -445,8 +473,9 @@ follows, with bearing units n = t - tm and r = t - tr.
    and XA135, YA135, XU135, YU135 for p135. The amplitude sum SA = SA + a and
    the count N = N + 1.
 
-The sums are kept wide enough for 2^20 pulses, which a window of seven
-rotations cannot exceed with pulses 96 cycles apart.
+A pulse that comes when N is 2^20 - 1 is left out, so the sums never exceed
+their widths. A window of seven rotations at 15 Hz holds fewer pulses than
+that.
 
 The rotation works on integers. If bits 15:14 of p are 01 or 10, x0 is
 negated and z = p - 32,768, otherwise z = p, with z read as a 16-bit signed
@@ -479,16 +508,21 @@ At the end of a window with N = 0, no record is sent. Otherwise:
        if y >= 0:  x' = x + (y >> i),  y' = y - (x >> i),  z' = z + A[i]
        else:       x' = x - (y >> i),  y' = y + (x >> i),  z' = z - A[i]
 
-   and q = z mod 65,536. This gives q15 and q135.
+   and q = z mod 65,536. This gives q15 and q135. Here x grows to about
+   76,000, so the vectoring needs 18-bit x and y.
 4. The fine angle q135 is nine times the bearing, modulo one turn. The
-   coarse angle picks its sector, k = floor((9 * q15 - q135 + 32,768) /
-   65,536) mod 9, and the bearing is b = floor((q135 + 65,536 * k) / 9).
+   coarse angle picks its sector, k = floor((9 * q15 - q135 + 32,768 +
+   9 * 65,536) / 65,536) mod 9, which is 0 to 8, and the bearing is
+   b = floor((q135 + 65,536 * k) / 9).
 5. A bearing record is sent with b and N (section 6.1), and ``BEARING`` takes
    b with ``VALID`` set.
 
 While a window is open, the correlator counts ticks since the latest main
-reference event. When the count reaches ``BEARING_LOSS`` (0 disables it), a
-loss record is sent and the correlator restarts. A record is held until the
+reference event that it has processed, in 16 bits that saturate. A tick adds
+one to the count, and when the count is then at or above ``BEARING_LOSS``
+(0 disables it), a loss record is sent and the correlator restarts. The loss record leaves bits 15:0 of ``BEARING`` as they were. The
+reset value (150 ticks) lets one main group be lost at the lowest rotation
+rate, whose two rotations take 134.4 ms. A record is held until the
 report stream takes it, and a new record replaces a held one. The report
 stream takes the correlator's record after station ``LANES`` - 1 in its round
 robin.
@@ -607,7 +641,7 @@ Address  Name              Type  Reset      Function
 0xC04    BEARING_CONFIG    RW    0          bits 3:0 STATION; bit 4 ENABLE; bits 10:8 WINDOW
 0xC08    BEARING_RATE      RW    51540      bits 23:0, rotation per bearing unit in 2^-32 turn
 0xC0C    GROUP_INTERVAL    RW    9259       bits 13:0, reference group interval in bearing units
-0xC10    BEARING_LOSS      RW    134        bits 15:0, ticks without a main group before loss
+0xC10    BEARING_LOSS      RW    150        bits 15:0, ticks without a main group before loss
 0xC14    EVENT_DROPS       RO    0          events dropped at the correlator's full input buffer
 =======  ================  ====  =========  ===============================================
 
@@ -646,6 +680,14 @@ Offset  Name          Type  Reset  Function
 0x34    RATE          RO    0      v saturated to 16 bits signed, in bits 15:0
 0x38    REFERENCES    RO    0      reference groups recognized (DME/TACAN)
 ======  ============  ====  =====  ==================================================
+
+The core performs a tile register access in one cycle, and a write changes its
+setting at the end of that cycle. W denotes the time of that cycle, which is
+the value that a ``TIME`` read performed in the same cycle returns. W is not
+seen at the ports. It lies between the rise of ``reg_req`` and the rise of
+``reg_ack`` of the access, so a test keeps every sample whose result depends
+on a write far enough from both. Sections 3.1 and 5.3 give the first sample
+that uses a new ``CONFIG`` and ``THRESHOLD``.
 
 ``BURSTS`` and ``REFERENCES`` exist only in DME/TACAN. In DME, bit 16 of
 ``CONFIG`` reads 0 and ``REFERENCES`` reads 0.
@@ -702,7 +744,8 @@ Two events of one station, same table slot           the newer replaces the olde
 Log record with the filling page full                lost, counted in LOG_DROPPED
 Page full and other page still being read            hand-over waits until the readout page is empty
 Flush timer expiry and page full in one cycle        one hand-over
-Register write to CONFIG while the tile runs         takes effect at the next sample
+Register write to CONFIG while the tile runs         applies by sample time, without a restart (section 3.1)
+Register write to THRESHOLD while the tile runs      applies by envelope sample (section 5.3)
 Register write to tracker settings while tracking    takes effect at the next reply or tick
 Held report and a new report of one station          the new one replaces it, OVERRUNS counts
 Reports of several stations at once                  sent round robin, in station order from the last sent
@@ -711,6 +754,7 @@ Pairs of several stations at once                    taken round robin, in stati
 Core reset during a register access                  performed after the reset (section 8.1)
 Register port reset during an access                 section 8.2
 Restart of the correlator inside a window            the window ends without a record (section 5.10)
+Restart while a record is computed or held           the record is dropped
 ``intg_sync`` and a ``BEARING_CONFIG`` write at once  one restart
 Main reference event and the loss tick at once       the event first, so no loss
 Event at the correlator's full input buffer          dropped, counted in EVENT_DROPS

@@ -400,3 +400,67 @@ lockup latch. No chain ends on a synchronizer's first stage, and none drives a
 lockup latch. ``scan_en`` and
 ``test_mode`` get buffer trees. A scan-shift simulation runs through every
 chain.
+
+10 DME/TACAN revision
+=====================
+
+10.1 Bearing
+------------
+
+DME/TACAN adds the bearing of one TACAN station to the DME ranging. The
+station's rotating antenna modulates every pulse's amplitude at the rotation
+rate (15 Hz) and its ninth harmonic, and its main and auxiliary reference
+groups mark the phases of both. The interface specification (section 5.9)
+gives the groups, the amplitude rule and the recognition rule, and section
+5.10 gives the correlator bit for bit. Only the selected station's tile sends
+events, so one correlator serves the block, as an airborne receiver tracks one
+beacon.
+
+Every tile recognizes the groups of its own mode in its timed pulses, so that
+a group is found before its pulses reach the spine, and the pair decoder is
+left as it is. The group pulses still form pairs and reach the association
+engine, at most 900 a second, where they behave as fruit.
+
+10.2 Events
+-----------
+
+A pulse and a reference event share one 36-bit event word: 2 bits of kind,
+22 bits of time in bearing units of 0.8 us (3.36 s before it wraps), and 12
+bits of amplitude (bits 15:4 of the peak), whose bit 0 carries the mode in a
+reference event. At 0.8 us the 135 Hz phase moves by 0.04 degree, far below
+the bearing's resolution. The words travel on a registered OR chain, one
+register at each tile's output and one at the spine, because only the selected
+tile sends.
+
+10.3 Correlator
+---------------
+
+The correlator leaves out the pulses of the latest group and of the group that
+it predicts from it, rotates each remaining pulse's amplitude and a unit
+vector by the 15 and 135 Hz phases with one CORDIC, and keeps eight sums. At
+the end of a window of 2 to 7 rotations it removes the mean amplitude from the
+sums, which otherwise leaks the uneven spread of pulse times into the phase,
+normalizes them, takes both angles by CORDIC vectoring and resolves the fine
+angle's ninefold ambiguity with the coarse one. A reference group is known only
+at its end, and holding pulses until then would need a delay line of at least
+24 entries, so the blanking is predicted from the group before and widened by
+0.8% of the group interval (74 bearing units, 59 us).
+
+The widths follow from the limits of section 5.10 of the interface
+specification. The CORDIC runs 14 iterations on 17-bit vectors, with a gain
+of 1.647, so a rotated amplitude is at most 26,981. A window holds fewer than
+2^20 pulses, so the eight sums take 36 bits and the amplitude sum 32. The
+mean-removed sums are normalized to 16 bits before vectoring, which leaves the
+angles accurate to a few units of 1/65,536 turn.
+
+10.4 Test rotation
+------------------
+
+A window of two rotations lasts 133 ms at 15 Hz, 21 million cycles, and the
+chip's testbench simulates about 11,000 cycles a second, so a bearing record
+at the real rate would take over half an hour of simulation. The rotation
+rate and the group interval are therefore registers (``BEARING_RATE`` and
+``GROUP_INTERVAL``), whose reset values give 15 Hz. The testbench sets a
+rotation of 500 to 700 us with one or two auxiliary groups, which exercises
+every phase of the CORDIC within one run. The reference model's own test
+shows the accuracy at the real rate.

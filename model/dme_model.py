@@ -2,10 +2,14 @@
 # dme_model.py : reference model of the DME reply processor
 # -----------------------------------------------------------------------------
 
+import bisect
 import math
 import os
 import re
 import numpy as np
+
+from dme_tacan import (BEARING_LATENCY, REG_BEARING, REG_BEARING_CONFIG, REG_EVENT_DROPS, TILE_REFERENCES,
+                       TacanUnit, tile_events)
 
 # -----------------------------------------------------------------------------
 # Constants
@@ -241,8 +245,8 @@ class PairDecoder:
 
 
 def process_tile(samples_i, samples_q, times, time_of, threshold, mode):
-    """Runs one enabled stretch of a tile.  Returns the timed pulses and the
-    pairs as lists of (completing cycle, time)."""
+    """Runs one enabled stretch of a tile.  Returns the timed pulses as
+    (completing cycle, time, peak) and the pairs as (completing cycle, time)."""
     y_i = matched_filter(samples_i)
     y_q = matched_filter(samples_q)
     e = envelope(y_i, y_q)
@@ -256,7 +260,7 @@ def process_tile(samples_i, samples_q, times, time_of, threshold, mode):
             continue
         j, fraction = timed
         t = (2 * time_of(int(times[j])) + fraction - TIME_OFFSET) & UNIT_MASK
-        pulses.append((int(times[m]), t))
+        pulses.append((int(times[m]), t, timer.peak))
         first = decoder.step(t, mode)
         if first is not None:
             pairs.append((int(times[m]), first))
@@ -384,6 +388,7 @@ class Scenario:
         self.actions = []
         self.end = 0
         self.log_last_known = False
+        self.revision = "dme"
 
     def slot_of(self, channel):
         return self.slot_channel.index(channel)
@@ -423,8 +428,9 @@ class Model:
     epoch, the expected value of every read, and the times of every event
     whose order the scenario must keep clear of uncertainty."""
 
-    def __init__(self, scenario):
+    def __init__(self, scenario, revision=None):
         self.sc = scenario
+        self.tacan = TacanUnit((revision or scenario.revision) == "tacan", LANES)
         self.logs = []          # (station, epoch, record, page_last)
         self.reports = []       # (station, epoch, record)
         self.reply_times = []   # (cycle, station) at which a tracker saw a reply
@@ -433,6 +439,7 @@ class Model:
         self.clear_windows = []
         self.access_windows = []
         self.problems = []
+        self.bearing_candidates = {}
 
     def run(self):
         sc = self.sc
@@ -467,15 +474,46 @@ class Model:
         # Tiles
         pulse_events = []
         pair_events = []
+        self.bearing_events = []
         for station in range(LANES):
             pulses, pairs = self.run_tile(station)
-            pulse_events += [(s, station) for s, _ in pulses]
+            pulse_events += [(s, station) for s, _, _ in pulses]
             pair_events += [(s + PAIR_LATENCY, station, t, mode) for s, t, mode in pairs]
+            if self.tacan.active:
+                self.bearing_events += [(s + BEARING_LATENCY, station, event)
+                                        for s, event in self.tile_events(station, pulses)]
         self.pulse_events = pulse_events
         self.pair_events = pair_events
 
+        self.bearing_reads = []
         self.run_core(actions)
+        if self.tacan.active:
+            self.problems += self.tacan.check(self, self.bearing_reads)
         return self
+
+    def tile_events(self, station, pulses):
+        """Pulse and reference events of one tile, with the runs cleared at
+        every sync and BEARING_CONFIG write and while the tile or its BURSTS
+        bit is off."""
+        changes = self.tile_writes[station]
+        clears = list(self.syncs)
+        clears += [a.time + ACCESS_EFFECT for a in self.sc.actions
+                   if a.op == "write" and a.addr & 0xFFC == REG_BEARING_CONFIG]
+        for (_, before), (cycle, after) in zip(changes, changes[1:]):
+            if not (after["enable"] and after.get("bursts")) or after["mode"] != before["mode"]:
+                clears.append(cycle)
+        starts = [cycle for cycle, _ in changes]
+
+        def settings_at(cycle):
+            index = max(0, bisect.bisect_right(starts, cycle) - 1)
+            return changes[index][1]
+
+        events = tile_events(pulses, settings_at, clears)
+        writes = self.sc.setup + [(a.addr, a.data) for a in self.sc.actions if a.op == "write"]
+        selected = any(addr == REG_BEARING_CONFIG and data & 0x1F == 0x10 | station for addr, data in writes)
+        if selected or any(settings.get("bursts") for _, settings in changes):
+            self.bearing_candidates[station] = [s + BEARING_LATENCY for s, _ in events]
+        return events
 
     def apply_setup(self, settings, station):
         for addr, data in self.sc.setup:
@@ -499,6 +537,8 @@ class Model:
             settings["memory_ticks"] = data & 0xFFFF
         elif offset == TILE_REPORT_TICKS:
             settings["report_ticks"] = data & 0xFFFF
+        if offset == TILE_CONFIG:
+            settings["bursts"] = (data >> 16) & 1
 
     def time_of(self, cycle):
         """Time base value at a scenario cycle."""
@@ -563,6 +603,7 @@ class Model:
         self.readout_busy = False
         self.readout_held = getattr(self, "readout_held", False)
         self.last_taken = LANES - 1
+        self.tacan.reset(cycle)
 
     def run_core(self, actions):
         sc = self.sc
@@ -588,6 +629,8 @@ class Model:
             queue.append((s, 6, "pulse", station))
         for arrival, station, t, mode in self.pair_events:
             queue.append((arrival, 7, "pair", (station, t, mode, arrival - PAIR_LATENCY)))
+        for arrival, station, event in self.bearing_events:
+            queue.append((arrival, 6, "bearing", (station, event)))
         queue.sort(key=lambda e: (e[0], e[1]))
 
         self.in_reset = False
@@ -628,6 +671,9 @@ class Model:
 
     def tick(self, cycle):
         self.tick_times.append(cycle)
+        record = self.tacan.tick(cycle)
+        if record is not None:
+            self.reports.append((self.tacan.correlator.station, self.epoch, record))
         for station in range(LANES):
             record, lost = self.trackers[station].tick(self.tiles[station])
             if record is not None:
@@ -665,6 +711,7 @@ class Model:
                 a.before = self.read(a.addr, cycle)
             self.in_reset = True
             self.epoch += 1
+            self.tacan.reset_asserted(cycle)
             waiting.clear()
             return
         if kind == "release":
@@ -679,6 +726,7 @@ class Model:
             return
         if kind == "sync":
             self.table = [[] for _ in range(LANES)]
+            self.tacan.sync(cycle)
         elif kind == "event":
             self.event(cycle, a.station, a.intg_time)
         elif kind == "write":
@@ -686,8 +734,13 @@ class Model:
         elif kind == "read":
             a.expect = self.read(a.addr, cycle)
             self.access_windows.append((a.time, a.addr))
+            self.bearing_read(a.addr, cycle)
         elif kind == "ready":
             self.readout(a.log == "hold")
+        elif kind == "bearing":
+            record = self.tacan.event(cycle, *a)
+            if record is not None:
+                self.reports.append((self.tacan.correlator.station, self.epoch, record))
         elif kind == "pulse":
             counters = self.tile_counters[a]
             counters["pulses"] = (counters["pulses"] + 1) & 0xFFFF
@@ -812,6 +865,13 @@ class Model:
 
     # -- registers -----------------------------------------------------------
 
+    def bearing_read(self, addr, cycle):
+        addr &= 0xFFC
+        if REG_BEARING <= addr <= REG_EVENT_DROPS:
+            self.bearing_reads.append((cycle, addr))
+        elif REG_TILE_BASE <= addr < REG_TILE_BASE + 0x40 * LANES and addr % 0x40 == TILE_REFERENCES:
+            self.bearing_reads.append((cycle, ("references", (addr - REG_TILE_BASE) // 0x40)))
+
     def write(self, addr, data, cycle):
         addr &= 0xFFC
         g = self.globals
@@ -820,6 +880,7 @@ class Model:
             if data & 2:
                 for name in self.counters:
                     self.counters[name] = 0
+                self.tacan.clear_counters()
         elif addr == REG_LOG_FLUSH:
             g["log_flush"] = data & 0xFFFF
         elif addr == REG_HIST_STATION:
@@ -837,12 +898,14 @@ class Model:
                     self.start_clear(station, cycle)
             else:
                 self.tile_write(self.tiles[station], offset, data)
+        elif addr >= REG_BEARING_BASE:
+            self.tacan.write(addr, data, cycle, ACCESS_EFFECT)
 
     def read(self, addr, cycle):
         addr &= 0xFFC
         g = self.globals
         if addr == REG_ID:
-            return ID_VALUE
+            return self.tacan.id_value(ID_VALUE)
         if addr == REG_CONTROL:
             return g["control"]
         if addr == REG_LOG_FLUSH:
@@ -864,7 +927,7 @@ class Model:
             c = self.tile_counters[station]
             k = self.trackers[station]
             values = {
-                TILE_CONFIG: t["enable"] | (t["mode"] << 1) | (t["channel"] << 8),
+                TILE_CONFIG: t["enable"] | (t["mode"] << 1) | (t["channel"] << 8) | self.tacan.tile_config(t),
                 TILE_THRESHOLD: t["threshold"], TILE_ACQ_COUNT: t["acq_count"],
                 TILE_GATE: t["gate"], TILE_MEMORY_TICKS: t["memory_ticks"],
                 TILE_REPORT_TICKS: t["report_ticks"], TILE_COMMAND: 0,
@@ -873,6 +936,7 @@ class Model:
                 TILE_QUEUE_DROPS: c["queue_drops"], TILE_OVERRUNS: c["overruns"],
                 TILE_RANGE: k.range >> 5,
                 TILE_RATE: saturate(signed(k.rate, 24), 16) & 0xFFFF,
+                TILE_REFERENCES: self.tacan.tile_references(station),
             }
             return values.get(offset, 0)
         if REG_HIST_BASE <= addr < REG_BEARING_BASE:
@@ -882,7 +946,7 @@ class Model:
             word = (addr - REG_HIST_BASE) // 4
             h = self.hist[station]
             return h[4 * word] | (h[4 * word + 1] << 8) | (h[4 * word + 2] << 16) | (h[4 * word + 3] << 24)
-        return 0
+        return self.tacan.read(addr)
 
 
 if __name__ == "__main__":

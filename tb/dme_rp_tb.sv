@@ -28,6 +28,7 @@ module dme_rp_tb;
   localparam int OP_CHECK_MATCHED = 12;
   localparam int OP_RESET_BEFORE  = 13;
 
+  localparam logic [11:0] REG_ID            = 12'h000;
   localparam logic [11:0] REG_TIME          = 12'h00C;
   localparam logic [11:0] REG_PAIRS_MATCHED = 12'h024;
   localparam logic [11:0] REG_WAIT_CYCLES   = 12'h034;
@@ -129,6 +130,8 @@ module dme_rp_tb;
   logic [127:0] case_mem [0:CASE_WORDS-1];
   logic [11:0]  shape [0:SHAPE_UNITS-1];
   string        test_name;
+  string        revision;
+  logic [23:0]  id_expected;
 
   int     n_setup;
   int     n_actions;
@@ -185,6 +188,7 @@ module dme_rp_tb;
   // ---------------------------------------------------------------------------
   int log_next [0:STATIONS-1];
   int report_next [0:STATIONS-1];
+  int bearing_next = 0;
   int log_received = 0;
   int log_received_epoch = 0;
   int log_epoch_seen = 0;
@@ -193,9 +197,18 @@ module dme_rp_tb;
 
   function automatic int next_for(input int base, input int count, input int from, input int station);
     for (int i = from; i < count; i++)
-      if (int'(case_mem[base + i][59:56]) == station)
+      if (int'(case_mem[base + i][59:56]) == station && case_mem[base + i][63:60] != 4'd3)
         return i;
     return count;
+  endfunction
+
+  // Bearing records keep their own order, apart from the station records,
+  // because the latency between the two kinds is free.
+  function automatic int next_bearing(input int from);
+    for (int i = from; i < n_reports; i++)
+      if (case_mem[report_base + i][63:60] == 4'd3)
+        return i;
+    return n_reports;
   endfunction
 
   task automatic take_log(input logic [63:0] data, input logic last);
@@ -226,6 +239,20 @@ module dme_rp_tb;
     int station;
     int i;
     station = int'(data[59:56]);
+
+    if (data[63:60] == 4'd3) begin
+      i = bearing_next;
+      while (i < n_reports && int'(case_mem[report_base + i][127:120]) < epoch)
+        i = next_bearing(i + 1);
+      if (i >= n_reports || int'(case_mem[report_base + i][127:120]) != epoch)
+        fail($sformatf("unexpected bearing record %016x", data));
+      if (case_mem[report_base + i][63:0] !== data)
+        fail($sformatf("bearing record %0d is %016x, expected %016x", i, data, case_mem[report_base + i][63:0]));
+      bearing_next = next_bearing(i + 1);
+      report_received++;
+      return;
+    end
+
     i = report_next[station];
     while (i < n_reports && int'(case_mem[report_base + i][127:120]) < epoch)
       i = next_for(report_base, n_reports, i + 1, station);
@@ -248,6 +275,9 @@ module dme_rp_tb;
         if (int'(case_mem[report_base + i][127:120]) == epoch)
           missing++;
     end
+    for (int i = bearing_next; i < n_reports; i = next_bearing(i + 1))
+      if (int'(case_mem[report_base + i][127:120]) == epoch)
+        missing++;
     return missing;
   endfunction
 
@@ -523,9 +553,15 @@ module dme_rp_tb;
 
   task automatic check_read(input int index, input logic [11:0] addr, input logic [31:0] value,
                             input logic [31:0] expect_value, input logic [31:0] mask);
-    if ((value & mask) !== (expect_value & mask))
+    logic [31:0] expected;
+    expected = expect_value;
+    if (addr == REG_ID && value[31:8] !== id_expected)
+      fail($sformatf("ID reads %08x in revision %s", value, revision));
+    if (addr == REG_ID)
+      expected[31:8] = id_expected;
+    if ((value & mask) !== (expected & mask))
       fail($sformatf("read of %03x (action %0d) gave %08x, expected %08x under mask %08x",
-                     addr, index, value, expect_value, mask));
+                     addr, index, value, expected, mask));
   endtask
 
   longint figure_cycles = 0;
@@ -676,7 +712,26 @@ module dme_rp_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "dme";
+    if (revision == "dme")
+      id_expected = 24'h444D01;
+    else if (revision == "tacan")
+      id_expected = 24'h444D02;
+    else
+      fail($sformatf("unknown revision %s", revision));
+
+    // A run without a DME/TACAN case of its own takes the DME case, which
+    // holds for both revisions apart from the ID.
     case_file = $sformatf("tests/cases/%s.hex", test_name);
+    if (revision == "tacan") begin
+      int handle;
+      handle = $fopen($sformatf("tests/cases/%s_tacan.hex", test_name), "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        case_file = $sformatf("tests/cases/%s_tacan.hex", test_name);
+      end
+    end
     for (int k = 0; k < CASE_WORDS; k++)
       case_mem[k] = '0;
     $readmemh(case_file, case_mem);
@@ -708,6 +763,8 @@ module dme_rp_tb;
       log_next[s] = next_for(log_base, n_log, 0, s);
       report_next[s] = next_for(report_base, n_reports, 0, s);
     end
+    bearing_next = next_bearing(0);
+    $display("revision %s, case %s", revision, case_file);
     $display("test %s: %0d actions, %0d pulses, %0d log records, %0d reports, %0d cycles",
              test_name, n_actions, n_pulses, n_log, n_reports, end_cycle);
 
@@ -764,6 +821,15 @@ module dme_rp_tb;
       fail($sformatf("%0d expected records never arrived", missing_records()));
     if (event_head != event_tail)
       fail("interrogation events left untaken");
+
+    // Revision
+    begin
+      logic [31:0] id_value;
+      reg_read_now(REG_ID, id_value);
+      check_read(-1, REG_ID, id_value, id_value, 32'hFFFFFFFF);
+      if (id_value[7:0] == 8'd0 || id_value[7:0] > 8'(STATIONS))
+        fail($sformatf("ID reads %08x, whose lane count is out of range", id_value));
+    end
     $display("%0d log records and %0d reports checked", log_received, report_received);
     $display("BENCH PASS");
     $finish;
