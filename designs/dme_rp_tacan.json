@@ -13,6 +13,7 @@
     "rtl/dme_matched_filter.sv",
     "rtl/dme_envelope.sv",
     "rtl/dme_edge_timer.sv",
+    "rtl/dme_burst_detect.sv",
     "rtl/dme_pair_decoder.sv",
     "rtl/dme_tracker.sv",
     "rtl/dme_tile_regs.sv",
@@ -20,6 +21,10 @@
     "rtl/dme_hist_bank.sv",
     "rtl/dme_assoc.sv",
     "rtl/dme_log.sv",
+    "rtl/dme_bearing_phase.sv",
+    "rtl/dme_bearing_cordic.sv",
+    "rtl/dme_bearing_sums.sv",
+    "rtl/dme_bearing.sv",
     "rtl/dme_report_arb.sv",
     "rtl/dme_reg_port.sv",
     "rtl/dme_regs.sv",
@@ -61,15 +66,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=ready",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=range",
-      "+test=gating",
-      "+test=histogram",
-      "+test=log_pages",
-      "+test=tracker"
+      "+test=workload +revision=tacan",
+      "+test=ready +revision=tacan",
+      "+test=reset_core +revision=tacan",
+      "+test=reset_reg +revision=tacan",
+      "+test=range +revision=tacan",
+      "+test=gating +revision=tacan",
+      "+test=histogram +revision=tacan",
+      "+test=log_pages +revision=tacan",
+      "+test=tracker +revision=tacan",
+      "+test=bearing_x +revision=tacan",
+      "+test=bearing_y +revision=tacan",
+      "+test=bearing_reset +revision=tacan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -399,7 +399,9 @@ reference time is its first pulse, one spacing late if that pulse was lost,
 or earlier if a pulse before the group happened to fit the run. The runs are
 cleared by a core reset, by ``intg_sync``, by every write to
 ``BEARING_CONFIG``, while ``ENABLE`` or ``BURSTS`` is 0, and when ``MODE``
-changes. The pulses of a group are also decoded as pairs (section
+changes. A pulse timed within 100 cycles of such a clear may be taken before
+or after it, and a ``MODE`` that changes and changes back between two pulses
+may leave the runs as they were. The pulses of a group are also decoded as pairs (section
 5.4) and reach the association engine like any other pair.
 
 A tile is selected for bearing while ``BEARING_CONFIG.ENABLE`` is 1 and
@@ -429,8 +431,8 @@ The correlator restarts after a core reset, at ``intg_sync`` and at every write
 to ``BEARING_CONFIG``, ``BEARING_RATE`` or ``GROUP_INTERVAL``. A restart
 closes the window, drops the record under computation and a held record,
 clears the reference times and the prediction, empties the input buffer and
-discards the events that arrive in the next 32 cycles, which may have been
-sent before it. A register port reset does not restart it. After
+discards the events that reach it in the 32 cycles after the restart takes
+effect, which may have been sent before it. A register port reset does not restart it. After
 a restart the correlator waits for a main reference event.
 
 The correlator keeps the main reference time tm, the latest reference time
@@ -756,7 +758,7 @@ Register port reset during an access                 section 8.2
 Restart of the correlator inside a window            the window ends without a record (section 5.10)
 Restart while a record is computed or held           the record is dropped
 ``intg_sync`` and a ``BEARING_CONFIG`` write at once  one restart
-Main reference event and the loss tick at once       the event first, so no loss
+Main reference event and the loss tick at once       the event first, so the tick counts 1
 Event at the correlator's full input buffer          dropped, counted in EVENT_DROPS
 Read of ``BEARING`` as a record updates it            returns the value before the update
 Write to ``BEARING_LOSS`` inside a window             compared at the next tick, no restart

@@ -464,3 +464,38 @@ rate and the group interval are therefore registers (``BEARING_RATE`` and
 rotation of 500 to 700 us with one or two auxiliary groups, which exercises
 every phase of the CORDIC within one run. The reference model's own test
 shows the accuracy at the real rate.
+
+10.6 Accuracy and verification
+------------------------------
+
+The reference model follows sections 5.9 and 5.10 of the interface
+specification bit for bit, and its own test (``python3 model/dme_tacan.py
+--self-test``) draws pulse times and peaks at the pulse level from the signal
+rule, with 25 ns of timing jitter, 2% amplitude noise and 1,000 pulses a
+second from other stations, and runs windows of two rotations through the
+correlator. Its results are listed in the following table.
+
+=================================================  ===========  ==========  =========
+Cases                                              Records      RMS error   Beyond 1°
+=================================================  ===========  ==========  =========
+Modes X and Y, 14.88, 15.00 and 15.12 Hz,          18           0.447°      0
+bearings 0, 40 and 359.95 degrees
+Random bearing, depth and rate, mode X             192          0.497°      9
+Random bearing, depth and rate, mode Y             191          0.492°      8
+=================================================  ===========  ==========  =========
+
+About 5% of two-rotation windows are therefore more than 1 degree off (worst
+1.99 degrees in the random cases). Each tone leaks into the other's sums
+because the pulses come at random times, and only a joint fit of both tones
+would remove it (design review, T6). A pulse from another station inside a
+group restarts the run, so at 1,000 such pulses a second about 13% of the
+main groups are not recognized. Their window then runs one rotation longer,
+or a loss record follows.
+
+The testbench compares every bearing record with the model's, on a rotation
+compressed to 380 to 560 us, in three runs: ``bearing_x`` (mode X with
+fruit, pulses 96 cycles apart at the correlator, a lost main group and its
+loss record), ``bearing_y`` (mode Y, a change of the selected station and
+``intg_sync`` inside windows) and ``bearing_reset`` (a core reset and a
+register-port reset alone in mid-correlation). In the DME revision the same
+stimulus must give no bearing record and zero registers.

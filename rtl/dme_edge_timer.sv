@@ -24,7 +24,10 @@ module dme_edge_timer
   output logic [15:0]                         pulse_distance,
   output logic                                pulse_near,
   output logic                                pulse_first,
-  output logic [15:0]                         pulse_count
+  output logic [15:0]                         pulse_count,
+
+  // Bits 15:4 of the peak, for the bearing correlator
+  output logic [11:0]                         pulse_peak
 );
 
   localparam int unsigned HISTORY_LENGTH = CROSSING_WINDOW + 1;
@@ -256,5 +259,16 @@ module dme_edge_timer
   end
 
   assign pulse_first = list_stale;
+
+  // ---------------------------------------------------------------------------
+  // Peak
+  // ---------------------------------------------------------------------------
+  if (TACAN) begin : g_peak
+    always_ff @(posedge time_clk) begin
+      pulse_peak <= peak[ENVELOPE_BITS-1:4];
+    end
+  end else begin : g_no_peak
+    assign pulse_peak = '0;
+  end
 
 endmodule

@@ -27,7 +27,15 @@ module dme_pair_decoder
 
   // Counters
   output logic [15:0]                         pair_count,
-  output logic [15:0]                         drop_count
+  output logic [15:0]                         drop_count,
+
+  // TACAN reference groups
+  input  logic                                burst_active,
+  input  logic                                burst_mode,
+  input  logic                                burst_clear,
+  output logic                                reference_valid,
+  output logic                                reference_main,
+  output logic [21:0]                         reference_time
 );
 
   localparam int unsigned LIST_LENGTH = 4;
@@ -247,6 +255,32 @@ module dme_pair_decoder
       tail_time <= found_time;
       tail_mode <= mode_q;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reference groups
+  // ---------------------------------------------------------------------------
+  if (TACAN) begin : g_bursts
+    dme_burst_detect u_burst_detect (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .active          (burst_active),
+      .mode            (burst_mode),
+      .clear           (burst_clear),
+      .pulse_valid     (pulse_valid),
+      .pulse_time      (pulse_time),
+      .pulse_distance  (pulse_distance),
+      .pulse_near      (pulse_near),
+      .pulse_first     (pulse_first),
+      .reference_valid (reference_valid),
+      .reference_main  (reference_main),
+      .reference_time  (reference_time)
+    );
+  end else begin : g_no_bursts
+    assign reference_valid = 1'b0;
+    assign reference_main  = 1'b0;
+    assign reference_time  = '0;
   end
 
 endmodule

@@ -42,6 +42,7 @@ module dme_regs
   localparam logic [9:0]  ENGINE_LAST     = REG_WAIT_PAIRS[11:2];
   localparam logic [5:0]  TILE_FIRST      = REG_TILE_BASE[11:6];
   localparam logic [5:0]  TILE_END        = 6'(REG_TILE_BASE[11:6] + LANES);
+  localparam logic [11:0] BEARING_LAST    = REG_BEARING_BASE + 12'h014;
 
   // ---------------------------------------------------------------------------
   // Register bus request
@@ -58,7 +59,8 @@ module dme_regs
                     | (word == REG_INTG_DROPPED[11:2])
                     | (word == REG_LOG_DROPPED[11:2])
                     | ((bus_addr[11:6] >= TILE_FIRST) & (bus_addr[11:6] < TILE_END))
-                    | ((bus_addr >= REG_HIST_BASE) & (bus_addr < REG_BEARING_BASE));
+                    | ((bus_addr >= REG_HIST_BASE) & (bus_addr < REG_BEARING_BASE))
+                    | (TACAN & (bus_addr[11:2] >= REG_BEARING_BASE[11:2]) & (bus_addr[11:2] <= BEARING_LAST[11:2]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -12,6 +12,11 @@ module dme_report_arb
   input  logic [LANES-1:0][63:0]      report_data,
   output logic [LANES-1:0]            report_take,
 
+  // Bearing record, after station LANES - 1 in the round robin
+  input  logic                        bearing_valid,
+  input  logic [63:0]                 bearing_data,
+  output logic                        bearing_take,
+
   output logic                        rpt_valid,
   output logic [63:0]                 rpt_data,
   input  logic                        rpt_ready
@@ -21,6 +26,8 @@ module dme_report_arb
   // the stream frees is seen one cycle after that, so three entries keep the
   // stream busy in every cycle.
   localparam logic [2:0] DEPTH = 3'd3;
+
+  localparam int unsigned REQUESTERS = TACAN ? LANES + 1 : LANES;
 
   logic [1:0]   count;
   logic [1:0]   write_index;
@@ -35,17 +42,27 @@ module dme_report_arb
   // Round robin over the held reports
   // ---------------------------------------------------------------------------
 
-  logic [LANES-1:0]  above_last;
-  logic [LANES-1:0]  eligible;
-  logic [LANES-1:0]  eligible_above;
-  logic [LANES-1:0]  below_above;
-  logic [LANES-1:0]  below_all;
-  logic              any_above;
-  logic [LANES-1:0]  grant;
-  logic [LANES-1:0]  next_above;
+  logic [REQUESTERS-1:0]  request_valid;
+  logic [REQUESTERS-1:0]  request_take;
+  logic [REQUESTERS-1:0]  above_last;
+  logic [REQUESTERS-1:0]  eligible;
+  logic [REQUESTERS-1:0]  eligible_above;
+  logic [REQUESTERS-1:0]  below_above;
+  logic [REQUESTERS-1:0]  below_all;
+  logic                   any_above;
+  logic [REQUESTERS-1:0]  grant;
+  logic [REQUESTERS-1:0]  next_above;
+
+  if (TACAN) begin : g_bearing
+    assign request_valid = {bearing_valid, report_valid};
+    assign request_take  = {bearing_take, report_take};
+  end else begin : g_no_bearing
+    assign request_valid = report_valid;
+    assign request_take  = report_take;
+  end
 
   // A station whose take is in flight still shows its report this cycle
-  assign eligible       = report_valid & ~report_take;
+  assign eligible       = request_valid & ~request_take;
   assign eligible_above = eligible & above_last;
   assign any_above      = |eligible_above;
 
@@ -54,7 +71,7 @@ module dme_report_arb
   always_comb begin
     below_above[0] = 1'b0;
     below_all[0]   = 1'b0;
-    for (int s = 1; s < LANES; s++) begin
+    for (int s = 1; s < REQUESTERS; s++) begin
       below_above[s] = below_above[s-1] | eligible_above[s-1];
       below_all[s]   = below_all[s-1] | eligible[s-1];
     end
@@ -70,7 +87,7 @@ module dme_report_arb
       take_pending <= 1'b0;
       above_last   <= '1;
     end else if (room & (|eligible)) begin
-      report_take  <= grant;
+      report_take  <= grant[LANES-1:0];
       take_pending <= 1'b1;
       above_last   <= next_above;
     end else begin
@@ -92,6 +109,22 @@ module dme_report_arb
     for (int s = 0; s < LANES; s++) begin
       take_data = take_data | (report_data[s] & {64{report_take[s]}});
     end
+    if (TACAN) begin
+      take_data = take_data | (bearing_data & {64{bearing_take}});
+    end
+  end
+
+  // The bearing take follows the round robin like a station's
+  if (TACAN) begin : g_bearing_take
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bearing_take <= 1'b0;
+      end else begin
+        bearing_take <= room & grant[LANES];
+      end
+    end
+  end else begin : g_no_bearing_take
+    assign bearing_take = 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -165,6 +165,19 @@ module dme_rp
   logic [LANES-1:0][63:0]             report_data;
   logic [LANES-1:0]                   report_take;
 
+  // Bearing
+  logic                               run_clear;
+  logic [3:0]                         bearing_station;
+  logic                               bearing_enable;
+  logic                               bearing_select_write;
+  logic [LANES-1:0][1:0]              tile_event_kind;
+  logic [LANES-1:0][33:0]             tile_event_data;
+  logic                               bearing_valid;
+  logic [63:0]                        bearing_data;
+  logic                               bearing_take;
+  logic                               bearing_rbus_ack;
+  logic [31:0]                        bearing_rbus_rdata;
+
   // Log records
   logic                               log_rec_valid;
   logic [63:0]                        log_rec;
@@ -277,7 +290,12 @@ module dme_rp
       .rbus_addr       (rbus_addr),
       .rbus_wdata      (rbus_wdata),
       .rbus_ack        (tile_rbus_ack[s]),
-      .rbus_rdata      (tile_rbus_rdata[s])
+      .rbus_rdata      (tile_rbus_rdata[s]),
+      .run_clear       (run_clear),
+      .bearing_station (bearing_station),
+      .bearing_enable  (bearing_enable),
+      .event_kind      (tile_event_kind[s]),
+      .event_data      (tile_event_data[s])
     );
 
     dme_hist_bank #(
@@ -314,8 +332,8 @@ module dme_rp
     hist_ret_valid       = 1'b0;
     hist_ret_data        = '0;
     hist_ret_not_counted = 1'b0;
-    rbus_ack             = assoc_rbus_ack | log_rbus_ack;
-    rbus_rdata           = assoc_rbus_rdata | log_rbus_rdata;
+    rbus_ack             = assoc_rbus_ack | log_rbus_ack | bearing_rbus_ack;
+    rbus_rdata           = assoc_rbus_rdata | log_rbus_rdata | bearing_rbus_rdata;
     for (int s = 0; s < LANES; s++) begin
       hist_ret_valid       = hist_ret_valid | bank_ret_valid[s];
       hist_ret_data        = hist_ret_data | bank_ret_data[s];
@@ -396,15 +414,88 @@ module dme_rp
   // ---------------------------------------------------------------------------
 
   dme_report_arb u_report_arb (
-    .clk          (clk),
-    .rst_n        (south_rst_n),
-    .report_valid (report_valid),
-    .report_data  (report_data),
-    .report_take  (report_take),
-    .rpt_valid    (rpt_valid),
-    .rpt_data     (rpt_data),
-    .rpt_ready    (rpt_ready)
+    .clk           (clk),
+    .rst_n         (south_rst_n),
+    .report_valid  (report_valid),
+    .report_data   (report_data),
+    .report_take   (report_take),
+    .bearing_valid (bearing_valid),
+    .bearing_data  (bearing_data),
+    .bearing_take  (bearing_take),
+    .rpt_valid     (rpt_valid),
+    .rpt_data      (rpt_data),
+    .rpt_ready     (rpt_ready)
   );
+
+  // ---------------------------------------------------------------------------
+  // Bearing correlator
+  // ---------------------------------------------------------------------------
+
+  if (TACAN) begin : g_bearing
+
+    logic              sync_spine;
+    logic              clear_spine;
+    logic [1:0]        event_kind;
+    logic [33:0]       event_data;
+
+    // The sync and the clear of the reference runs are registered once in
+    // the spine and once in each tile
+    always_ff @(posedge clk or negedge engine_rst_n) begin
+      if (!engine_rst_n) begin
+        sync_spine  <= 1'b0;
+        clear_spine <= 1'b0;
+      end else begin
+        sync_spine  <= event_sync;
+        clear_spine <= event_sync | bearing_select_write;
+      end
+    end
+
+    assign run_clear = clear_spine;
+
+    always_comb begin
+      event_kind = '0;
+      event_data = '0;
+      for (int s = 0; s < LANES; s++) begin
+        event_kind = event_kind | tile_event_kind[s];
+        event_data = event_data | tile_event_data[s];
+      end
+    end
+
+    dme_bearing u_bearing (
+      .clk           (clk),
+      .rst_n         (engine_rst_n),
+      .scan_en       (scan_en),
+      .tick          (tick),
+      .sync          (sync_spine),
+      .counter_clear (counter_clear),
+      .event_kind    (event_kind),
+      .event_data    (event_data),
+      .station       (bearing_station),
+      .enable        (bearing_enable),
+      .select_write  (bearing_select_write),
+      .record_valid  (bearing_valid),
+      .record_data   (bearing_data),
+      .record_take   (bearing_take),
+      .rbus_req      (rbus_req),
+      .rbus_write    (rbus_write),
+      .rbus_addr     (rbus_addr),
+      .rbus_wdata    (rbus_wdata),
+      .rbus_ack      (bearing_rbus_ack),
+      .rbus_rdata    (bearing_rbus_rdata)
+    );
+
+  end else begin : g_no_bearing
+
+    assign run_clear            = 1'b0;
+    assign bearing_station      = '0;
+    assign bearing_enable       = 1'b0;
+    assign bearing_select_write = 1'b0;
+    assign bearing_valid        = 1'b0;
+    assign bearing_data         = '0;
+    assign bearing_rbus_ack     = 1'b0;
+    assign bearing_rbus_rdata   = '0;
+
+  end
 
   // ---------------------------------------------------------------------------
   // Register port and global registers

@@ -45,7 +45,14 @@ module dme_tile
   input  logic [11:0]             rbus_addr,
   input  logic [31:0]             rbus_wdata,
   output logic                    rbus_ack,
-  output logic [31:0]             rbus_rdata
+  output logic [31:0]             rbus_rdata,
+
+  // Bearing selection and events to the correlator
+  input  logic                    run_clear,
+  input  logic [3:0]              bearing_station,
+  input  logic                    bearing_enable,
+  output logic [1:0]              event_kind,
+  output logic [33:0]             event_data
 );
 
 
@@ -90,6 +97,14 @@ module dme_tile
   logic [15:0]                          pair_count;
   logic [15:0]                          drop_count;
   logic [15:0]                          overrun_count;
+
+  logic [11:0]                          pulse_peak;
+  logic                                 bursts;
+  logic                                 mode_change;
+  logic                                 burst_clear;
+  logic                                 reference_valid;
+  logic                                 reference_main;
+  logic [21:0]                          reference_time;
 
   // ---------------------------------------------------------------------------
   // Pulse path
@@ -159,25 +174,32 @@ module dme_tile
     .pulse_distance (pulse_distance),
     .pulse_near     (pulse_near),
     .pulse_first    (pulse_first),
-    .pulse_count    (pulse_count)
+    .pulse_count    (pulse_count),
+    .pulse_peak     (pulse_peak)
   );
 
   dme_pair_decoder u_pair_decoder (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .mode           (sample_mode),
-    .pulse_valid    (pulse_valid),
-    .pulse_time     (pulse_time),
-    .pulse_distance (pulse_distance),
-    .pulse_near     (pulse_near),
-    .pulse_first    (pulse_first),
-    .pair_valid     (pair_valid),
-    .pair_time      (pair_time),
-    .pair_mode      (pair_mode),
-    .pair_take      (pair_take),
-    .pair_count     (pair_count),
-    .drop_count     (drop_count)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .mode            (sample_mode),
+    .pulse_valid     (pulse_valid),
+    .pulse_time      (pulse_time),
+    .pulse_distance  (pulse_distance),
+    .pulse_near      (pulse_near),
+    .pulse_first     (pulse_first),
+    .pair_valid      (pair_valid),
+    .pair_time       (pair_time),
+    .pair_mode       (pair_mode),
+    .pair_take       (pair_take),
+    .pair_count      (pair_count),
+    .drop_count      (drop_count),
+    .burst_active    (enable & bursts),
+    .burst_mode      (mode),
+    .burst_clear     (burst_clear),
+    .reference_valid (reference_valid),
+    .reference_main  (reference_main),
+    .reference_time  (reference_time)
   );
 
   // ---------------------------------------------------------------------------
@@ -214,32 +236,73 @@ module dme_tile
   dme_tile_regs #(
     .STATION (STATION)
   ) u_regs (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .rbus_req      (rbus_req),
-    .rbus_write    (rbus_write),
-    .rbus_addr     (rbus_addr),
-    .rbus_wdata    (rbus_wdata),
-    .rbus_ack      (rbus_ack),
-    .rbus_rdata    (rbus_rdata),
-    .enable        (enable),
-    .mode          (mode),
-    .channel       (channel),
-    .threshold     (threshold),
-    .acq_count     (acq_count),
-    .gate          (gate),
-    .memory_ticks  (memory_ticks),
-    .report_ticks  (report_ticks),
-    .clear_command (clear_command),
-    .track_state   (track_state),
-    .clearing      (clearing),
-    .pulse_count   (pulse_count),
-    .pair_count    (pair_count),
-    .drop_count    (drop_count),
-    .overrun_count (overrun_count),
-    .range_value   (range_value),
-    .rate_value    (rate_value)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .rbus_req        (rbus_req),
+    .rbus_write      (rbus_write),
+    .rbus_addr       (rbus_addr),
+    .rbus_wdata      (rbus_wdata),
+    .rbus_ack        (rbus_ack),
+    .rbus_rdata      (rbus_rdata),
+    .enable          (enable),
+    .mode            (mode),
+    .channel         (channel),
+    .threshold       (threshold),
+    .acq_count       (acq_count),
+    .gate            (gate),
+    .memory_ticks    (memory_ticks),
+    .report_ticks    (report_ticks),
+    .clear_command   (clear_command),
+    .track_state     (track_state),
+    .clearing        (clearing),
+    .pulse_count     (pulse_count),
+    .pair_count      (pair_count),
+    .drop_count      (drop_count),
+    .overrun_count   (overrun_count),
+    .range_value     (range_value),
+    .rate_value      (rate_value),
+    .bursts          (bursts),
+    .mode_change     (mode_change),
+    .reference_found (reference_valid)
   );
+
+  // ---------------------------------------------------------------------------
+  // Events to the bearing correlator
+  // ---------------------------------------------------------------------------
+  // Only the selected tile sends, and its word is ORed with the zeros of the
+  // other tiles on the way to the spine. The pulse time, peak and group
+  // start stay in their registers for at least 96 cycles, so the word is
+  // gated from them behind the registered kind and needs no copy. A pulse
+  // and the group that it completes leave in consecutive cycles.
+  if (TACAN) begin : g_forward
+    logic        clear_q;
+    logic        selected;
+    logic        send_pulse;
+    logic        send_reference;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clear_q        <= 1'b0;
+        selected       <= 1'b0;
+        send_pulse     <= 1'b0;
+        send_reference <= 1'b0;
+      end else begin
+        clear_q        <= run_clear;
+        selected       <= bearing_enable & (bearing_station == 4'(STATION));
+        send_pulse     <= selected & pulse_valid;
+        send_reference <= selected & reference_valid;
+      end
+    end
+
+    assign burst_clear = clear_q | mode_change;
+    assign event_kind  = {send_reference, send_pulse | (send_reference & ~reference_main)};
+    assign event_data  = ({34{send_pulse}} & {pulse_time[29:8], pulse_peak}) |
+                         ({34{send_reference}} & {reference_time, 11'd0, mode});
+  end else begin : g_no_forward
+    assign burst_clear = 1'b0;
+    assign event_kind  = '0;
+    assign event_data  = '0;
+  end
 
 endmodule

@@ -29,6 +29,8 @@ module dme_tile_regs
   output logic [15:0]                         memory_ticks,
   output logic [15:0]                         report_ticks,
   output logic                                clear_command,
+  output logic                                bursts,
+  output logic                                mode_change,
 
   // Status and counters
   input  logic [1:0]                          track_state,
@@ -38,7 +40,8 @@ module dme_tile_regs
   input  logic [15:0]                         drop_count,
   input  logic [15:0]                         overrun_count,
   input  logic [23:0]                         range_value,
-  input  logic [15:0]                         rate_value
+  input  logic [15:0]                         rate_value,
+  input  logic                                reference_found
 );
 
   localparam logic [5:0]  TILE_PAGE = REG_TILE_BASE[11:6] + 6'(STATION);
@@ -48,6 +51,8 @@ module dme_tile_regs
   localparam logic [15:0] GATE_RESET         = 16'd320;
   localparam logic [15:0] MEMORY_TICKS_RESET = 16'd4000;
   localparam logic [15:0] REPORT_TICKS_RESET = 16'd100;
+
+  localparam logic [5:0]  TILE_REFERENCES    = 6'h38;
 
   // No tile register is wider than 24 bits.
   localparam int unsigned READ_BITS = 24;
@@ -69,6 +74,7 @@ module dme_tile_regs
   logic [5:0]              offset;
   logic [READ_BITS-1:0]    read_value;
   logic [READ_BITS-1:0]    read_q;
+  logic [15:0]             reference_count;
 
   // ---------------------------------------------------------------------------
   // Decode
@@ -144,6 +150,42 @@ module dme_tile_regs
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Reference groups
+  // ---------------------------------------------------------------------------
+  if (TACAN) begin : g_references
+    logic references_clk;
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bursts <= 1'b0;
+      end else begin
+        bursts <= rbus_wdata[16];
+      end
+    end
+
+    dme_clock_gate u_references_gate (
+      .clk         (clk),
+      .enable      (reference_found),
+      .test_enable (scan_en),
+      .gated_clk   (references_clk)
+    );
+
+    always_ff @(posedge references_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reference_count <= '0;
+      end else begin
+        reference_count <= reference_count + 16'd1;
+      end
+    end
+
+    assign mode_change = write_config & (rbus_wdata[1] ^ mode);
+  end else begin : g_no_references
+    assign bursts          = 1'b0;
+    assign mode_change     = 1'b0;
+    assign reference_count = '0;
+  end
+
   always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= THRESHOLD_RESET;
@@ -189,7 +231,7 @@ module dme_tile_regs
   // ---------------------------------------------------------------------------
   always_comb begin
     case (offset)
-      TILE_CONFIG:       read_value = {11'd0, channel, 6'd0, mode, enable};
+      TILE_CONFIG:       read_value = {7'd0, bursts, 3'd0, channel, 6'd0, mode, enable};
       TILE_THRESHOLD:    read_value = {8'd0, threshold};
       TILE_ACQ_COUNT:    read_value = {16'd0, acq_count};
       TILE_GATE:         read_value = {8'd0, gate};
@@ -202,6 +244,7 @@ module dme_tile_regs
       TILE_OVERRUNS:     read_value = {8'd0, overrun_count};
       TILE_RANGE:        read_value = range_value;
       TILE_RATE:         read_value = {8'd0, rate_value};
+      TILE_REFERENCES:   read_value = {8'd0, reference_count};
       default:           read_value = '0;
     endcase
   end
