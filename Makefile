@@ -1,13 +1,23 @@
 # ------------------------------------------------------------------------------
-# Makefile : synthesis and layout of the DME reply processor
+# Makefile : synthesis and layout of both revisions
 # ------------------------------------------------------------------------------
 
-DESIGN ?= dme_rp
+# DESIGN selects the revision: dme_rp (DME) or dme_rp_tacan (DME/TACAN). Both
+# have the top module dme_rp, and the stages name their files by DESIGN.
+DESIGN    ?= dme_rp
+REVISIONS := dme_rp dme_rp_tacan
+export DESIGN
+
+# A revision's own settings override the common ones. The base has none, so
+# its stamps sum the same inputs as before the second revision.
+REVISION_CONFIG := $(wildcard flow/$(DESIGN).mk)
 
 include flow/config.mk
+include $(REVISION_CONFIG)
 include tools/tools.mk
 
-BUILD   ?= build/$(DESIGN)
+BUILD_ROOT ?= build
+BUILD      ?= $(BUILD_ROOT)/$(DESIGN)
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 PNR     := $(BUILD)/pnr
 FINAL   := $(BUILD)/final
@@ -46,7 +56,7 @@ SETTINGS_COMMON = $(DESIGN) $(THREADS) $(KIT_REF) $(NETLIST)
 # Synthesis
 # ------------------------------------------------------------------------------
 
-INPUTS_synth   = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk
+INPUTS_synth   = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk $(REVISION_CONFIG)
 SETTINGS_synth = $(SETTINGS_COMMON) $(SYNTH_COMMAND)
 
 synth: $(NETLIST)
@@ -63,7 +73,7 @@ $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
 # $(1) stage name, $(2) script, $(3) input database or netlist, $(4) more inputs.
 # The stamp waits for the input database, so that it sums the new one.
 define stage
-INPUTS_$(1)   = $(2) flow/load.tcl flow/rc.tcl flow/config.mk tools/tools.mk $(FUNC_SDC) $(3) $(4)
+INPUTS_$(1)   = $(2) flow/load.tcl flow/rc.tcl flow/config.mk tools/tools.mk $(FUNC_SDC) $(3) $(4) $(REVISION_CONFIG)
 SETTINGS_$(1) = $$(SETTINGS_COMMON) $$(call PNR_COMMAND,$(2),log)
 $(STAMPS)/$(1).sum: $(3)
 $(PNR)/$(1).odb: $(STAMPS)/$(1).sum
@@ -142,7 +152,7 @@ HANDOFF_FILES   := $(HANDOFF)/$(DESIGN).lef \
                    $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 
 INPUTS_handoff   = flow/handoff.tcl flow/corners.tcl flow/rc.tcl flow/config.mk tools/tools.mk $(FUNC_SDC) $(PNR_HOOKS) \
-                   $(PNR)/11_fix.odb
+                   $(PNR)/11_fix.odb $(REVISION_CONFIG)
 SETTINGS_handoff = $(SETTINGS_COMMON) $(call PNR_COMMAND,flow/handoff.tcl,log)
 $(STAMPS)/handoff.sum: $(PNR)/11_fix.odb
 
@@ -203,10 +213,11 @@ check_routed_selftest: $(PNR)/11_fix.odb
 	  $(call PNR_COMMAND,flow/check_routed.tcl,$(PNR)/check_routed_selftest.log)
 
 # Gcell edges over the adjusted capacity after the final global route, against
-# the open items, and the check's self-test on bad reports
+# the open items, and the check's self-test on bad reports. The open items of
+# the own checks carry the revision's prefix (PENDING_PREFIX), none for the base.
 check_overflow: $(PNR)/8_global_route.rpt flow/check_overflow.py
 	python3 flow/check_overflow.py --selftest
-	python3 flow/check_overflow.py $< signoff/pending
+	python3 flow/check_overflow.py $< signoff/pending $(PENDING_PREFIX)global_route_overflow
 
 # Feed points of the sign-off power and IR-drop checks, at the strap ends of
 # the final layout
@@ -219,6 +230,10 @@ early: $(PNR)/6_place.def
 clean:
 	rm -rf $(BUILD)/synth $(PNR) $(FINAL) $(HANDOFF) $(STAMPS)
 
+# The gate-level checks read the final netlist of the revision being built
+GATE_NETLIST ?= $(FINAL)/$(DESIGN).v
+GATE_BUILD   ?= $(BUILD_ROOT)/gate
+
 include tools/equiv.mk
 include tools/gate.mk
 
@@ -226,23 +241,45 @@ include tools/gate.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks, the flow at full size through detailed routing, the
-# ECO and the fix stage, equivalence of the routed netlist, the early sign-off on the placed DEF,
-# the floorplan, routing, slack and overflow checks, and the gate-level scan and reset
-# checks with their self-tests. Every step runs, and the last line counts them.
-CI_OUT   = build/ci
-CI_STEPS = ci-function ci-layout ci-equiv ci-early ci-floorplan ci-routed ci-slack ci-gate
+# Both revisions run side by side, each on CI_THREADS of the machine's 15
+# cores, with every line led by the revision's name and a log of each in
+# $(BUILD_ROOT)/ci. The stamps hold the thread count, so a later build on the
+# default count redoes these stages.
+CI_THREADS ?= 7
+CI_RUNS     = $(addprefix ci-run-,$(REVISIONS))
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-steps $(CI_RUNS)
 
 ci:
+	@$(MAKE) --no-print-directory -k -j $(words $(REVISIONS)) $(CI_RUNS); status=$$?; \
+	for revision in $(REVISIONS); do grep -h "^ci $$revision:" $(BUILD_ROOT)/ci/$$revision.log \
+	  || echo "ci $$revision: no count"; done; \
+	exit $$status
+
+$(CI_RUNS): ci-run-%:
+	@mkdir -p $(BUILD_ROOT)/ci
+	@{ $(MAKE) --no-print-directory -j 1 DESIGN=$* BUILD=$(BUILD_ROOT)/$* THREADS=$(CI_THREADS) ci-steps 2>&1; \
+	  echo $$? > $(BUILD_ROOT)/ci/$*.status; } | tee $(BUILD_ROOT)/ci/$*.log | sed -u 's/^/$* | /'
+	@test "$$(cat $(BUILD_ROOT)/ci/$*.status)" = 0
+
+# One revision: the function checks, the flow at full size through detailed
+# routing, the ECO and the fix stage, equivalence of the routed netlist, the
+# early sign-off on the placed DEF, the floorplan, routing, slack and overflow
+# checks, and the gate-level scan and reset checks with their self-tests.
+# Every step runs, and the last line counts them.
+CI_OUT   = $(BUILD_ROOT)/ci/$(DESIGN)
+CI_STEPS = ci-function ci-layout ci-equiv ci-early ci-floorplan ci-routed ci-slack ci-gate
+
+.PHONY: $(CI_STEPS)
+
+ci-steps:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci $(DESIGN): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
@@ -254,7 +291,7 @@ ci-layout: place picture fix gds
 # equiv_routed, and a listed one that is proved fails too.
 ci-equiv:
 	@if $(MAKE) --no-print-directory equiv; then result=proved; else result=open; fi; \
-	if grep -q '^equiv_routed ' signoff/pending; then listed=listed; else listed=unlisted; fi; \
+	if grep -q '^$(PENDING_PREFIX)equiv_routed ' signoff/pending; then listed=listed; else listed=unlisted; fi; \
 	echo "equivalence $$result, $$listed"; \
 	test "$$result-$$listed" = "proved-unlisted" -o "$$result-$$listed" = "open-listed"
 
@@ -266,8 +303,8 @@ ci-floorplan: check check_selftest
 ci-routed: check_routed check_routed_selftest
 
 ci-slack: $(PNR)/6_place.rpt $(PNR)/11_fix.odb
-	python3 flow/check_slack.py $(PNR)/6_place.rpt signoff/pending placed
-	python3 flow/check_slack.py $(PNR)/11_fix.rpt signoff/pending routed
+	python3 flow/check_slack.py $(PNR)/6_place.rpt signoff/pending $(PENDING_PREFIX)placed
+	python3 flow/check_slack.py $(PNR)/11_fix.rpt signoff/pending $(PENDING_PREFIX)routed
 	$(MAKE) --no-print-directory check_overflow
 
 ci-gate: $(FINAL)/$(DESIGN).v
@@ -277,10 +314,44 @@ ci-gate: $(FINAL)/$(DESIGN).v
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# Both revisions in turn, the base first: the DME/TACAN configuration compares
+# its pins and outline with the base's final DEF (FROZEN_START). A revision
+# that fails does not stop the next.
+.PHONY: signoff-revision
+
+signoff:
+	@status=0; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$revision BUILD=$(BUILD_ROOT)/$$revision signoff-revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compare_abstracts || status=1; \
+	exit $$status
+
 # Every result from the sources to GDS and the hand-off views, the own
 # checks, then the whole sign-off run. Its verdict is the last line; an open
 # item keeps it at OPEN.
-signoff: fix gds picture power_sources handoff
+signoff-revision: fix gds picture power_sources handoff $(FROZEN_START)
 	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest check_overflow equiv
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) --no-print-directory check_current
+
+# Current density of the grid from the sign-off run's IR-drop results, which
+# every sign-off run writes anew, against the kit's limits
+SIGNOFF_IR ?= $(BUILD_ROOT)/signoff/$(DESIGN)/ir
+
+.PHONY: check_current compare_abstracts
+
+check_current: $(FINAL)/$(DESIGN).def flow/check_current.py
+	python3 flow/check_current.py $(TECH_LEF) $< $(SRAM_LEF) $(SIGNOFF_IR)/VDD.current.csv $(SIGNOFF_IR)/VSS.current.csv
+
+# Outline, pins and supply pins of both revisions' abstracts
+compare_abstracts: flow/compare_abstracts.py
+	python3 flow/compare_abstracts.py $(BUILD_ROOT)/dme_rp/handoff/dme_rp.lef $(BUILD_ROOT)/dme_rp_tacan/handoff/dme_rp_tacan.lef
+
+# The base's final DEF, which a revision's [frozen] table starts from. The
+# base's own make decides from its stamps whether anything is redone.
+ifdef FROZEN_START
+$(FROZEN_START): FORCE
+	$(MAKE) --no-print-directory DESIGN=$(FROZEN_BASE) BUILD=$(BUILD_ROOT)/$(FROZEN_BASE) fix
+endif

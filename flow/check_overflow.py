@@ -6,11 +6,12 @@
 capacity and signoff/pending does not list global_route_overflow, when the
 item is listed and nothing overflows, and when the report has no overflow line.
 
-    check_overflow.py REPORT PENDING
+    check_overflow.py REPORT PENDING [KEY]
     check_overflow.py --selftest
 
 REPORT is the global routing stage's report, whose line 'overflow N edges'
-the stage writes after its final global route."""
+the stage writes after its final global route. KEY names the open item in
+place of global_route_overflow, for a revision whose items carry a prefix."""
 
 import os
 import re
@@ -40,14 +41,14 @@ def read_pending(path):
     return keys
 
 
-def check(report, pending):
+def check(report, pending, key=KEY):
     edges = read_overflow(report)
-    listed = KEY in read_pending(pending)
+    listed = key in read_pending(pending)
     if edges > 0 and not listed:
-        print(f"FAIL  {edges} gcell edges over the adjusted capacity and {KEY} is not listed as open")
+        print(f"FAIL  {edges} gcell edges over the adjusted capacity and {key} is not listed as open")
         return 1
     if edges == 0 and listed:
-        print(f"FAIL  no overflow, so the open item {KEY} must go")
+        print(f"FAIL  no overflow, so the open item {key} must go")
         return 1
     print(f"overflow  {edges} edges ({'open' if edges else 'met'})")
     return 0
@@ -61,6 +62,7 @@ def selftest():
         ("listed but none left", "overflow       0 edges\n", f"{KEY}  2 edges\n", 1),
         ("no overflow line", "setup slack    0.100 ns\n", "", 1),
         ("clean", "overflow       0 edges\n", "", 0),
+        ("other revision's item", "overflow       2 edges\n", f"tacan_{KEY}  2 edges\n", 1),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
@@ -84,9 +86,9 @@ def selftest():
 def main():
     if sys.argv[1:] == ["--selftest"]:
         sys.exit(selftest())
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
-    sys.exit(check(sys.argv[1], sys.argv[2]))
+    sys.exit(check(*sys.argv[1:]))
 
 
 if __name__ == "__main__":

@@ -263,8 +263,8 @@ check_placement -verbose
 drt::check_drc -output_file [file rootname $::env(STAGE_OUT)]_drc.rpt
 
 write_db $::env(STAGE_OUT)
-write_def $::env(FINAL_DIR)/$::env(DESIGN_TOP).def
-write_verilog $::env(FINAL_DIR)/$::env(DESIGN_TOP).v
+write_def $::env(FINAL_DIR)/$::env(DESIGN).def
+write_verilog $::env(FINAL_DIR)/$::env(DESIGN).v
 
 # ------------------------------------------------------------------------------
 # Reports

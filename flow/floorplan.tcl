@@ -248,6 +248,44 @@ set south_cells  [unit_cells {^u_(ingress|log|south_reset)\.}]
 set middle_cells [unit_cells {^u_(assoc|report_arb|timebase|engine_reset)\.}]
 set north_cells  [unit_cells {^u_(reg_port|regs|core_reset|reg_reset|north_reset)\.}]
 
+# Synthesis leaves the test-mode mux behind each reset synchronizer outside
+# its unit. With RESET_MUX_JOIN set, the mux joins the synchronizer's region,
+# because a free one can be placed hundreds of um from the logic it resets.
+proc with_reset_muxes {cells} {
+  set muxes {}
+  foreach inst $cells {
+    if {![string match *u_sync.data_out* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string first . [$load getName]] < 0 &&
+          [string match sg13g2_mux2_* [[$load getMaster] getName]]} {
+        lappend muxes $load
+      }
+    }
+  }
+  concat $cells $muxes
+}
+
+if {[info exists ::env(RESET_MUX_JOIN)]} {
+  set tile_cells   [lmap cells $tile_cells { with_reset_muxes $cells }]
+  set south_cells  [with_reset_muxes $south_cells]
+  set middle_cells [with_reset_muxes $middle_cells]
+  set north_cells  [with_reset_muxes $north_cells]
+}
+
+# The bearing correlator of DME/TACAN (BEARING_UNITS; the base has none)
+# gets a region of its own. BEARING_PLACE puts it in the spine, south of the
+# engine, or over the lower macro column, whose top leaves the most room.
+set bearing_cells {}
+set bearing_side  ""
+if {[info exists ::env(BEARING_UNITS)]} {
+  set bearing_cells [unit_cells "^($::env(BEARING_UNITS))\\."]
+  set bearing_density [expr {$::env(BEARING_DENSITY) / 100.0}]
+  if {$::env(BEARING_PLACE) eq "column_top"} {
+    set bearing_side [expr {$east_top < $west_top ? "east" : "west"}]
+  }
+}
+
 # The spine takes its units' share of the width between the columns, within
 # the limits of the settings, so that stripes and spine fill alike at any
 # number of lanes. It is widened to a lower density than the stripes, because
@@ -256,12 +294,19 @@ set north_cells  [unit_cells {^u_(reg_port|regs|core_reset|reg_reset|north_reset
 set tile_area  [cell_area [concat {*}$tile_cells]]
 set spine_area [cell_area [concat $south_cells $middle_cells $north_cells]]
 set spine_density [expr {$::env(SPINE_DENSITY) / 100.0}]
+
+# A correlator in the spine counts at the spine's density, as the width it
+# needs there
+if {[llength $bearing_cells] && $bearing_side eq ""} {
+  set spine_area [expr {$spine_area + [cell_area $bearing_cells] * $spine_density / $bearing_density}]
+}
 set spine_width [expr {($east_edge - $west_edge) * $spine_area / ($spine_area + $tile_area)}]
 set spine_width [expr {$spine_width * $density / $spine_density}]
 set spine_width [expr {max($::env(SPINE_MIN_WIDTH), min($::env(SPINE_MAX_WIDTH), $spine_width))}]
 set middle   [expr {($core_lx + $core_ux) / 2.0}]
 set spine_lx [expr {$middle - $spine_width / 2.0}]
 set spine_ux [expr {$middle + $spine_width / 2.0}]
+puts [format "spine        %.1f um wide for %.0f um2 of cells at %s %%" $spine_width $spine_area $::env(SPINE_DENSITY)]
 
 # Tile stripes beside each column over the core height, the upper ones
 # reaching over the column top. The stripes of a side have equal areas, and
@@ -278,7 +323,8 @@ proc stripe_top {area} {
 }
 
 foreach side {west east} first [list 0 $west_lanes] count [list $west_lanes [expr {$lanes - $west_lanes}]] {
-  set top [expr {[set ${side}_top] + $halo + $gap}]
+  set top  [expr {[set ${side}_top] + $halo + $gap}]
+  set over [expr {$side eq $bearing_side ? 0.0 : $west_edge - $core_lx}]
   set side_area [expr {$beside * ($core_uy - $core_ly) + $over * ($core_uy - $top)}]
   for {set index 0} {$index < $count} {incr index} {
     set station [expr {$first + $index}]
@@ -296,14 +342,29 @@ foreach side {west east} first [list 0 $west_lanes] count [list $west_lanes [exp
     if {$side eq "west"} {
       set inner [expr {$west_edge + $beside}]
       set boxes [list [list [expr {$inner - $width}] $lower $inner $upper]]
-      lappend boxes [list $core_lx $above $west_edge $upper]
+      if {$over > 0} { lappend boxes [list $core_lx $above $west_edge $upper] }
     } else {
       set inner [expr {$east_edge - $beside}]
       set boxes [list [list $inner $lower [expr {$inner + $width}] $upper]]
-      lappend boxes [list $east_edge $above $core_ux $upper]
+      if {$over > 0} { lappend boxes [list $east_edge $above $core_ux $upper] }
     }
     add_region tile_$station $boxes $insts
   }
+}
+
+# A correlator over a column fills the column's width from its top up, at
+# its own density
+if {$bearing_side ne ""} {
+  set bottom [expr {[set ${bearing_side}_top] + $halo + $gap}]
+  if {$bearing_side eq "west"} {
+    set left  $core_lx
+    set right $west_edge
+  } else {
+    set left  $east_edge
+    set right $core_ux
+  }
+  set height [expr {[cell_area $bearing_cells] / $bearing_density / ($right - $left)}]
+  add_region bearing [list [list $left $bottom $right [expr {min($core_uy, $bottom + $height)}]]] $bearing_cells
 }
 
 # Spine regions, south, middle and north, by area at the region density. The
@@ -315,9 +376,21 @@ lassign [lmap cells [list $south_cells $middle_cells $north_cells] {
 set south_top    [expr {$core_ly + $south_height}]
 set north_bottom [expr {$core_uy - $north_height}]
 set middle_half  [expr {$middle_height / 2.0}]
-set middle_y     [expr {($south_top + $north_bottom) / 2.0}]
+
+# A correlator in the spine sits one gap above the south region, and the
+# middle region is centred in the spine left above it
+set bearing_bottom $south_top
+set bearing_top    $south_top
+if {[llength $bearing_cells] && $bearing_side eq ""} {
+  set bearing_bottom  [expr {$south_top + $gap}]
+  set bearing_top     [expr {$bearing_bottom + [cell_area $bearing_cells] / $bearing_density / $spine_width}]
+}
+set middle_y [expr {($bearing_top + $north_bottom) / 2.0}]
 
 add_region spine_south [list [list $spine_lx $core_ly $spine_ux $south_top]] $south_cells
+if {[llength $bearing_cells] && $bearing_side eq ""} {
+  add_region spine_bearing [list [list $spine_lx $bearing_bottom $spine_ux $bearing_top]] $bearing_cells
+}
 add_region spine_middle [list [list $spine_lx [expr {$middle_y - $middle_half}] $spine_ux [expr {$middle_y + $middle_half}]]] $middle_cells
 add_region spine_north [list [list $spine_lx $north_bottom $spine_ux $core_uy]] $north_cells
 

@@ -4,7 +4,7 @@
 
 # HANDOFF_VIEW is abstract, or the corner of a timing model (slow_1p08V_125C)
 set view   $::env(HANDOFF_VIEW)
-set prefix $::env(HANDOFF_DIR)/$::env(DESIGN_TOP)
+set prefix $::env(HANDOFF_DIR)/$::env(DESIGN)
 
 # ------------------------------------------------------------------------------
 # Abstract
@@ -60,4 +60,4 @@ read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name $::env(DESIGN_TOP)_$view -cell_name $::env(DESIGN_TOP) ${prefix}_$view.lib
+write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN_TOP) ${prefix}_$view.lib

@@ -26,8 +26,8 @@ check_placement -verbose
 # router's patches
 write_db $::env(STAGE_OUT)
 file mkdir $::env(FINAL_DIR)
-write_def $::env(FINAL_DIR)/$::env(DESIGN_TOP).def
-write_verilog $::env(FINAL_DIR)/$::env(DESIGN_TOP).v
+write_def $::env(FINAL_DIR)/$::env(DESIGN).def
+write_verilog $::env(FINAL_DIR)/$::env(DESIGN).v
 
 # ------------------------------------------------------------------------------
 # Reports

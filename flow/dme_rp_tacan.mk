@@ -1,0 +1,68 @@
+# ------------------------------------------------------------------------------
+# dme_rp_tacan.mk : settings of the DME/TACAN revision, by stage
+# ------------------------------------------------------------------------------
+
+# Read after config.mk, whose settings these replace for this revision only.
+# The outline, pins, macro columns, grid and every stage script are shared.
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The specification's target for the final drop in the base's frozen core
+export CORE_UTILIZATION       := 64
+
+# The correlator gets a region of its own. The OR of the tiles' event words
+# around it stays free, so that the placer can merge neighbouring tiles'
+# words in the stripes and only the merged words reach the correlator.
+export BEARING_UNITS          := g_bearing\.u_bearing
+
+# The spine's density, at which the correlator's 129,500 um2 of cells take
+# 618 of the 644 um above the east column
+export BEARING_DENSITY        := 50
+
+# In the spine south of the engine, the correlator widened the spine to
+# 453 um, which left the west stripes too narrow for their tiles at 78% (up
+# to 84.5%). Placement then fell 6,354 sites short, its second slew repair
+# added 18,034 buffers and setup ended at -39.4 ns. Over the lower column
+# top (the east one) it leaves the spine as the base has it.
+export BEARING_PLACE          := column_top
+
+# The tiles grew to 162,000 um2 of cells each. At the base's 78% the west
+# regions took the whole width of their stripes and left no strip at the
+# channel mouths. The final global route then left 77 gcell edges over the
+# adjusted capacity, and 52 of the 61 places in its congestion report lay at
+# the west column's channel mouths and in its channels. At 82% the stripes
+# are filled to 90% of their width, as in the base, and 10 edges are left.
+export REGION_DENSITY         := 82
+
+# At 78% the spine's width rule gave 331 um for the larger tiles, at 82% it
+# gives 348 um. Run 28's middle spine at 343 um carried a mean of 15.7
+# vertical routes per gcell edge with no overflow, so the spine never goes
+# below that width.
+export SPINE_MIN_WIDTH        := 344
+
+# The test-mode mux behind lane 2's reset synchronizer, left free, was placed
+# in the spine 300 um from its lane, and recovery into lane 2's capture
+# registers missed by 2.43 ns after 40 buffers of slew repair. Each such mux
+# joins the region of its synchronizer.
+export RESET_MUX_JOIN         := 1
+
+# ------------------------------------------------------------------------------
+# Gate-level checks
+# ------------------------------------------------------------------------------
+
+# Chain lengths of the scan shift check: 28,149 scan flops in eight chains
+SCAN_LENGTHS                  := 3518 3519
+
+# ------------------------------------------------------------------------------
+# Open items and sign-off
+# ------------------------------------------------------------------------------
+
+# The own checks' open items of this revision carry this prefix in
+# signoff/pending, so that the base's rows never cover them
+PENDING_PREFIX                := tacan_
+
+# The base's final DEF, from which [frozen] compares pins and outline
+FROZEN_BASE                   := dme_rp
+FROZEN_START                   = $(BUILD_ROOT)/$(FROZEN_BASE)/final/$(FROZEN_BASE).def
