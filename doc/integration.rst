@@ -1,0 +1,491 @@
+=====================================================
+DME/TACAN Reply Processor: Integration Notes
+=====================================================
+
+1 Block
+=======
+
+``dme_rp`` is a flat hard block in IHP SG13G2 with a 160 MHz core clock, 17
+SRAM macros of 256x32 and a single supply. It is delivered in two revisions
+with one outline and identical pins: DME (``dme_rp``), which is laid out and
+signed off, and DME/TACAN (``dme_rp_tacan``), which is being laid out now. The
+views of both revisions describe the same cell, ``dme_rp``, so a chip netlist
+instantiates ``dme_rp`` in either case and takes the views of the revision it
+builds. What the ports and registers do is specified in the Interface
+Specification.
+
+Every measured figure in these notes comes from the release run of the DME
+revision, unless another run is named. The release run is ``make signoff``
+from a clean checkout of commit ``f64189f``. It rebuilt the layout of run 28
+(final DEF MD5 ``ef7672d0...``), passed the project's own checks and ended
+``SIGNOFF PASS dme_rp: 29 passed``. The DME/TACAN figures are not yet
+measured, and sections 3.3, 3.4 and 10.2 keep their places.
+
+``make handoff`` writes the views listed in the following table to
+``build/dme_rp/handoff/``.
+
+=================================  ============================================================
+File                               Content
+=================================  ============================================================
+``dme_rp.lef``                     abstract with outline, pins, supply straps and obstructions
+``dme_rp_slow_1p08V_125C.lib``     timing model at the slow corner
+``dme_rp_typ_1p20V_25C.lib``       timing model at the typical corner
+``dme_rp_fast_1p32V_m40C.lib``     timing model at the fast corner
+``dme_rp_<corner>.spef``           parasitics of the final layout, one file a corner
+``dme_rp.v``                       final netlist
+``dme_rp.gds``                     layout with the SRAM and standard cells merged
+``func.sdc``, ``shift.sdc``        the block's constraints in functional and scan shift mode
+=================================  ============================================================
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline was fixed at the RTL freeze of the DME revision (Design Plan,
+section 7.1) and is shared by both revisions. Its figures, read from the
+release run's final DEF and LEF, are listed in the following table.
+
+===============================  ===================================
+Figure                           Value
+===============================  ===================================
+Die (LEF ``SIZE``)               2,607.36 x 1,969.38 um, 5.135 mm²
+Core                             (12.00, 15.12) to (2,595.36, 1,954.26) um
+Core size                        2,583.36 x 1,939.14 um, 5.009 mm²
+LEF origin                       (0, 0), the lower left corner of the die
+===============================  ===================================
+
+2.2 Signal pins
+---------------
+
+The block has 303 signal pins, 202 on the south edge and 101 on the north
+edge, and none on the east and west edges. Every pin is a Metal4 rectangle of
+0.20 x 0.72 um that touches the die edge (y from 0 to 0.72 um on the south
+edge, from 1,968.66 to 1,969.38 um on the north edge). Each edge's pins stand
+in the order of the pin list (``flow/pins.txt``), spread evenly between the
+macro columns from x = 508.64 to 2,098.72 um and set on the 0.48 um track
+grid. The pitch is therefore 7.68 or 8.16 um on the south edge and 15.36 or
+15.84 um on the north edge. Bus bits run from bit 0 in the west. Each pin
+carries its antenna figures in the LEF.
+
+The south pins take the channelizer's bit order. Their groups, west to east,
+are listed in the following table with the x of the first and last pin's
+centre in the release run's final DEF.
+
+===================  ====  =====  ===========  ==========
+Group                Pins  Dir    First x, um  Last x, um
+===================  ====  =====  ===========  ==========
+``smp_valid``        1     in     512.64
+``smp_channel``      5     in     520.32       552.00
+``smp_i``            12    in     559.68       646.56
+``smp_q``            12    in     654.24       740.64
+``intg_sync``        1     in     748.80
+``intg_valid``       1     in     756.48
+``intg_station``     4     in     764.64       788.16
+``intg_time``        32    in     795.84       1,040.16
+``intg_ready``       1     out    1,047.84
+``rpt_valid``        1     out    1,055.52
+``rpt_data``         64    out    1,063.68     1,559.52
+``rpt_ready``        1     in     1,567.20
+``log_valid``        1     out    1,575.36
+``log_last``         1     out    1,583.04
+``log_data``         64    out    1,591.20     2,087.04
+``log_ready``        1     in     2,094.72
+===================  ====  =====  ===========  ==========
+
+The north pins hold the register port, the clocks, the resets and the test
+pins. Their groups, west to east, are listed in the following table in the
+same way.
+
+===================  ====  =====  ===========  ==========
+Group                Pins  Dir    First x, um  Last x, um
+===================  ====  =====  ===========  ==========
+``scan_in``          8     in     516.48       626.88
+``test_mode``        1     in     642.24
+``scan_en``          1     in     658.08
+``reg_rst_n``        1     in     673.92
+``reg_clk``          1     in     689.76
+``reg_req``          1     in     705.60
+``reg_write``        1     in     720.96
+``reg_addr``         12    in     736.80       910.08
+``reg_wdata``        32    in     925.92       1,414.08
+``clk``              1     in     1,429.44
+``rst_n``            1     in     1,445.28
+``reg_ack``          1     out    1,461.12
+``reg_rdata``        32    out    1,476.96     1,965.12
+``scan_out``         8     out    1,980.48     2,090.88
+===================  ====  =====  ===========  ==========
+
+3 Supplies
+==========
+
+3.1 Supply pins
+---------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAM
+array supply (``VDDARRAY``) is joined to ``VDD`` inside the block. The supply
+pins are the block's TopMetal1 straps, which run north to south over the whole
+die height and are listed in the following table (release run, LEF).
+
+=======  ======  ==============  =============  =========  =========
+Net      Straps  First x, um     Last x, um     Pitch, um  Width, um
+=======  ======  ==============  =============  =========  =========
+``VSS``  34      49.80           2,544.60       75.60      2.20
+``VDD``  34      87.60           2,582.40       75.60      2.20
+=======  ======  ==============  =============  =========  =========
+
+The x values are strap centres, and the straps of the two nets alternate
+37.80 um apart. Inside the block the straps reach the Metal1 rails of the
+standard-cell rows through via stacks of two columns, and over the macros
+they reach horizontal Metal5 straps (2.0 um wide at a 20 um pitch), which join
+the macros' Metal4 supply pins (Design Plan, section 7.4).
+
+3.2 Feeding the straps
+----------------------
+
+The chip grid must feed every strap of both nets at its north and south ends
+at least, because the block's IR-drop analysis placed its ideal sources
+there (68 a net). It may feed them more densely, from TopMetal2 through
+TopVia2 onto the straps, which can only lower the block's drop. A strap fed
+at one end only, or not at all, is outside what was analysed.
+
+On the workload the block draws 78.4 mW at the typical corner, about 65 mA
+on each rail, or about 2 mA a strap (release run, sign-off power). The SRAM
+macros count for 0.007 mW of this, which is what the kit's Liberty model of
+the macro gives, so this figure and the IR drop below hold only as far as
+that model does.
+
+3.3 IR-drop budget
+------------------
+
+The specification limits the static IR drop to 3% on each rail. Because the
+drops of the block and of the chip grid add, the limit is shared between the
+two levels. The block's share is its measured drop, and the chip keeps the
+rest, from its supply pads to the strap ends, as listed in the following
+table. The block's figures are the release run's sign-off IR check, static,
+at 1.2 V, on the workload's activity at the typical corner.
+
+=====================  =====  ===========================  ==========================
+Revision, rail         Limit  Block drop                   Left to the chip
+=====================  =====  ===========================  ==========================
+DME, ``VDD``           3%     0.72% (8.63 mV)              2.28% (27.4 mV)
+DME, ``VSS``           3%     0.85% (10.2 mV)              2.15% (25.8 mV)
+DME/TACAN, ``VDD``     3%     not yet measured             not yet set
+DME/TACAN, ``VSS``     3%     not yet measured             not yet set
+=====================  =====  ===========================  ==========================
+
+The worst points lie at clock buffers of lanes 1 and 3 in the west half of
+the die, (659, 647) um on ``VDD`` and (597, 960) um on ``VSS``. A chip that
+uses either revision must meet the smaller of the two revisions' shares.
+
+3.4 Grid current density
+------------------------
+
+The current density of the block's grid is given by a separate check, whose
+results are listed in the following table when they are available.
+
+=====================  ==================================================
+Revision               Grid current density
+=====================  ==================================================
+DME                    not yet measured
+DME/TACAN              not yet measured
+=====================  ==================================================
+
+4 Routing layers
+================
+
+Signals are routed on Metal1 to Metal5, and the grid uses Metal1, Metal5 and
+TopMetal1. The use of each layer is listed in the following table, with the
+signal wire length of the release run's routing check.
+
+=============  =========================================  ==============  ================
+Layer          Use in the block                           Signal wire, m  Over the block
+=============  =========================================  ==============  ================
+Metal1         cell rails, short signal wires             0.18            closed
+Metal2         signals                                    2.00            closed
+Metal3         signals                                    3.26            closed
+Metal4         signals, signal pins, SRAM supply pins     2.65            closed
+Metal5         signals, supply straps over the macros     1.80            closed
+TopMetal1      supply straps (the supply pins)            0               closed
+TopMetal2      not used                                   0               free
+=============  =========================================  ==============  ================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so chip
+wiring may cross the block on TopMetal2 only and reaches the block only at
+the edge pins and the strap ends or, through TopVia2, on the straps.
+
+5 Clocks and timing
+===================
+
+5.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other and are
+listed in the following table.
+
+=============  =============  ============  ===================================
+Clock          Period         Uncertainty   Domain
+=============  =============  ============  ===================================
+``clk``        6.25 ns        190 / 50 ps   core and SRAMs
+``reg_clk``    25 ns          750 / 50 ps   register port front end (72 flops)
+=============  =============  ============  ===================================
+
+Uncertainty is given for setup and hold. The chip needs no phase relation
+between the two clocks. The only crossings are in the register port, a
+four-phase request and acknowledge through two-flop synchronizers, with the
+request bundle and the read data held stable under them. In scan shift both
+clocks run at 25 MHz from the tester, in phase (section 7).
+
+The block's clock trees start at the ``clk`` and ``reg_clk`` pins. The port
+budgets of section 5.2 count from the mean clock arrival at the block's
+registers, whose values in the release run's sign-off are listed in the
+following table.
+
+=================  ======================  ==========================
+Corner             ``clk`` mean arrival    ``reg_clk`` mean arrival
+=================  ======================  ==========================
+slow_1p08V_125C    2.30 ns                 0.59 ns
+typ_1p20V_25C      1.46 ns                 0.37 ns
+fast_1p32V_m40C    0.98 ns                 0.25 ns
+=================  ======================  ==========================
+
+The 211 port registers of ``clk`` lie within 0.20 ns of the mean at the slow
+corner, and the 65 of ``reg_clk`` within 0.01 ns. The chip's clock tree must
+balance the registers that talk to the block against this insertion delay,
+so that the budgets below hold at the chip level.
+
+5.2 Port budgets
+----------------
+
+Each interface has one budget, which is the specification's and holds in both
+directions. The ready input of a stream takes its stream's budget. The
+budgets are listed in the following table, where the room is the period less
+the budget and the setup uncertainty at the slow corner.
+
+======================  ========================================  =========  ==========  ========
+Interface               Ports                                     Input, ns  Output, ns  Room, ns
+======================  ========================================  =========  ==========  ========
+Sample ingress          ``smp_*``                                 2.2                    3.86
+Interrogation events    ``intg_*``                                3.1        3.1         2.96
+Reports                 ``rpt_*``                                 3.4        3.4         2.66
+Log readout             ``log_*``                                 2.8        2.8         3.26
+Register port           ``reg_req``, ``reg_write``,               10         10          14.25
+                        ``reg_addr``, ``reg_wdata``,
+                        ``reg_ack``, ``reg_rdata``
+======================  ========================================  =========  ==========  ========
+
+Minimum delays are 0 ns. The budgets were signed off with every input driven
+by ``sg13g2_buf_4`` and every output loaded by 20 fF, so a chip that drives
+an input more weakly or loads an output more heavily must check the path
+itself. ``rst_n``, ``reg_rst_n`` and ``scan_in`` have no budget in functional
+mode. Paths from them are bounded to 6.25 ns and have no hold relation.
+``test_mode`` and ``scan_en`` are static in both modes and are not timed. In
+scan shift every other port has 10 ns each way, a quarter of the 40 ns
+period.
+
+5.3 Timing model
+----------------
+
+``flow/handoff.tcl`` writes each Liberty model in its own session, which
+loads the final database with one corner's libraries and reads ``func.sdc``
+with ``set_driving_cell`` turned into a command that does nothing, so that no
+input driver, the clock's included, is built into any arc. The clocks are
+propagated. The session then extracts the layout, writes and reads back the
+corner's SPEF and writes the model. The following points apply to the models.
+
+* The models describe functional mode only. ``test_mode`` and ``scan_en``
+  are held at 0, so they and ``scan_out`` have no arcs. Shift timing at the
+  chip level needs the block's netlist and SPEF with ``shift.sdc``.
+* The clock insertion delay of section 5.1 is inside the arcs. Input setup
+  times are therefore negative and hold times large against the ``clk`` pin,
+  and clock-to-output delays include the insertion delay. At the slow corner
+  with 0.1 ns transitions, ``smp_i`` has setup times of -1.61 to -1.03 ns
+  and hold times of 1.39 to 1.95 ns, and at the lightest load of the tables
+  ``rpt_data`` has delays of 3.40 to 4.10 ns and ``log_data`` of 3.35 to
+  4.40 ns.
+* ``rst_n``, ``reg_rst_n`` and ``scan_in`` appear as setup arcs only, from
+  their 6.25 ns bounds.
+* The model leaves out path exceptions given with ``-through`` or ``-to``,
+  and its writer warns that it may be too tight for that reason.
+* Early times are in the timing groups that carry ``sdf_cond : "1'b1"``, and
+  late times in those without.
+* The SPEF capacitance is scaled through ``*C_UNIT`` by 1.12 at the slow
+  corner and 0.88 at the fast corner, the factors that sign-off applies. The
+  chip's timer must not scale it again.
+* The models were written on the router's own extraction. Their sessions read
+  worst slacks of +0.18 ns setup and -0.03 ns hold at the slow corner,
+  +1.39 and +0.08 ns at typical, and +1.79 and +0.01 ns at fast, without
+  input drivers. Sign-off of the same layout reads +0.277 and +0.071 ns at
+  slow, +1.381 and +0.083 ns at typical, and +1.866 and +0.056 ns at fast.
+  The models abstract the block's ports and do not replace its sign-off.
+* ``func.sdc`` and ``shift.sdc`` take the mean clock arrival from
+  ``at_mean_arrival``, which they source from the sign-off command's
+  installation (``/opt/signoff/sdc.tcl``). A chip flow without it must
+  replace those references.
+
+6 Reset
+=======
+
+The block has two asynchronous resets, ``rst_n`` for the core and
+``reg_rst_n`` for the register port front end. Either may be asserted alone
+(Interface Specification, section 8). A core reset is applied as follows.
+
+1. ``rst_n`` is asserted. The reset reaches every region at once, without
+   a clock, and ``intg_ready``, ``rpt_valid`` and ``log_valid`` go
+   to 0.
+2. ``rst_n`` is released while ``clk`` runs. The release passes the core
+   synchronizer and then a synchronizer in each region (three spine regions
+   and 13 lanes), two edges each, so every core flop leaves reset at the
+   fourth ``clk`` edge after the release and ``intg_ready`` rises one edge
+   later. The chip waits for ``intg_ready`` rather than counting edges.
+3. The interrogator asserts ``intg_sync`` for one cycle after ``intg_ready``
+   has risen and no later than its first event, which may be taken at the
+   same edge. Until then the time base holds an unspecified value, and no
+   interrogation can be matched (Interface Specification, section 3.3).
+4. Every histogram is cleared in the 512 cycles after the release. Replies
+   that arrive in that time are logged and tracked but not counted, and the
+   ``STATUS`` register shows each station's clear.
+
+``reg_rst_n`` releases through its own synchronizer in two ``reg_clk``
+edges and leaves the core running. A register access that meets either reset
+completes as the Interface Specification, section 8, states. In test mode the
+synchronizers are bypassed and both reset pins act on the flops directly, so
+the tester holds them at 1 during shift.
+
+7 Scan
+======
+
+Every flop is in one of 8 scan chains, stitched by location after placement.
+Each chain enters at ``scan_in[n]`` and leaves at ``scan_out[n]`` on the
+north edge. ``scan_out`` is the chain's last flop gated by ``test_mode``, so
+it is 0 in functional mode. The test pins are used as listed in the
+following table.
+
+================  =============  ===========  =================================================
+State             ``test_mode``  ``scan_en``  Effect
+================  =============  ===========  =================================================
+Functional        0              0            clock gates follow their enables, resets synchronized
+Shift             1              1            flops take their scan inputs, every clock gate open,
+                                              reset synchronizers bypassed
+Capture           1              0            clock gates follow their enables, reset synchronizers
+                                              bypassed, not timed
+================  =============  ===========  =================================================
+
+The chains of the release run's layout, as its stitch stage and the
+gate-level shift check (``make scan_shift``, passed) measured them, are
+listed in the following table.
+
+=====  ===========  =============  ===================================================
+Chain  Scan flops   Lockup latch   Order
+=====  ===========  =============  ===================================================
+0      3,211        none           ``clk`` flops
+1      3,211        none           ``clk`` flops
+2      3,211        none           ``clk`` flops
+3      3,212        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
+4      3,211        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
+5      3,211        none           ``clk`` flops
+6      3,211        none           ``clk`` flops
+7      3,212        none           ``clk`` flops
+=====  ===========  =============  ===================================================
+
+The chains hold all 25,690 flops. The two lockup latches (``scan_lockup_3``
+and ``scan_lockup_4``, ``sg13g2_dllrq_1``) are open while ``reg_clk`` is low
+and hold the last ``reg_clk`` bit for half a period, so they work only when
+the tester gives both clocks in one phase. They add no shift cycle. No test
+patterns are generated for the block, and the SRAMs are not in the chains.
+
+8 SRAM ties
+===========
+
+The 17 macros (``RM_IHPSG13_1P_256x32_c2_bm_bist``) are wrapped by
+``dme_sram_256x32``, which ties the pins that the functional port does not
+use as listed in the following table.
+
+==================  ===========  ==============================================
+Macro pin           Tied to      Note
+==================  ===========  ==============================================
+``A_DLY``           1            as the macro requires
+``A_BIST_EN``       0            functional port selected
+``A_BIST_CLK``      0
+``A_BIST_MEN``      0
+``A_BIST_WEN``      0
+``A_BIST_REN``      0
+``A_BIST_ADDR``     0 (8 bits)
+``A_BIST_DIN``      0 (32 bits)
+``A_BIST_BM``       0 (32 bits)
+``VDDARRAY``        ``VDD``      joined in the grid
+==================  ===========  ==============================================
+
+The BIST port is therefore not reachable from the chip. The histogram macros
+can be read through the ``HISTOGRAM`` register window and the log macros
+through the log readout stream.
+
+9 Revisions
+===========
+
+Both revisions have the same pins, outline and macro placement. Software
+tells them apart by the ``ID`` register at address 0x000, whose values are
+listed in the following table (Interface Specification, section 7.2).
+
+=============  ==============  ============  ================  ============
+Revision       ``ID``          Bits 31:16    Bits 15:8         Bits 7:0
+=============  ==============  ============  ================  ============
+DME            0x444D010D      0x444D        0x01              0x0D (13 lanes)
+DME/TACAN      0x444D020D      0x444D        0x02              0x0D (13 lanes)
+=============  ==============  ============  ================  ============
+
+In DME the registers from 0xC00, ``CONFIG.BURSTS`` and ``REFERENCES`` read
+0, and no bearing record (type 3) appears on the report stream.
+
+10 Verification scope
+=====================
+
+10.1 Checks of the DME revision
+-------------------------------
+
+In the release run 29 checks of the sign-off command passed and five did not
+apply. The project's gate-level scan shift and four-state reset checks, its
+floorplan, routing and overflow checks and the equivalence of the routed
+netlist with the RTL passed as well. The following table gives the scope of
+the checks that chip integration depends on, and what they leave out.
+
+================  ======================================  =============================================
+Check             Result in the release run               Not covered
+================  ======================================  =============================================
+DRC               590 rules of the kit's deck,            the kit's extra rules (over 40 minutes on one
+                  0 violations                            core without finishing), metal density, the
+                                                          inside of the SRAMs (black boxes)
+LVS               277,676 instances, 127,526 nets and     the inside of the SRAMs (black boxes)
+                  305 ports, clean
+Routing           0 opens, 0 shorts, 0 router             some LEF58_ENCLOSURE rules, which the
+                  violations, no net above Metal5         router's checker skips
+Antenna           0 nets over a rule
+IR drop           section 3.3                             dynamic drop, feeds other than the strap ends
+Power             78.4 mW at typical on the workload      glitch power (the activity comes from a run
+                                                          without cell delays)
+Timing            setup and hold in both modes at three   capture in test mode
+                  corners, 5% OCV, met
+Equivalence       routed netlist equal to the             proof of 697 of 79,856 compare points (64
+                  synthesized netlist and the RTL         random runs of 20,000 cycles stand in), scan
+                                                          mode, ``scan_out``
+Grid current      section 3.4                             not yet measured
+================  ======================================  =============================================
+
+10.2 DME/TACAN
+--------------
+
+The DME/TACAN revision has not completed layout, and none of its figures is
+measured. Its places are listed in the following table and are filled from
+its own release run.
+
+============================================  ====================================
+Figure                                        DME/TACAN
+============================================  ====================================
+Outline and pins against the DME final DEF    not yet measured
+Setup and hold slack, both modes              not yet measured
+Static IR drop, ``VDD`` and ``VSS``           not yet measured
+Grid current density                          not yet measured
+Power on the workload                         not yet measured
+Scan chain lengths                            not yet measured
+============================================  ====================================
