@@ -451,14 +451,16 @@ def case_workload(tacan=False):
     for s in range(LANES):
         gate = 20000 if s < 5 else 320
         b.station(s, sc.slot_channel[4 + s], modes[s], acq_count=1, gate=gate, report_ticks=8,
-                  bursts=tacan and s == 11)
+                  bursts=tacan)
     sc.setup += [(REG_LOG_FLUSH, 2)]
     sc.action(0, "ready", rpt="random", log="random")
     b.write(200, REG_TICK_PERIOD, 4000)
 
     # The DME/TACAN variant runs station 11 as a mode Y TACAN station.  Its
     # main and auxiliary groups come ahead of the traffic, so that the
-    # window is open through the bursts.
+    # window is open through the bursts.  Each of the other tiles gets one
+    # group of each kind in its mode at the same time, so that REFERENCES
+    # shows recognition in every lane.
     lead = 0
     if tacan:
         sc.revision = "tacan"
@@ -466,6 +468,11 @@ def case_workload(tacan=False):
         signal = dme_tacan.TacanStation(1, 600.0, 0.3, [372.0], first_main=12.0)
         bearing_setup(b, 11, signal, 465)
         station_pulses(b, sc.slot_channel[15], signal, 0.0, lead / US - 10, 1, 0.7, random.Random(111))
+        for s in range(LANES):
+            if s != 11:
+                groups = dme_tacan.TacanStation(modes[s], 600.0, 0.1 * s, [372.0], first_main=4.0 + s)
+                station_pulses(b, sc.slot_channel[4 + s], groups, 0.0, lead / US - 10, 0, 0.5 * s,
+                               random.Random(112))
 
     # One interrogation a station, and two for absent stations
     intg = 1000 + lead
@@ -499,11 +506,14 @@ def case_workload(tacan=False):
     finish(b, drain, range(LANES), hist=[(0, range(0, 20)), (11, range(0, 20))])
     if tacan:
         bearing_reads(b, 11)
+        for s in range(LANES):
+            if s != 11:
+                b.read(0, tile_address(s, dme_tacan.TILE_REFERENCES))
     b.access(b.reg_time, "check_matched", missing=0)
     sc.end = b.reg_time + TAIL
     model = settle(sc)
-    if tacan and model.tacan.references[11] != 2:
-        raise SystemExit("workload_tacan: %d groups recognized, expected 2" % model.tacan.references[11])
+    if tacan and model.tacan.references != [2] * LANES:
+        raise SystemExit("workload_tacan: groups recognized %s, expected 2 a tile" % model.tacan.references)
     return sc, model, False
 
 
@@ -1001,17 +1011,21 @@ def case_bearing_x():
     sc.twin = True
     sc.noise_level = 8
     channel = 6
+
+    # Station 8, so that the bearing cases between them send reference
+    # events from three lanes
+    station = 8
     rng = random.Random(121)
 
     # Rotation of 540 us with one auxiliary group, 23 ticks of 25 us to loss
     signal = dme_tacan.TacanStation(0, 540.0, 0.2, [352.0], first_main=5.0, amplitude=1200.0)
     threshold = 6200
-    b.station(0, channel, 0, bursts=True, acq_count=255, threshold=threshold)
-    bearing_setup(b, 0, signal, 440, loss=23)
+    b.station(station, channel, 0, bursts=True, acq_count=255, threshold=threshold)
+    bearing_setup(b, station, signal, 440, loss=23)
     sc.setup += [(REG_LOG_FLUSH, 2)]
     sc.action(0, "ready", rpt="random", log="random")
     b.write(200, REG_TICK_PERIOD, 4000)
-    b.event(1000, 0, 1000)
+    b.event(1000, station, 1000)
 
     # One window from the main group at 5 us to the one at 1,085 us.  The
     # station stops after the next auxiliary group, so that the loss follows
@@ -1029,15 +1043,15 @@ def case_bearing_x():
     # Registers after the record and after the loss
     record_at = next(cycle for cycle, record, index in model.tacan.records if index is not None)
     loss_at = model.tacan.losses[0]
-    bearing_reads(b, 0, time=record_at + 5 * US)
-    bearing_reads(b, 0, time=loss_at + 400, valid_only=True)
-    finish(b, b.reg_time, [0])
+    bearing_reads(b, station, time=record_at + 5 * US)
+    bearing_reads(b, station, time=loss_at + 400, valid_only=True)
+    finish(b, b.reg_time, [station])
     b.access(b.reg_time, "check_matched", missing=0)
     sc.end = b.reg_time + TAIL
     model = settle(sc)
     tacan_checks(sc.name, model, 1, 1)
-    if closest_events(model, 0) != 3 * SAMPLE_CYCLES:
-        raise SystemExit("bearing_x: closest pulse events %d cycles apart" % closest_events(model, 0))
+    if closest_events(model, station) != 3 * SAMPLE_CYCLES:
+        raise SystemExit("bearing_x: closest pulse events %d cycles apart" % closest_events(model, station))
     return sc, model, False
 
 
