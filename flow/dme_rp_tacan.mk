@@ -49,6 +49,20 @@ export SPINE_MIN_WIDTH        := 344
 export RESET_MUX_JOIN         := 1
 
 # ------------------------------------------------------------------------------
+# Fix stage
+# ------------------------------------------------------------------------------
+
+# Run 35's fix stage read -0.029 ns after its first round and -0.153 ns after
+# its third: every round buffered the engine's command nand2 again, so five
+# buffers stood in a row beside it, and two log capture registers, which keep
+# their size in the channel, drove 316 fF to the log readout against a limit
+# of 300. Each slow stage is now buffered once, the capture registers' loads
+# get a buffer, and a fourth round follows.
+export FIX_ROUNDS             := 4
+export FIX_SLOW_STAGE_ONCE    := 1
+export FIX_LIMIT_BUFFER       := 1
+
+# ------------------------------------------------------------------------------
 # Gate-level checks
 # ------------------------------------------------------------------------------
 

@@ -162,6 +162,7 @@ proc size_up_limit_drivers {} {
   }
 
   set resized 0
+  set fixed_size {}
   foreach inst [dict values $drivers] {
     set master [[$inst getMaster] getName]
     set lib_cell [lindex [get_lib_cells */$master] 0]
@@ -178,11 +179,33 @@ proc size_up_limit_drivers {} {
         set next_area $cell_area
       }
     }
-    if {$next eq "" || [$inst isDoNotTouch]} continue
+    if {$next eq "" || [$inst isDoNotTouch]} {
+      lappend fixed_size $inst
+      continue
+    }
     replace_cell [$inst getName] $next
     incr resized
   }
   puts "fix: [dict size $drivers] drivers of pins over slew or load limits, $resized sized up"
+
+  # A capture register in a macro channel keeps its size, so the loads of its
+  # long output net, other than its scan neighbour, get a buffer beside it. On run 35 two log capture registers drove
+  # 316 fF to the log readout, over the 300 fF limit.
+  if {![info exists ::env(FIX_LIMIT_BUFFER)]} return
+  foreach inst $fixed_size {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+      set box [$inst getBBox]
+      set pins [lmap load [$net getITerms] {
+        expr {[$load isOutputSignal] || [[$load getInst] isDoNotTouch] ? [continue] : [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]}
+      }]
+      insert_buffer -buffer_cell $::env(FIX_STAGE_BUFFER) -load_pins $pins \
+        -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]] \
+        -buffer_name limit_buffer -net_name limit_buffer
+      puts "fix: [$inst getName] drives [$net getName] through a new buffer"
+    }
+  }
 }
 
 # A stage on a late path whose driver has no larger size and takes longer
@@ -226,6 +249,13 @@ proc buffer_slow_stages {} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
       if {[dict exists $buffered [$net getName]]} continue
+      # A net that a slow-stage buffer already drives from an earlier round
+      # gets no second one: on run 35 five rounds stacked five buffers
+      # beside one nand2 of the engine's command path.
+      if {[info exists ::env(FIX_SLOW_STAGE_ONCE)] && [llength [$net getITerms]] == 2} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]} }]
+        if {[string match slow_stage* [[lindex $loads 0] getName]]} continue
+      }
       set box [$inst getBBox]
       dict set buffered [$net getName] [$inst getName]
       insert_buffer -buffer_cell $::env(FIX_STAGE_BUFFER) -net [get_nets [$net getName]] \
