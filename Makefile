@@ -135,8 +135,10 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 
 # The picture in the README: the final layout's, scaled and reduced in
 # colours (ImageMagick), committed as doc/layout.png
+DOC_PICTURE ?= doc/layout$(subst dme_rp,,$(DESIGN)).png
+
 doc_picture: $(FINAL)/$(DESIGN).png
-	convert $< -resize 1400x -colors 128 doc/layout.png
+	convert $< -resize 1400x -colors 128 $(DOC_PICTURE)
 
 # The placed DEF, netlist and report are written by the placement stage
 $(PNR)/6_place.def $(PNR)/6_place.v $(PNR)/6_place.rpt: $(PNR)/6_place.odb

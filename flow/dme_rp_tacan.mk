@@ -62,6 +62,11 @@ export FIX_ROUNDS             := 4
 export FIX_SLOW_STAGE_ONCE    := 1
 export FIX_LIMIT_BUFFER       := 1
 
+# Run 36 signed off at -0.036 ns on one event word from lane 0 to the
+# correlator, where setup repair had left two inv_1 on 2 mm of wire (1.2 and
+# 1.7 ns). A slow stage that has a larger size now takes it.
+export FIX_SLOW_STAGE_SIZE    := 1
+
 # ------------------------------------------------------------------------------
 # Gate-level checks
 # ------------------------------------------------------------------------------

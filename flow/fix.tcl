@@ -231,6 +231,7 @@ proc larger_size {inst} {
 proc buffer_slow_stages {} {
   set block [ord::get_db_block]
   set buffered {}
+  set sized {}
   set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
               -slack_max $::env(FIX_SETUP_MARGIN) -sort_by_slack]
   foreach end $ends {
@@ -242,7 +243,18 @@ proc buffer_slow_stages {} {
       set arrival $time
       if {!$late || [get_property $pin direction] ne "output"} continue
       set inst [db_inst [get_cells -of_objects $pin]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch] || [larger_size $inst] ne ""} continue
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      # A slow stage that has a larger size takes it. On run 36 setup repair
+      # left two inv_1 on the 2 mm of an event word from lane 0 to the
+      # correlator, at 1.2 and 1.7 ns, and sign-off read -0.036 ns there.
+      set next [larger_size $inst]
+      if {$next ne ""} {
+        if {[info exists ::env(FIX_SLOW_STAGE_SIZE)] && ![dict exists $sized [$inst getName]]} {
+          dict set sized [$inst getName] $next
+          replace_cell [$inst getName] $next
+        }
+        continue
+      }
       # Delay cells are slow on purpose, for hold
       if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
       set iterm [$inst findITerm [get_property $pin lib_pin_name]]
@@ -263,6 +275,7 @@ proc buffer_slow_stages {} {
         -buffer_name slow_stage -net_name slow_stage
     }
   }
+  dict for {name master} $sized { puts "fix: $name sized up to $master" }
   dict for {net driver} $buffered { puts "fix: $driver drives $net through a new buffer" }
   puts "fix: [dict size $buffered] slow stages buffered"
 }
