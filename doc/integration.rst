@@ -8,7 +8,8 @@ DME/TACAN Reply Processor: Integration Notes
 ``dme_rp`` is a flat hard block in IHP SG13G2 with a 160 MHz core clock, 17
 SRAM macros of 256x32 and a single supply. It is delivered in two revisions
 with one outline and identical pins: DME (``dme_rp``), which is laid out and
-signed off, and DME/TACAN (``dme_rp_tacan``), which is being laid out now. The
+signed off, and DME/TACAN (``dme_rp_tacan``), which is laid out but not yet
+signed off. The
 views of both revisions describe the same cell, ``dme_rp``, so a chip netlist
 instantiates ``dme_rp`` in either case and takes the views of the revision it
 builds. What the ports and registers do is specified in the Interface
@@ -18,11 +19,12 @@ Every measured figure in these notes comes from the release run of the DME
 revision, unless another run is named. The release run is ``make signoff``
 from a clean checkout of commit ``f64189f``. It rebuilt the layout of run 28
 (final DEF MD5 ``ef7672d0...``), passed the project's own checks and ended
-``SIGNOFF PASS dme_rp: 29 passed``. The DME/TACAN figures are not yet
-measured, and sections 3.3, 3.4 and 10.2 keep their places.
+``SIGNOFF PASS dme_rp: 29 passed``. The DME/TACAN figures in sections 3.3,
+3.4 and 10.2 come from its runs 36 and 37, which section 10.2 describes.
 
 ``make handoff`` writes the views listed in the following table to
-``build/dme_rp/handoff/``.
+``build/dme_rp/handoff/`` (DME) and ``build/dme_rp_tacan/handoff/``
+(DME/TACAN, with ``make DESIGN=dme_rp_tacan BUILD=build/dme_rp_tacan handoff``).
 
 =================================  ============================================================
 File                               Content
@@ -171,8 +173,8 @@ Revision, rail         Limit  Block drop                   Left to the chip
 =====================  =====  ===========================  ==========================
 DME, ``VDD``           3%     0.72% (8.63 mV)              2.28% (27.4 mV)
 DME, ``VSS``           3%     0.85% (10.2 mV)              2.15% (25.8 mV)
-DME/TACAN, ``VDD``     3%     not yet measured             not yet set
-DME/TACAN, ``VSS``     3%     not yet measured             not yet set
+DME/TACAN, ``VDD``     3%     1.08% (13.0 mV)              1.92% (23.0 mV)
+DME/TACAN, ``VSS``     3%     1.03% (12.4 mV)              1.97% (23.6 mV)
 =====================  =====  ===========================  ==========================
 
 The worst points lie at clock buffers of lanes 1 and 3 in the west half of
@@ -182,14 +184,20 @@ uses either revision must meet the smaller of the two revisions' shares.
 3.4 Grid current density
 ------------------------
 
-The current density of the block's grid is given by a separate check, whose
-results are listed in the following table when they are available.
+The current density of the block's grid is checked by ``flow/check_current.py``
+on the currents of sign-off's IR-drop analysis, against the kit's limits at
+105 °C (*SG13G2 Process Specification*, section 2.15): 1 mA/um on Metal1,
+2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to
+Via4 and 1.4 mA a cut on TopVia1. Each wire is judged at the narrowest width
+and each via stack at the fewest cuts of its layer. The results are listed in
+the following table (DME from the release run of ``f64189f``, DME/TACAN from
+the sign-off run of run 36).
 
 =====================  ==================================================
 Revision               Grid current density
 =====================  ==================================================
-DME                    not yet measured
-DME/TACAN              not yet measured
+DME                    worst 0.36 of the limit (Metal1 rail of VSS, 0.156 mA)
+DME/TACAN              worst 0.49 of the limit (Metal1 rail of VSS, 0.216 mA)
 =====================  ==================================================
 
 4 Routing layers
@@ -469,23 +477,27 @@ Timing            setup and hold in both modes at three   capture in test mode
 Equivalence       routed netlist equal to the             proof of 697 of 79,856 compare points (64
                   synthesized netlist and the RTL         random runs of 20,000 cycles stand in), scan
                                                           mode, ``scan_out``
-Grid current      section 3.4                             not yet measured
+Grid current      section 3.4                             temperature above 105 °C, the limits' condition
 ================  ======================================  =============================================
 
 10.2 DME/TACAN
 --------------
 
-The DME/TACAN revision has not completed layout, and none of its figures is
-measured. Its places are listed in the following table and are filled from
-its own release run.
+The DME/TACAN revision is laid out but not signed off. The figures below come
+from the whole sign-off run on run 36 (commit ``8abc6d7``), which failed only
+on setup, and from sign-off's timing groups on run 37's layout, which the
+committed flow builds and on which the whole run has not been made. They are
+listed in the following table.
 
-============================================  ====================================
+============================================  ==================================================
 Figure                                        DME/TACAN
-============================================  ====================================
-Outline and pins against the DME final DEF    not yet measured
-Setup and hold slack, both modes              not yet measured
-Static IR drop, ``VDD`` and ``VSS``           not yet measured
-Grid current density                          not yet measured
-Power on the workload                         not yet measured
-Scan chain lengths                            not yet measured
-============================================  ====================================
+============================================  ==================================================
+Outline and pins against the DME final DEF    equal (sign-off frozen, 3 of 3; abstracts compared)
+Setup slack, func, slow corner                -0.036 ns (run 36), +0.030 ns (run 37)
+Hold slack                                    +0.037 ns (run 37)
+Static IR drop, ``VDD`` and ``VSS``           1.08% and 1.03% (run 36)
+Grid current density                          worst 0.49 of the limit (run 36)
+Power on the workload                         88.4 mW (run 36)
+Scan chain lengths                            3,518 or 3,519 flops in eight chains
+DRC, LVS, routing, antenna                    clean (run 36)
+============================================  ==================================================

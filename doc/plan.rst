@@ -428,9 +428,11 @@ A pulse and a reference event share one 36-bit event word: 2 bits of kind,
 22 bits of time in bearing units of 0.8 us (3.36 s before it wraps), and 12
 bits of amplitude (bits 15:4 of the peak), whose bit 0 carries the mode in a
 reference event. At 0.8 us the 135 Hz phase moves by 0.04 degree, far below
-the bearing's resolution. The words travel on a registered OR chain, one
-register at each tile's output and one at the spine, because only the selected
-tile sends.
+the bearing's resolution. Only the selected tile sends, so the tiles' words
+are ORed. A tile's word is gated from registers that already hold the pulse
+time, peak and group start for at least 96 cycles, behind a registered
+two-bit kind, and one register at the spine takes the OR. This saves 34 flops
+a tile against a register at each tile's output.
 
 10.3 Correlator
 ---------------
@@ -464,6 +466,39 @@ rate and the group interval are therefore registers (``BEARING_RATE`` and
 rotation of 500 to 700 us with one or two auxiliary groups, which exercises
 every phase of the CORDIC within one run. The reference model's own test
 shows the accuracy at the real rate.
+
+10.5 Size and floorplan
+-----------------------
+
+Synthesis of DME/TACAN gives 112,132 cells and 28,149 registers, 4% above
+the 108,000 that the requirements expect and far below the ``cells`` ceiling
+of 216,000. The additions are listed in the following table (run 35).
+
+==============================  ======  =========  ==========
+Unit                            Copies  Cells      Registers
+==============================  ======  =========  ==========
+Reference-group recognizer      13      209 each   60 each
+``BURSTS`` and ``REFERENCES``   13      62 each    \-
+Peak register of the timer      13      12 each    12 each
+Forwarding and spine register   1       245        \-
+Bearing correlator              1       7,233      1,234
+==============================  ======  =========  ==========
+
+The correlator is larger than the plan's 4,000 cells because its ten 36-bit
+sums, its six-entry input buffer (216 flops) and its step sequencer take
+1,234 flops. The DME netlist built from the same tree is identical byte for
+byte to the frozen one.
+
+The outline, pins, macro columns and grid are the base's. The correlator has
+a region of its own at 50% over the top of the east macro column, which
+leaves the spine as the base has it. Placed in the spine south of the engine,
+it widened the spine to 453 um and left the west tiles too little room (run
+30). The tile regions are filled to 82% (78% in the base), which leaves the
+same strip at the channel mouths as in the base, and the spine keeps at least
+344 um, the width at which run 28's middle spine routed without overflow.
+Each reset synchronizer's test-mode mux joins the region of its
+synchronizer. Run 35 places 2,698,221 um² of cells, 64.9% of the core less
+the macros, against the specification's 64%.
 
 10.6 Accuracy and verification
 ------------------------------

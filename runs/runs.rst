@@ -39,6 +39,14 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 27   arbiter in spine middle, 50%  fix             -0.295    -0.77      +0.053   0         0      \-
 28   time base in spine middle     fix             +0.184    0          +0.053   0         0      3.425 mm²
 29   run 28 at 56%                 fix             +0.150    0          +0.049   0         0      \-
+30   DME/TACAN, bearing in spine   placement       -39.4     \-         \-       \-        \-     72.2%
+31   bearing over east column      placement       -2.433    \-         \-       \-        \-     65.9%
+32   reset muxes in their regions  global route    +0.329    0          \-       77        \-     65.0%
+33   tiles at 82%                  fix             +0.151    0          +0.066   10        0      64.7%
+34   final netlist                 fix             -0.153    -0.224     +0.031   18        0      64.9%
+35   run 34 from the checkout      fix             -0.153    -0.224     +0.031   18        0      2.70 mm² at 64.9%
+36   fix stage: one buffer, limits fix             +0.001    0          +0.030   18        0      64.9%
+37   fix stage: slow stages sized  fix             +0.005    0          +0.030   18        0      64.9%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -62,3 +70,9 @@ their overflow and slack are those of the stage reached; run 27's ECO stage
 read +0.022 ns before the fix stage's extraction. The records of runs 13 to
 29 give the stage figures before and after each change, and the sign-off
 lines.
+
+Runs 30 to 37 are of the DME/TACAN revision in the base's outline, pins and
+macro placement, with utilization (placed cells over the core less the
+macros) in the area column; runs 30 to 34 and 37 were scratch builds, and
+runs 35 and 36 are builds from the checkout. Sign-off read -0.127 ns on run
+35, -0.036 ns on run 36 and +0.030 ns on run 37. Their record is ``r30_tacan.rst``.
