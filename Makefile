@@ -272,7 +272,7 @@ $(CI_RUNS): ci-run-%:
 CI_OUT   = $(BUILD_ROOT)/ci/$(DESIGN)
 CI_STEPS = ci-function ci-layout ci-equiv ci-early ci-floorplan ci-routed ci-slack ci-gate
 
-.PHONY: $(CI_STEPS)
+.PHONY: $(CI_STEPS) equiv_listed
 
 ci-steps:
 	@passed=0; failed=0; \
@@ -291,7 +291,9 @@ ci-layout: place picture fix gds
 
 # An equivalence that is not proved fails unless signoff/pending lists it as
 # equiv_routed, and a listed one that is proved fails too.
-ci-equiv:
+ci-equiv: equiv_listed
+
+equiv_listed:
 	@if $(MAKE) --no-print-directory equiv; then result=proved; else result=open; fi; \
 	if grep -q '^$(PENDING_PREFIX)equiv_routed ' signoff/pending; then listed=listed; else listed=unlisted; fi; \
 	echo "equivalence $$result, $$listed"; \
@@ -316,6 +318,10 @@ ci-gate: $(FINAL)/$(DESIGN).v
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# Jobs of a sign-off run. They change no figure, and are not in the stamps,
+# so a sign-off run may take more of the machine than the layout stages.
+SIGNOFF_JOBS ?= $(THREADS)
+
 # Both revisions in turn, the base first: the DME/TACAN configuration compares
 # its pins and outline with the base's final DEF (FROZEN_START). A revision
 # that fails does not stop the next.
@@ -332,11 +338,26 @@ signoff:
 # Every result from the sources to GDS and the hand-off views, the own
 # checks, then the whole sign-off run. Its verdict is the last line; an open
 # item keeps it at OPEN.
+# The equivalence counts as in CI: an open one passes only where it is listed.
 signoff-revision: fix gds picture power_sources handoff $(FROZEN_START)
-	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest check_overflow equiv
+	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest check_overflow equiv_listed
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check_current
+
+# The release bars of both revisions, on what 'make signoff' built: nothing
+# may be open. Run after 'make signoff' in the same checkout.
+.PHONY: release release-revision
+
+release:
+	@status=0; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$revision BUILD=$(BUILD_ROOT)/$$revision release-revision || status=1; \
+	done; \
+	exit $$status
+
+release-revision: fix gds power_sources $(FROZEN_START)
+	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS)
 
 # Current density of the grid from the sign-off run's IR-drop results, which
 # every sign-off run writes anew, against the kit's limits

@@ -27,6 +27,7 @@ column.
 |---|---|---|---|
 | DME (`dme_rp`) | run 28, final DEF MD5 `ef7672d0...` | `make signoff` from a clean checkout of `f64189f`; function checks again on the current testbench (`--only lock,design,bench,coverage,mutants,gatesim`, 6 passed) | **SIGNOFF PASS dme_rp: 29 passed** |
 | DME/TACAN (`dme_rp_tacan`) | run 36, built by commit `8abc6d7` | `signoff run signoff/dme_rp_tacan.toml -j 8 --record` on that layout | **not signed off**: setup -0.036 ns on 1 endpoint (`SIGNOFF FAIL dme_rp_tacan: 29 passed; failed: slack`) |
+| both | run 38, to be built by `make signoff` and then `make release` from a clean checkout of the commit that adds this row | the whole sign-off run and the release run of each revision | not yet run |
 
 The DME revision is signed off. Its RTL is frozen, and the DME netlist
 synthesized from today's tree (with the DME/TACAN logic under the revision
@@ -80,7 +81,8 @@ Open:
   Run 37's fix stage (now committed) sizes the two slow inverters on that
   wire, and sign-off's timing groups on its DEF read +0.030 ns setup and
   +0.037 ns hold, but the whole sign-off run on run 37, built from the
-  checkout, has not been made.
+  checkout, has not been made. That row of `signoff/pending` is taken out
+  for run 38, which rebuilds run 37 from the checkout.
 - DME/TACAN's final global route leaves 18 gcell edges over the adjusted
   capacity where the tiles' event words meet the correlator; they are ORed at
   the top level without a register at each tile. Detailed routing is clean.
@@ -137,6 +139,7 @@ of one of its inputs changes.
 |---|---|
 | `make ci` | the test command, for both revisions side by side: function checks with coverage and mutants, the flow at full size to GDS, equivalence of the routed netlist, early sign-off, the floorplan, routed-database, slack and overflow checks with their self-tests, and the gate-level scan and reset checks |
 | `make signoff` | for each revision, every result from a clean checkout to GDS and the hand-off views, the own checks, the whole sign-off run and the grid current check; then the abstract comparison |
+| `make release` | after `make signoff` in the same checkout, `signoff run --release` of each revision, where nothing may be open (`SIGNOFF_JOBS=14` gives a sign-off run more of the machine; it changes no figure) |
 | `make DESIGN=dme_rp_tacan BUILD=build/dme_rp_tacan TARGET` | any target below for the DME/TACAN revision (the default is DME) |
 | `make compare_abstracts`, `make check_current` | the two revisions' LEF abstracts compared, and the grid's currents from the last sign-off run against the kit's limits |
 | `make place`, `make fix`, `make gds` | the flow through placement, through the fix stage, and the GDS and picture |
