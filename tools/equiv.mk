@@ -7,6 +7,11 @@
 EQUIV_DIR     = $(shell realpath -m $(BUILD))/equiv
 EQUIV_NETLIST = $(FINAL)/$(DESIGN).v
 
+# The golden's unknown values: free for DME. DME/TACAN takes them as don't
+# care, since the correlator reads its six-entry buffer with a three-bit
+# index that never reaches 6 or 7, and the RTL leaves those reads undefined.
+EQUIV_GOLDEN_X = $(if $(filter dme_rp_tacan,$(DESIGN)),dont_care,free)
+
 .PHONY: equiv
 
 equiv: $(EQUIV_NETLIST) $(NETLIST) tools/equiv.yaml
@@ -17,7 +22,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST) tools/equiv.yaml
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' -e 's|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|' \
 	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -15 $(EQUIV_DIR)/equiv.log; exit $$status
