@@ -7,20 +7,22 @@ DME/TACAN Reply Processor: Integration Notes
 
 ``dme_rp`` is a flat hard block in IHP SG13G2 with a 160 MHz core clock, 17
 SRAM macros of 256x32 and a single supply. It is delivered in two revisions
-with one outline and identical pins: DME (``dme_rp``), which is laid out and
-signed off, and DME/TACAN (``dme_rp_tacan``), which is laid out but not yet
-signed off. The
+with one outline and identical pins: DME (``dme_rp``) and DME/TACAN
+(``dme_rp_tacan``). Both are signed off in release 1.0. The
 views of both revisions describe the same cell, ``dme_rp``, so a chip netlist
 instantiates ``dme_rp`` in either case and takes the views of the revision it
 builds. What the ports and registers do is specified in the Interface
 Specification.
 
-Every measured figure in these notes comes from the release run of the DME
-revision, unless another run is named. The release run is ``make signoff``
-from a clean checkout of commit ``f64189f``. It rebuilt the layout of run 28
-(final DEF MD5 ``ef7672d0...``), passed the project's own checks and ended
-``SIGNOFF PASS dme_rp: 29 passed``. The DME/TACAN figures in sections 3.3,
-3.4 and 10.2 come from its runs 36 and 37, which section 10.2 describes.
+Every measured figure in these notes comes from the release run of release
+1.0 (run 38), unless another run is named. The release run is ``make
+signoff`` and then ``make release`` from a clean checkout of commit
+``88d2bc0`` (tag ``v1.0``). It rebuilt the DME layout of run 28 bit for bit
+(final DEF MD5 ``ef7672d0...``) and the DME/TACAN layout of run 37, passed
+the project's own checks, and ended ``SIGNOFF PASS`` for both revisions in
+the whole sign-off run and in the release run (``signoff run --release``):
+``SIGNOFF PASS dme_rp: 30 passed`` and ``SIGNOFF PASS dme_rp_tacan: 31
+passed``.
 
 ``make handoff`` writes the views listed in the following table to
 ``build/dme_rp/handoff/`` (DME) and ``build/dme_rp_tacan/handoff/``
@@ -190,8 +192,7 @@ on the currents of sign-off's IR-drop analysis, against the kit's limits at
 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to
 Via4 and 1.4 mA a cut on TopVia1. Each wire is judged at the narrowest width
 and each via stack at the fewest cuts of its layer. The results are listed in
-the following table (DME from the release run of ``f64189f``, DME/TACAN from
-the sign-off run of run 36).
+the following table (both from the release run).
 
 =====================  ==================================================
 Revision               Grid current density
@@ -452,8 +453,9 @@ In DME the registers from 0xC00, ``CONFIG.BURSTS`` and ``REFERENCES`` read
 10.1 Checks of the DME revision
 -------------------------------
 
-In the release run 29 checks of the sign-off command passed and five did not
-apply. The project's gate-level scan shift and four-state reset checks, its
+In the release run 30 checks of the sign-off command passed and four did not
+apply (frozen, rebuilt, levels and faults, which the DME configuration does
+not use). The project's gate-level scan shift and four-state reset checks, its
 floorplan, routing and overflow checks and the equivalence of the routed
 netlist with the RTL passed as well. The following table gives the scope of
 the checks that chip integration depends on, and what they leave out.
@@ -474,7 +476,7 @@ Power             78.4 mW at typical on the workload      glitch power (the acti
                                                           without cell delays)
 Timing            setup and hold in both modes at three   capture in test mode
                   corners, 5% OCV, met
-Equivalence       routed netlist equal to the             proof of 697 of 79,856 compare points (64
+Equivalence       routed netlist equal to the             proof of 715 of 79,856 compare points (64
                   synthesized netlist and the RTL         random runs of 20,000 cycles stand in), scan
                                                           mode, ``scan_out``
 Grid current      section 3.4                             temperature above 105 °C, the limits' condition
@@ -483,21 +485,27 @@ Grid current      section 3.4                             temperature above 105 
 10.2 DME/TACAN
 --------------
 
-The DME/TACAN revision is laid out but not signed off. The figures below come
-from the whole sign-off run on run 36 (commit ``8abc6d7``), which failed only
-on setup, and from sign-off's timing groups on run 37's layout, which the
-committed flow builds and on which the whole run has not been made. They are
-listed in the following table.
+In the DME/TACAN release run 31 checks of the sign-off command passed, the
+frozen check among them, and three did not apply (rebuilt, levels and
+faults). Its checks have the scope of section 10.1, with 270,794 instances
+and 140,958 nets compared by LVS, and 697 of 87,233 compare points of the
+RTL comparison resting on random runs. The own equivalence job ended
+undecided at its budget in the release build; with the RTL's unknown values
+taken as don't care, it proves the routed netlist (record of run 38). The
+final global route leaves 18 gcell edges over the adjusted capacity near the
+correlator, although detailed routing is clean. The figures of the release
+run are listed in the following table.
 
 ============================================  ==================================================
 Figure                                        DME/TACAN
 ============================================  ==================================================
 Outline and pins against the DME final DEF    equal (sign-off frozen, 3 of 3; abstracts compared)
-Setup slack, func, slow corner                -0.036 ns (run 36), +0.030 ns (run 37)
-Hold slack                                    +0.037 ns (run 37)
-Static IR drop, ``VDD`` and ``VSS``           1.08% and 1.03% (run 36)
-Grid current density                          worst 0.49 of the limit (run 36)
-Power on the workload                         88.4 mW (run 36)
+Setup slack, func, slow corner                +0.030 ns
+Hold slack                                    +0.037 ns
+Clock slew at typical                         129 ps
+Static IR drop, ``VDD`` and ``VSS``           1.08% and 1.03%
+Grid current density                          worst 0.49 of the limit
+Power on the workload                         88.4 mW
 Scan chain lengths                            3,518 or 3,519 flops in eight chains
-DRC, LVS, routing, antenna                    clean (run 36)
+DRC, LVS, routing, antenna                    clean
 ============================================  ==================================================

@@ -155,3 +155,8 @@ its settings are committed. The whole sign-off run on it, and its own checks
   DME netlist proves in about 100 s. Sign-off's equivalence check passes.
 * The correlator is 7,233 cells against the plan's 4,000, and the revision
   112,132 cells against about 108,000.
+
+Run 38, the release build (record ``r38_release.rst``), made the whole
+sign-off run of the first item from the checkout, and the own equivalence job
+of the third item proves after it, with the RTL's unknown values taken as
+don't care.
