@@ -30,7 +30,7 @@ the final layout's picture.
 
 | Revision | Layout | Whole sign-off run (`make signoff`) | Release run (`make release`) |
 |---|---|---|---|
-| DME (`dme_rp`) | run 38 from `88d2bc0`, final DEF MD5 `ef7672d0...` (run 28's, bit for bit) | **SIGNOFF PASS dme_rp: 29 passed** | **SIGNOFF PASS dme_rp: 30 passed** |
+| DME (`dme_rp`) | run 38 from `88d2bc0`, final DEF MD5 `ef7672d0...` (run 28's, bit for bit) | **SIGNOFF PASS dme_rp: 29 passed** (lock not applicable: the clean checkout had no locked limits beside it; the release run compared them) | **SIGNOFF PASS dme_rp: 30 passed** |
 | DME/TACAN (`dme_rp_tacan`) | run 38 from `88d2bc0`, final DEF MD5 `8ef28059...` (run 37 rebuilt) | **SIGNOFF PASS dme_rp_tacan: 31 passed** | **SIGNOFF PASS dme_rp_tacan: 31 passed** |
 
 Every figure below comes from run 38's release runs at commit `88d2bc0`,
