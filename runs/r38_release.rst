@@ -164,7 +164,17 @@ The design and its layout did not change, so the release's sign-off stands.
 
 * The final global route of DME/TACAN leaves 18 gcell edges over the
   adjusted capacity at the south-west corner of the correlator's region
-  (record of runs 30 to 37). Detailed routing is clean.
+  (record of runs 30 to 37). Detailed routing is clean. In run 38's
+  congestion report of the global routing stage, which locates the places
+  but is not the count (it may hold an earlier pass), 12 of the 17 entries
+  lie in the gcell rows from y = 1,288.8 to 1,303.2 um between x = 2,052 and
+  2,182 um. That is the spine's edge just west of the top corner of lane 12's
+  SRAM (top edge at y = 1,298.14 um), where vertical routes from the east
+  stripes and the spine turn into the correlator's region. Three more lie in
+  the 12 um strip between that SRAM and the die's east edge, on the
+  correlator's clock nets, and two in the middle spine. Neither the
+  overflow nor the undefined buffer read is a limit of the specification,
+  and the design was not changed after the release.
 * DME/TACAN synthesizes to 112,115 cells against about 108,000.
 * The correlator's accuracy (design review T6): about 5% of two-rotation
   windows in the model are more than 1 degree off.
