@@ -1,6 +1,6 @@
-=====================================================
+===========================================================
 Runs 30 to 37: the DME/TACAN revision in the frozen outline
-=====================================================
+===========================================================
 
 1 Netlist
 =========
@@ -26,7 +26,7 @@ listed in the following table (slow corner; hold is the worst of the stage).
 ===  ===========================================  ===========  =========  =========  ========  ===============
 Run  Change                                       Utilization  Placed     GR WNS     Overflow  After fix
 ===  ===========================================  ===========  =========  =========  ========  ===============
-30   correlator in the spine, south of the engine  72.2%        -39.4 ns   not run    \-        \-
+30   correlator in the spine, south of engine     72.2%        -39.4 ns   not run    \-        \-
 31   correlator over the east column top          65.9%        -2.433 ns  not run    \-        \-
 32   reset muxes join their regions               65.0%        +0.274 ns  +0.329 ns  77        \-
 33   tiles at 82%                                 64.7%        +0.274 ns  +0.252 ns  10        +0.151 ns

@@ -45,7 +45,7 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 33   tiles at 82%                  fix             +0.151    0          +0.066   10        0      64.7%
 34   final netlist                 fix             -0.153    -0.224     +0.031   18        0      64.9%
 35   run 34 from the checkout      fix             -0.153    -0.224     +0.031   18        0      2.70 mm² at 64.9%
-36   fix stage: one buffer, limits fix             +0.001    0          +0.030   18        0      64.9%
+36   fix: one buffer, limits       fix             +0.001    0          +0.030   18        0      64.9%
 37   fix stage: slow stages sized  fix             +0.005    0          +0.030   18        0      64.9%
 38   release build of both         fix             +0.005    0          +0.030   18        0      64.9%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
