@@ -733,36 +733,36 @@ The core keeps running.
 The following table gives the outcome wherever two requests can meet on one
 address or resource.
 
-===================================================  ============================================================
-Case                                                 Outcome
-===================================================  ============================================================
-Two increments of one bin, back to back              both counted, in order (forwarding)
-Increment and register read of one word              the read sees exactly the increments taken before it
-Increment during a clear of its histogram            dropped, counted in NOT_COUNTED, logged with count 0
-Register read during a clear                         returns 0
-Clear requested during a clear                       the clear restarts from word 0
-Interrogation and pair of one station, same cycle    the pair sees the table without the new event
-Two events of one station, same table slot           the newer replaces the older entry
-Log record with the filling page full                lost, counted in LOG_DROPPED
-Page full and other page still being read            hand-over waits until the readout page is empty
-Flush timer expiry and page full in one cycle        one hand-over
-Register write to CONFIG while the tile runs         applies by sample time, without a restart (section 3.1)
-Register write to THRESHOLD while the tile runs      applies by envelope sample (section 5.3)
-Register write to tracker settings while tracking    takes effect at the next reply or tick
-Held report and a new report of one station          the new one replaces it, OVERRUNS counts
-Reports of several stations at once                  sent round robin, in station order from the last sent
-Pairs of several stations at once                    taken round robin, in station order from the last taken
+====================================================  ============================================================
+Case                                                  Outcome
+====================================================  ============================================================
+Two increments of one bin, back to back               both counted, in order (forwarding)
+Increment and register read of one word               the read sees exactly the increments taken before it
+Increment during a clear of its histogram             dropped, counted in NOT_COUNTED, logged with count 0
+Register read during a clear                          returns 0
+Clear requested during a clear                        the clear restarts from word 0
+Interrogation and pair of one station, same cycle     the pair sees the table without the new event
+Two events of one station, same table slot            the newer replaces the older entry
+Log record with the filling page full                 lost, counted in LOG_DROPPED
+Page full and other page still being read             hand-over waits until the readout page is empty
+Flush timer expiry and page full in one cycle         one hand-over
+Register write to CONFIG while the tile runs          applies by sample time, without a restart (section 3.1)
+Register write to THRESHOLD while the tile runs       applies by envelope sample (section 5.3)
+Register write to tracker settings while tracking     takes effect at the next reply or tick
+Held report and a new report of one station           the new one replaces it, OVERRUNS counts
+Reports of several stations at once                   sent round robin, in station order from the last sent
+Pairs of several stations at once                     taken round robin, in station order from the last taken
 ``intg_sync`` and ``intg_valid`` at one edge          the event is written after the table is cleared
-Core reset during a register access                  performed after the reset (section 8.1)
-Register port reset during an access                 section 8.2
-Restart of the correlator inside a window            the window ends without a record (section 5.10)
-Restart while a record is computed or held           the record is dropped
+Core reset during a register access                   performed after the reset (section 8.1)
+Register port reset during an access                  section 8.2
+Restart of the correlator inside a window             the window ends without a record (section 5.10)
+Restart while a record is computed or held            the record is dropped
 ``intg_sync`` and a ``BEARING_CONFIG`` write at once  one restart
-Main reference event and the loss tick at once       the event first, so the tick counts 1
-Event at the correlator's full input buffer          dropped, counted in EVENT_DROPS
+Main reference event and the loss tick at once        the event first, so the tick counts 1
+Event at the correlator's full input buffer           dropped, counted in EVENT_DROPS
 Read of ``BEARING`` as a record updates it            returns the value before the update
 Write to ``BEARING_LOSS`` inside a window             compared at the next tick, no restart
-Held bearing record and a new one                    the new one replaces it
-Bearing record and range reports at once             round robin, the correlator after station ``LANES`` - 1
+Held bearing record and a new one                     the new one replaces it
+Bearing record and range reports at once              round robin, the correlator after station ``LANES`` - 1
 Write to ``CONFIG.BURSTS`` or ``MODE`` in a group     the runs are cleared, so that group is not recognized
-===================================================  ============================================================
+====================================================  ============================================================
