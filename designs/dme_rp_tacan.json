@@ -24,6 +24,7 @@
     "rtl/dme_bearing_phase.sv",
     "rtl/dme_bearing_cordic.sv",
     "rtl/dme_bearing_sums.sv",
+    "rtl/dme_event_stage.sv",
     "rtl/dme_bearing.sv",
     "rtl/dme_report_arb.sv",
     "rtl/dme_reg_port.sv",

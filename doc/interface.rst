@@ -427,6 +427,27 @@ ends and the buffer never fills. ``EVENT_DROPS`` therefore stays 0 in
 operation. The events that a restart empties from the buffer or discards are
 not counted.
 
+The events travel to the correlator on two registered chains, which run
+north along the tile stripes, one register a tile, and never stall. Stations 0
+to 6 form the west chain, from station 0 at the south end, and cross the
+spine through one more register. Stations 7 to 12 form the east chain, which
+ends beside the correlator. An event of station s spends F(s) cycles on its
+chain, and this is the only part of an event's latency from its pulse's
+timing to the correlator that depends on the station. The following table
+gives F(s).
+
+=======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Station  0   1   2   3   4   5   6   7   8   9   10  11  12
+F(s)     8   7   6   5   4   3   2   6   5   4   3   2   1
+=======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+A chain keeps the spacing of a tile's events, so pulses 96 cycles apart reach
+the correlator 96 cycles apart. Every event carries its own time, so no
+bearing and no pulse count depends on F(s). F(s) moves only the cycle at which
+an event arrives, and with it the events that a restart discards, the order of
+an event and a tick in the loss count, and the cycle at which a record is
+sent.
+
 The correlator restarts after a core reset, at ``intg_sync`` and at every write
 to ``BEARING_CONFIG``, ``BEARING_RATE`` or ``GROUP_INTERVAL``. A restart
 closes the window, drops the record under computation and a held record,
@@ -434,6 +455,16 @@ clears the reference times and the prediction, empties the input buffer and
 discards the events that reach it in the 32 cycles after the restart takes
 effect, which may have been sent before it. A register port reset does not restart it. After
 a restart the correlator waits for a main reference event.
+
+The tiles take a new ``BEARING_CONFIG`` two cycles after the restart that its
+write makes. Every event that the previously selected tile sent is then on
+its chain for at most F(s) cycles more, and reaches the correlator within 11
+cycles of the restart, where it is discarded. The same holds for the events
+on the chains at ``intg_sync``, which carry times of the old time base. No
+event of the previous station and none that was on a chain at ``intg_sync``
+therefore enters the new window. Events of the newly selected tile that reach
+the correlator within the 32 cycles are discarded as well. A core reset
+clears the chains, and the events on them are lost.
 
 The correlator keeps the main reference time tm, the latest reference time
 tr, the mode and kind of the latest reference event, and the number g of

@@ -12,7 +12,7 @@ module dme_bearing
   input  logic                sync,
   input  logic                counter_clear,
 
-  // Events of the selected tile, ORed over the tiles
+  // Events of the selected tile, from the ends of the event chains
   input  logic [1:0]          event_kind,
   input  logic [33:0]         event_data,
 
@@ -162,6 +162,7 @@ module dme_bearing
   logic [33:0]         arrive_data;
   logic [5:0]          discard;
   logic [5:0][35:0]    entry;
+  logic [35:0]         oldest;
   logic [2:0]          write_index;
   logic [2:0]          read_index;
   logic [2:0]          count;
@@ -436,6 +437,10 @@ module dme_bearing
 
   end
 
+  // The read index never passes the last entry, and the read is defined
+  // there too, so that no value is left open to synthesis.
+  assign oldest = (read_index < BUFFER_EVENTS) ? entry[read_index] : '0;
+
   // ---------------------------------------------------------------------------
   // Event in work
   // ---------------------------------------------------------------------------
@@ -447,9 +452,9 @@ module dme_bearing
   );
 
   always_ff @(posedge event_clk) begin
-    work_kind      <= entry[read_index][35:34];
-    work_time      <= entry[read_index][33:12];
-    work_amplitude <= entry[read_index][11:0];
+    work_kind      <= oldest[35:34];
+    work_time      <= oldest[33:12];
+    work_amplitude <= oldest[11:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -566,7 +571,7 @@ module dme_bearing
       task_state <= TASK_CLEAR;
       step       <= 8'd1;
     end else if (pop) begin
-      task_state <= (entry[read_index][35:34] == EVENT_PULSE) ? TASK_PULSE : TASK_REFERENCE;
+      task_state <= (oldest[35:34] == EVENT_PULSE) ? TASK_PULSE : TASK_REFERENCE;
       step       <= 8'd1;
     end else if (window_end) begin
       task_state <= TASK_SOLVE;

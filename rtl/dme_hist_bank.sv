@@ -102,7 +102,21 @@ module dme_hist_bank
   // at the edge into the read slot in which its word is read.
   assign command_hit = cmd_valid & ~phase & (cmd_station == STATION_ID);
 
-  command_slot: assert property (@(posedge clk) cmd_valid |-> !phase);
+`ifndef SYNTHESIS
+  // The slot rule holds once a reset has acted. Before the first one the
+  // registers keep their power-up values, and the reset synchronizers can
+  // hold a bank low for up to four edges of their own, so a reset counts
+  // once it has lasted eight.
+  int unsigned reset_edges = 0;
+  bit          reset_seen  = 1'b0;
+
+  always @(posedge clk) begin
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    if (reset_edges >= 8) reset_seen = 1'b1;
+  end
+
+  command_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cmd_valid |-> !phase);
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -452,14 +452,57 @@ module dme_rp
 
     assign run_clear = clear_spine;
 
-    always_comb begin
-      event_kind = '0;
-      event_data = '0;
-      for (int s = 0; s < LANES; s++) begin
-        event_kind = event_kind | tile_event_kind[s];
-        event_data = event_data | tile_event_data[s];
+    // Event chains
+    // The tiles of each macro column pass their words north along their
+    // stripes, one register a tile, as the floorplan stacks them. The west
+    // chain ends at the far side of the spine from the correlator over the
+    // east column, so it crosses the north spine through one more register.
+    localparam int unsigned WEST_LANES = (LANES + 1) / 2;
+
+    logic [LANES-1:0][1:0]  chain_kind;
+    logic [LANES-1:0][33:0] chain_data;
+    logic [1:0]             hop_kind;
+    logic [33:0]            hop_data;
+
+    for (genvar s = 0; s < LANES; s++) begin : g_chain
+      logic [1:0]  kind_in;
+      logic [33:0] data_in;
+
+      if (s == 0 || s == WEST_LANES) begin : g_head
+        assign kind_in = '0;
+        assign data_in = '0;
+      end else begin : g_link
+        assign kind_in = chain_kind[s-1];
+        assign data_in = chain_data[s-1];
       end
+
+      dme_event_stage u_stage (
+        .clk       (clk),
+        .rst_n     (lane_rst_n[s]),
+        .scan_en   (scan_en),
+        .kind_in   (kind_in),
+        .data_in   (data_in),
+        .tile_kind (tile_event_kind[s]),
+        .tile_data (tile_event_data[s]),
+        .kind_out  (chain_kind[s]),
+        .data_out  (chain_data[s])
+      );
     end
+
+    dme_event_stage u_hop (
+      .clk       (clk),
+      .rst_n     (north_rst_n),
+      .scan_en   (scan_en),
+      .kind_in   (chain_kind[WEST_LANES-1]),
+      .data_in   (chain_data[WEST_LANES-1]),
+      .tile_kind ('0),
+      .tile_data ('0),
+      .kind_out  (hop_kind),
+      .data_out  (hop_data)
+    );
+
+    assign event_kind = hop_kind | chain_kind[LANES-1];
+    assign event_data = hop_data | chain_data[LANES-1];
 
     dme_bearing u_bearing (
       .clk           (clk),
