@@ -7,10 +7,8 @@
 EQUIV_DIR     = $(shell realpath -m $(BUILD))/equiv
 EQUIV_NETLIST = $(FINAL)/$(DESIGN).v
 
-# The golden's unknown values: free for DME. DME/TACAN takes them as don't
-# care, since the correlator reads its six-entry buffer with a three-bit
-# index that never reaches 6 or 7, and the RTL leaves those reads undefined.
-EQUIV_GOLDEN_X = $(if $(filter dme_rp_tacan,$(DESIGN)),dont_care,free)
+# The golden's unknown values are free in both revisions
+EQUIV_GOLDEN_X = free
 
 .PHONY: equiv
 
