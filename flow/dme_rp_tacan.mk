@@ -12,10 +12,23 @@
 # The specification's target for the final drop in the base's frozen core
 export CORE_UTILIZATION       := 64
 
-# The correlator gets a region of its own. The OR of the tiles' event words
-# around it stays free, so that the placer can merge neighbouring tiles'
-# words in the stripes and only the merged words reach the correlator.
+# The correlator gets a region of its own
 export BEARING_UNITS          := g_bearing\.u_bearing
+
+# The tiles' event words reach the correlator on registered chains along the
+# stripes. Each tile's stage joins the tile's region, and the west chain's hop
+# across the spine joins the north spine. With the words ORed without a
+# register, about 390 nets crossed into the correlator's region at its
+# south-west corner, and the final global route left 18 gcell edges over
+# capacity there (run 38).
+export CHAIN_UNITS            := g_bearing\.g_chain
+export HOP_UNITS              := g_bearing\.u_hop
+
+# Each region's flops without a reset take a tie cell in the region. With the
+# one tie net of synthesis, repair's buffer tree entered the correlator's
+# region along the east column's SRAM edge, where the last gcell edge over
+# capacity stood (run 39).
+export TIE_BY_REGION          := 1
 
 # The spine's density, at which the correlator's 129,500 um2 of cells take
 # 618 of the 644 um above the east column
@@ -71,8 +84,8 @@ export FIX_SLOW_STAGE_SIZE    := 1
 # Gate-level checks
 # ------------------------------------------------------------------------------
 
-# Chain lengths of the scan shift check: 28,149 scan flops in eight chains
-SCAN_LENGTHS                  := 3518 3519
+# Chain lengths of the scan shift check: 28,653 scan flops in eight chains
+SCAN_LENGTHS                  := 3581 3582
 
 # ------------------------------------------------------------------------------
 # Open items and sign-off

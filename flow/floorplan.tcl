@@ -239,6 +239,17 @@ for {set station 0} {$station < $lanes} {incr station} {
   lappend tile_cells [unit_cells "^g_lane(_reset)?\\\\?\\\[$station\\\\?\\\]\\.u_(tile|bank|lane_reset)\\."]
 }
 
+# The bearing event chain of DME/TACAN (CHAIN_UNITS) has one stage a tile,
+# which joins its tile's region, so that each link spans one stripe. The west
+# chain's hop over the spine (HOP_UNITS) joins the north spine.
+if {[info exists ::env(CHAIN_UNITS)]} {
+  for {set station 0} {$station < $lanes} {incr station} {
+    set stage [unit_cells "^($::env(CHAIN_UNITS))\\\\?\\\[$station\\\\?\\\]\\."]
+    if {![llength $stage]} { error "floorplan: no event chain stage of station $station" }
+    lset tile_cells $station [concat [lindex $tile_cells $station] $stage]
+  }
+}
+
 # The report arbiter stands with the engine in the middle of the spine. In
 # the south spine, the report buses of every lane above it ran down the
 # middle spine, a quarter of the routes that crossed it (run 23). The time
@@ -247,6 +258,11 @@ for {set station 0} {$station < $lanes} {incr station} {
 set south_cells  [unit_cells {^u_(ingress|log|south_reset)\.}]
 set middle_cells [unit_cells {^u_(assoc|report_arb|timebase|engine_reset)\.}]
 set north_cells  [unit_cells {^u_(reg_port|regs|core_reset|reg_reset|north_reset)\.}]
+if {[info exists ::env(HOP_UNITS)]} {
+  set hop [unit_cells "^($::env(HOP_UNITS))\\."]
+  if {![llength $hop]} { error "floorplan: no cells of the event chain's hop" }
+  lappend north_cells {*}$hop
+}
 
 # Synthesis leaves the test-mode mux behind each reset synchronizer outside
 # its unit. With RESET_MUX_JOIN set, the mux joins the synchronizer's region,
@@ -393,6 +409,40 @@ if {[llength $bearing_cells] && $bearing_side eq ""} {
 }
 add_region spine_middle [list [list $spine_lx [expr {$middle_y - $middle_half}] $spine_ux [expr {$middle_y + $middle_half}]]] $middle_cells
 add_region spine_north [list [list $spine_lx $north_bottom $spine_ux $core_uy]] $north_cells
+
+# ------------------------------------------------------------------------------
+# Ties by region
+# ------------------------------------------------------------------------------
+
+# Synthesis ties every flop without a reset to one tie cell, and repair
+# buffered that net with 2,784 cells across the die. In DME/TACAN its branch
+# into the correlator ran up the east column's SRAM edge and overflowed there
+# (run 39). With TIE_BY_REGION each region's loads get a tie cell of their own
+# in the region, so the buffering stays local.
+if {[info exists ::env(TIE_BY_REGION)]} {
+  foreach tie [$block getInsts] {
+    if {![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+      set group [[$iterm getInst] getGroup]
+      if {[$iterm isOutputSignal] || $group eq "NULL"} continue
+      dict lappend loads [$group getName] $iterm
+    }
+    dict for {name iterms} $loads {
+      set copy [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_$name"]
+      [$block findGroup $name] addInst $copy
+      set local [odb::dbNet_create $block "[$net getName]_$name"]
+      [$copy findITerm [[$output getMTerm] getName]] connect $local
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $local
+      }
+      puts [format "tie %-12s %-12s %6d loads" [$tie getName] $name [llength $iterms]]
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Pins
