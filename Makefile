@@ -179,9 +179,33 @@ $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/%: $(FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+# Each mode's SDC is written in a session of its own from its source, on the
+# parasitics of the slow and fast corners, with every port delay resolved
+HANDOFF_SDC_SPEF := $(foreach corner,$(filter slow_% fast_%,$(HANDOFF_CORNERS)),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+$(HANDOFF)/%.sdc: constraints/%.sdc $(STAMPS)/handoff.sum $(HANDOFF_SDC_SPEF)
 	@mkdir -p $(@D)
-	cp $< $@
+	STAGE_IN=$(PNR)/11_fix.odb HANDOFF_DIR=$(@D) HANDOFF_VIEW=sdc HANDOFF_SDC=$< \
+	  $(call PNR_COMMAND,flow/handoff.tcl,$(PNR)/handoff_$*_sdc.log) > /dev/null \
+	  || { tail -30 $(PNR)/handoff_$*_sdc.log; exit 1; }
+
+# Each hand-off SDC and its source are read back in the open timer on the
+# hand-off netlist and parasitics, one corner a session, four sessions side
+# by side. The self-test changes one port delay and hands off a source as it
+# is, and passes only if the check fails on both.
+STA                ?= sta
+HANDOFF_CHECK      := $(PNR)/handoff_check
+HANDOFF_CHECK_JOBS := 4
+HANDOFF_CHECK_IN   := $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SDC_SPEF) \
+                      flow/check_handoff_sdc.py flow/check_handoff_sdc.tcl
+
+.PHONY: check_handoff_sdc check_handoff_sdc_selftest
+
+check_handoff_sdc: $(HANDOFF_CHECK_IN)
+	STA="$(STA)" $(PYTHON_EXE) flow/check_handoff_sdc.py --jobs $(HANDOFF_CHECK_JOBS) $(HANDOFF) $(HANDOFF_CHECK) func shift
+
+check_handoff_sdc_selftest: $(HANDOFF_CHECK_IN)
+	STA="$(STA)" $(PYTHON_EXE) flow/check_handoff_sdc.py --selftest --jobs $(HANDOFF_CHECK_JOBS) $(HANDOFF) $(HANDOFF_CHECK)/selftest
 
 # ------------------------------------------------------------------------------
 # Picture, checks and early sign-off
@@ -341,6 +365,7 @@ signoff:
 # The equivalence counts as in CI: an open one passes only where it is listed.
 signoff-revision: fix gds picture power_sources handoff $(FROZEN_START)
 	$(MAKE) --no-print-directory check check_selftest check_routed check_routed_selftest check_overflow equiv_listed
+	$(MAKE) --no-print-directory check_handoff_sdc check_handoff_sdc_selftest
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check_current

@@ -38,7 +38,7 @@ File                               Content
 ``dme_rp_<corner>.spef``           parasitics of the final layout, one file a corner
 ``dme_rp.v``                       final netlist
 ``dme_rp.gds``                     layout with the SRAM and standard cells merged
-``func.sdc``, ``shift.sdc``        the block's constraints in functional and scan shift mode
+``func.sdc``, ``shift.sdc``        constraints in functional and scan shift mode (section 5.4)
 =================================  ============================================================
 
 2 Outline and pins
@@ -328,10 +328,74 @@ corner's SPEF and writes the model. The following points apply to the models.
   input drivers. Sign-off of the same layout reads +0.277 and +0.071 ns at
   slow, +1.381 and +0.083 ns at typical, and +1.866 and +0.056 ns at fast.
   The models abstract the block's ports and do not replace its sign-off.
-* ``func.sdc`` and ``shift.sdc`` take the mean clock arrival from
-  ``at_mean_arrival``, which they source from the sign-off command's
-  installation (``/opt/signoff/sdc.tcl``). A chip flow without it must
-  replace those references.
+
+5.4 Constraints
+---------------
+
+The hand-off ``func.sdc`` and ``shift.sdc`` stand alone. They source no
+installed file and call no procedure, so any SDC reader takes them as they
+are. ``make handoff`` writes each in a session of its own, which loads the
+final database with the slow and fast libraries and the hand-off SPEF of both
+corners, reads the mode's SDC from ``constraints/`` with the clock trees
+built, and writes the constraints out again with ``write_sdc``. Every
+collection of the source is thereby expanded into named ports, pins and
+cells, and the clocks are propagated. The driving cell lines name no library,
+so ``sg13g2_buf_4`` is taken from the libraries that the reader loads.
+
+The sources count each port delay from the mean clock arrival of the clock's
+registers through a helper of the sign-off command, which picks the register
+nearest the mean as the reference pin. The hand-off files name that register
+in every port delay (``-reference_pin``). It is the register nearest the mean
+at the slow and the fast corner together, as the helper picks it in a session
+with both corners. The reference registers are listed in the following table.
+
+=========  ===========  ==================================================================
+Revision   Clock        Reference pin
+=========  ===========  ==================================================================
+DME        ``clk``      ``g_lane[7].u_tile.u_regs.memory_ticks[7]$_DFF_PP1_/CLK``
+DME        ``reg_clk``  ``u_reg_port.reg_rdata[27]$_DFFE_PP_/CLK``
+DME/TACAN  ``clk``      ``g_lane[4].u_tile.u_tracker.report_timer[12]$_DFFE_PP0P_/CLK``
+DME/TACAN  ``reg_clk``  ``u_reg_reset.u_sync.first_stage$_DFF_PN0_/CLK``
+=========  ===========  ==================================================================
+
+``make check_handoff_sdc`` reads each hand-off SDC, and in a separate session
+its source, in OpenSTA on the hand-off netlist and SPEF at the slow and fast
+corners, one corner a session. A read must give no error or warning, no object
+query of the SDC may find nothing, and a hand-off SDC that sources a file
+fails. The worst setup slack, the worst hold slack and the setup and hold
+slack at every port of the two readings must then agree within a tolerance.
+
+The tolerance is the clock arrival difference between the reference registers
+of the two readings, which the check measures in each session, plus 0.1 ps of
+rounding, and it may not exceed 10 ps. The difference arises because a
+session of one corner has the helper pick the register nearest that corner's
+mean, while the hand-off file names one register for both corners. Paths that
+neither start nor end at a port read the same to the printed 0.1 ps. The
+figures on the release 1.0 layouts are listed in the following table, in ns.
+
+=========  =====  ======  ============  ==============  ===========  =============  ======
+Revision   Mode   Corner  Setup source  Setup hand-off  Hold source  Hold hand-off  Offset
+=========  =====  ======  ============  ==============  ===========  =============  ======
+DME        func   slow    0.1837        0.1837          0.0549       0.0549         0.0064
+DME        func   fast    1.8727        1.8732          0.0528       0.0528         0.0040
+DME        shift  slow    5.1496        5.1496          0.0547       0.0547         0.0064
+DME        shift  fast    5.8138        5.8138          0.0528       0.0528         0.0040
+DME/TACAN  func   slow    0.0052        0.0052          0.0309       0.0309         0.0012
+DME/TACAN  func   fast    1.6659        1.6681          0.0393       0.0393         0.0022
+DME/TACAN  shift  slow    5.1031        5.1031          0.0310       0.0310         0.0012
+DME/TACAN  shift  fast    5.7996        5.7996          0.0393       0.0393         0.0022
+=========  =====  ======  ============  ==============  ===========  =============  ======
+
+The worst setup path in functional mode at the fast corner starts at a port,
+so its slack moves with the reference register. The slacks are the open
+timer's on the hand-off SPEF, not sign-off's on its own extraction, and serve
+to compare the two files only. Sign-off's figures are those of section 5.3.
+
+``make check_handoff_sdc_selftest`` raises the maximum input delay of
+``smp_valid`` by 0.1 ns in a copy of the hand-off ``func.sdc`` and hands off
+``constraints/func.sdc`` unchanged. It passes only if the check fails on
+both, on ``smp_valid`` and on the sourced file. The check and its self-test
+run among the project's own checks in ``make signoff``.
 
 6 Reset
 =======

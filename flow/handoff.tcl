@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------------------
-# handoff.tcl : abstract, timing model and parasitics of the block
+# handoff.tcl : abstract, timing models, parasitics and SDC of the block
 # ------------------------------------------------------------------------------
 
-# HANDOFF_VIEW is abstract, or the corner of a timing model (slow_1p08V_125C)
+# HANDOFF_VIEW is abstract, sdc, or the corner of a timing model
+# (slow_1p08V_125C)
 set view   $::env(HANDOFF_VIEW)
 set prefix $::env(HANDOFF_DIR)/$::env(DESIGN)
 
@@ -15,6 +16,42 @@ set prefix $::env(HANDOFF_DIR)/$::env(DESIGN)
 if {$view eq "abstract"} {
   read_db $::env(STAGE_IN)
   write_abstract_lef -bloat_occupied_layers $prefix.lef
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+
+# HANDOFF_SDC is the mode's source (constraints/func.sdc). Its port delays
+# count from the register nearest the mean clock arrival, which the sign-off
+# helper picks while the SDC is read. The hand-off copy names that register.
+if {$view eq "sdc"} {
+  set corners {slow fast}
+  define_corners {*}$corners
+  foreach corner $corners {
+    set upper [string toupper $corner]
+    read_liberty -corner $corner $::env(${upper}_LIB)
+    read_liberty -corner $corner $::env(SRAM_${upper}_LIB)
+  }
+  read_db $::env(STAGE_IN)
+
+  # The register is picked on the hand-off parasitics of both corners, so it
+  # lies near the mean at each. A session of one corner picks its own
+  # register, a few ps away in arrival (Integration Notes, section 5.4).
+  foreach corner $corners {
+    read_spef -corner $corner [glob ${prefix}_${corner}_*.spef]
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+
+  # With two corners loaded, write_sdc names the slow library in every
+  # set_driving_cell, which a session with other libraries cannot find. The
+  # name is taken out, so the cell is found in the libraries of the reader.
+  set sdc $::env(HANDOFF_DIR)/[file tail $::env(HANDOFF_SDC)]
+  write_sdc -no_timestamp $sdc
+  exec sed -i -e {s/^set_driving_cell -library [^ ]* /set_driving_cell /} $sdc
   exit
 }
 
