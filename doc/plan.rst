@@ -431,8 +431,23 @@ reference event. At 0.8 us the 135 Hz phase moves by 0.04 degree, far below
 the bearing's resolution. Only the selected tile sends, so the tiles' words
 are ORed. A tile's word is gated from registers that already hold the pulse
 time, peak and group start for at least 96 cycles, behind a registered
-two-bit kind, and one register at the spine takes the OR. This saves 34 flops
-a tile against a register at each tile's output.
+two-bit kind.
+
+The words travel to the correlator on two registered chains, one for each
+macro column, which run north along the tile stripes in the order in which
+the floorplan stacks them. Each tile has one 36-bit stage, which ORs its own
+word into the chain and is clock gated while the chain is idle. The west
+chain ends at lane 6, on the far side of the spine from the correlator, and
+crosses the north spine through one more register (the hop). On run 40 the
+stages stand 250 to 390 um apart, and the hop 550 um from lane 6's stage and
+850 um from the correlator's input register. The east chain ends at lane 12, beside the correlator. A word
+therefore spends 8 - s cycles on the west chain and 13 - s on the east one
+(interface specification, section 5.10), at most 8, well inside the
+32 cycles that the correlator discards after a restart. Release 1.0 ORed the
+words at the top without a register. Its one failing endpoint on run 36 was
+a bit of lane 0's word on its way across the die, and about 390 nets entered
+the correlator's region at one corner, where the final global route of run
+38 left 18 gcell edges over capacity.
 
 10.3 Correlator
 ---------------
@@ -470,9 +485,10 @@ shows the accuracy at the real rate.
 10.5 Size and floorplan
 -----------------------
 
-Synthesis of DME/TACAN gives 112,132 cells and 28,149 registers, 4% above
+Synthesis of DME/TACAN gives 112,882 cells and 28,653 registers, 4.5% above
 the 108,000 that the requirements expect and far below the ``cells`` ceiling
-of 216,000. The additions are listed in the following table (run 35).
+of 216,000. The additions are listed in the following table (run 40; the
+first three rows are run 35's and did not change).
 
 ==============================  ======  =========  ==========
 Unit                            Copies  Cells      Registers
@@ -480,14 +496,16 @@ Unit                            Copies  Cells      Registers
 Reference-group recognizer      13      209 each   60 each
 ``BURSTS`` and ``REFERENCES``   13      62 each    \-
 Peak register of the timer      13      12 each    12 each
-Forwarding and spine register   1       245        \-
-Bearing correlator              1       7,233      1,234
+Event chain stage               13      135 each   36 each
+Hop of the west chain           1       38         36
+Bearing correlator              1       6,319      1,234
 ==============================  ======  =========  ==========
 
 The correlator is larger than the plan's 4,000 cells because its ten 36-bit
 sums, its six-entry input buffer (216 flops) and its step sequencer take
-1,234 flops. The DME netlist built from the same tree is identical byte for
-byte to the frozen one.
+1,234 flops. In release 1.0 synthesis counted the OR of the tiles' words
+into the correlator, which then had 7,233 cells. The DME netlist built from
+the same tree is identical byte for byte to the frozen one.
 
 The outline, pins, macro columns and grid are the base's. The correlator has
 a region of its own at 50% over the top of the east macro column, which
@@ -497,8 +515,11 @@ it widened the spine to 453 um and left the west tiles too little room (run
 same strip at the channel mouths as in the base, and the spine keeps at least
 344 um, the width at which run 28's middle spine routed without overflow.
 Each reset synchronizer's test-mode mux joins the region of its
-synchronizer. Run 35 places 2,698,221 um² of cells, 64.9% of the core less
-the macros, against the specification's 64%.
+synchronizer. Each chain stage joins its tile's region and the hop the north
+spine. Each region's flops without a reset take a tie cell in the region,
+which keeps repair's buffering of the tie net inside the region. Run 40
+places 65.6% of the core less the macros (release 1.0, run 35: 64.9%),
+against the specification's 64%.
 
 10.6 Accuracy and verification
 ------------------------------
