@@ -89,3 +89,12 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through the core and register port reset synchronizers"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "dme_bearing"
+text   = ["assign oldest = (read_index < BUFFER_EVENTS)"]
+reason = "the buffer's read index wraps at the last entry, so the arm past it is never taken; it only defines the read at the two unused index values"
