@@ -5,8 +5,8 @@ Run 38: release 1.0 of both revisions
 1 Build
 =======
 
-Run 38 is the release build of commit ``88d2bc0``, the commit tagged
-``v1.0``. It was made in a clean checkout of that commit, with an empty build
+Run 38 is the release build of commit ``88d2bc0``, release 1.0. It was
+made in a clean checkout of that commit, with an empty build
 folder, in the following order:
 
 1. ``make DESIGN=dme_rp BUILD=build/dme_rp fix gds picture power_sources

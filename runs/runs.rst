@@ -48,6 +48,8 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 36   fix: one buffer, limits       fix             +0.001    0          +0.030   18        0      64.9%
 37   fix stage: slow stages sized  fix             +0.005    0          +0.030   18        0      64.9%
 38   release build of both         fix             +0.005    0          +0.030   18        0      64.9%
+39   event chains, chain placement fix             +0.219    0          +0.056   1         0      \-
+40   a tie cell for each region    fix             +0.252    0          +0.045   0         0      65.6%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -78,7 +80,7 @@ macros) in the area column; runs 30 to 34 and 37 were scratch builds, and
 runs 35 and 36 are builds from the checkout. Sign-off read -0.127 ns on run
 35, -0.036 ns on run 36 and +0.030 ns on run 37. Their record is ``r30_tacan.rst``.
 
-Run 38 is the release build of commit ``88d2bc0`` (tag ``v1.0``) from a
+Run 38 is the release build of commit ``88d2bc0`` from a
 clean checkout; its row gives the DME/TACAN figures. The DME layout of run 38
 is run 28's, bit for bit, and the DME/TACAN layout is run 37 rebuilt. Both
 revisions ended ``SIGNOFF PASS`` in the whole sign-off run and in the release

@@ -17,13 +17,13 @@ dme_rp_tacan,bench_assoc_cycles_per_pair,1.477
 dme_rp_tacan,cell_area_um2,2.86029e+06
 dme_rp_tacan,core_area_um2,5.0095e+06
 dme_rp_tacan,die_area_um2,5.13488e+06
-dme_rp_tacan,excepted_endpoints,338
+dme_rp_tacan,excepted_endpoints,336
 dme_rp_tacan,exceptions,18
-dme_rp_tacan,hold_slack_ns,0.037391
+dme_rp_tacan,hold_slack_ns,0.046378
 dme_rp_tacan,max_delays_ns,6.25
 dme_rp_tacan,period_ns,6.25
-dme_rp_tacan,power_mw,88.3724
-dme_rp_tacan,setup_slack_ns,0.030414
-dme_rp_tacan,synth_cells,112115
-dme_rp_tacan,timed_endpoints,138719
-dme_rp_tacan,wire_length_um,1.19166e+07
+dme_rp_tacan,power_mw,84.0909
+dme_rp_tacan,setup_slack_ns,0.251249
+dme_rp_tacan,synth_cells,112865
+dme_rp_tacan,timed_endpoints,141770
+dme_rp_tacan,wire_length_um,9.49314e+06
