@@ -8,8 +8,8 @@ import os
 import re
 import numpy as np
 
-from dme_tacan import (BEARING_LATENCY, REG_BEARING, REG_BEARING_CONFIG, REG_EVENT_DROPS, TILE_REFERENCES,
-                       TacanUnit, tile_events)
+from dme_tacan import (ACCESS_SPAN, CLEAR_SLACK, REG_BEARING, REG_BEARING_CONFIG, REG_EVENT_DROPS,
+                       TILE_REFERENCES, TacanUnit, arrival_latency, tile_events)
 
 # -----------------------------------------------------------------------------
 # Constants
@@ -83,6 +83,7 @@ GLOBAL_COUNTERS = {
 # Every scenario keeps its events far enough apart that the exact figures
 # do not change any result.
 PAIR_LATENCY = 40
+PAIR_LOOKUP = 104           # completing sample to lookup: 64 to the queue, 32 to be taken, 8 spare
 REPLY_LATENCY = 12
 ACCESS_EFFECT = 40
 RESET_RELEASE = 3
@@ -440,6 +441,7 @@ class Model:
         self.access_windows = []
         self.problems = []
         self.bearing_candidates = {}
+        self.uncertain_groups = []  # (cycle, station, REFERENCES change) of groups at a clear
 
     def run(self):
         sc = self.sc
@@ -480,10 +482,19 @@ class Model:
             pulse_events += [(s, station) for s, _, _ in pulses]
             pair_events += [(s + PAIR_LATENCY, station, t, mode) for s, t, mode in pairs]
             if self.tacan.active:
-                self.bearing_events += [(s + BEARING_LATENCY, station, event)
+                self.bearing_events += [(s + arrival_latency(station), station, event, s)
                                         for s, event in self.tile_events(station, pulses)]
         self.pulse_events = pulse_events
         self.pair_events = pair_events
+
+        # A pair completed just before a sync may be looked up in the table
+        # before or after the sync clears it
+        for arrival, station, _, _ in pair_events:
+            completed = arrival - PAIR_LATENCY
+            for sync in syncs[1:]:
+                if completed <= sync <= completed + PAIR_LOOKUP:
+                    self.problems.append("pair of station %d completed at %d meets the sync at %d"
+                                         % (station, completed, sync))
 
         self.bearing_reads = []
         self.run_core(actions)
@@ -496,12 +507,17 @@ class Model:
         every sync and BEARING_CONFIG write and while the tile or its BURSTS
         bit is off."""
         changes = self.tile_writes[station]
-        clears = list(self.syncs)
-        clears += [a.time + ACCESS_EFFECT for a in self.sc.actions
-                   if a.op == "write" and a.addr & 0xFFC == REG_BEARING_CONFIG]
+        spans = [(t, t, t) for t in self.syncs]
+        spans += [(a.time + ACCESS_EFFECT, a.time, a.time + ACCESS_SPAN) for a in self.sc.actions
+                  if a.op == "write" and a.addr & 0xFFC == REG_BEARING_CONFIG]
+        clears = [nominal for nominal, _, _ in spans]
+        resets = {start for start, _ in self.resets}
+        setting_clears = []
         for (_, before), (cycle, after) in zip(changes, changes[1:]):
             if not (after["enable"] and after.get("bursts")) or after["mode"] != before["mode"]:
                 clears.append(cycle)
+                if cycle not in resets:
+                    setting_clears.append(cycle)
         starts = [cycle for cycle, _ in changes]
 
         def settings_at(cycle):
@@ -512,8 +528,51 @@ class Model:
         writes = self.sc.setup + [(a.addr, a.data) for a in self.sc.actions if a.op == "write"]
         selected = any(addr == REG_BEARING_CONFIG and data & 0x1F == 0x10 | station for addr, data in writes)
         if selected or any(settings.get("bursts") for _, settings in changes):
-            self.bearing_candidates[station] = [s + BEARING_LATENCY for s, _ in events]
+            self.bearing_candidates[station] = [(s, s + arrival_latency(station), event) for s, event in events]
+            self.clear_sides(station, pulses, settings_at, clears, spans, setting_clears, events)
         return events
+
+    def clear_sides(self, station, pulses, settings_at, clears, spans, setting_clears, events):
+        """A pulse timed near a clear of the runs may be taken on either side
+        of it.  That is allowed only where the two sides differ in nothing
+        but the groups that the pulse completes."""
+        cycles = [c for c, _, _ in pulses]
+
+        def near(low, high):
+            return [c for c in cycles if low - CLEAR_SLACK <= c <= high + CLEAR_SLACK]
+
+        for cycle in setting_clears:
+            for c in near(cycle - ACCESS_EFFECT, cycle - ACCESS_EFFECT + ACCESS_SPAN):
+                self.problems.append("pulse of station %d at %d near a clear of its runs by a setting at %d"
+                                     % (station, c, cycle))
+
+        def groups_at(found, c):
+            return [e for s, e in found if s == c and e[0] == "reference"]
+
+        def others(found, c):
+            return [(s, e) for s, e in found if not (s == c and e[0] == "reference")]
+
+        for nominal, earliest, latest in spans:
+            found = near(earliest, latest)
+            if not found:
+                continue
+            if len(found) > 1:
+                self.problems.append("pulses of station %d at %s near a clear of its runs at %d"
+                                     % (station, found, nominal))
+                continue
+            c = found[0]
+            rest = list(clears)
+            rest.remove(nominal)
+            taken_before = tile_events(pulses, settings_at, rest + [c + 0.5])
+            taken_after = tile_events(pulses, settings_at, rest + [c - 0.5])
+            if others(taken_before, c) != others(events, c) or others(taken_after, c) != others(events, c):
+                self.problems.append("pulse of station %d at %d near a clear of its runs at %d changes "
+                                     "later groups" % (station, c, nominal))
+                continue
+            counts = {len(groups_at(taken_before, c)), len(groups_at(taken_after, c))}
+            if len(counts) > 1:
+                change = sum(counts) - 2 * len(groups_at(events, c))
+                self.uncertain_groups.append((c, station, change))
 
     def apply_setup(self, settings, station):
         for addr, data in self.sc.setup:
@@ -629,8 +688,8 @@ class Model:
             queue.append((s, 6, "pulse", station))
         for arrival, station, t, mode in self.pair_events:
             queue.append((arrival, 7, "pair", (station, t, mode, arrival - PAIR_LATENCY)))
-        for arrival, station, event in self.bearing_events:
-            queue.append((arrival, 6, "bearing", (station, event)))
+        for arrival, station, event, sent in self.bearing_events:
+            queue.append((arrival, 6, "bearing", (station, event, sent)))
         queue.sort(key=lambda e: (e[0], e[1]))
 
         self.in_reset = False
@@ -735,6 +794,13 @@ class Model:
             a.expect = self.read(a.addr, cycle)
             self.access_windows.append((a.time, a.addr))
             self.bearing_read(a.addr, cycle)
+        elif kind == "read_either" and a.fields.get("references"):
+            # REFERENCES after a group that a clear of the runs may have cut
+            station = (a.addr - REG_TILE_BASE) // 0x40
+            value = self.read(a.addr, cycle)
+            change = sum(d for when, s, d in self.uncertain_groups if s == station and when <= cycle)
+            a.fields["first"], a.fields["second"] = value, (value + change) & 0xFFFF
+            self.bearing_reads.append((cycle, ("references", station, "either")))
         elif kind == "ready":
             self.readout(a.log == "hold")
         elif kind == "bearing":

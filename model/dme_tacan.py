@@ -62,13 +62,19 @@ WINDOW_SERVICE = 400
 BUFFER_EVENTS = 6
 RESTART_DISCARD = 32
 
+# Cycles that an event of each station spends on its chain
+CHAIN_CYCLES = (8, 7, 6, 5, 4, 3, 2, 6, 5, 4, 3, 2, 1)
+
 # Order checks.  An event reaches the correlator at a fixed but unstated
-# latency after its pulse is timed, and a register write takes effect
-# somewhere within its access, so every check keeps this much room.
+# latency after its pulse is timed, plus its chain, and a register write
+# takes effect somewhere within its access, so every check keeps this much
+# room.  A pulse timed this close to a clear of the runs may be taken on
+# either side of it.
 BEARING_LATENCY = 40
 ORDER_MARGIN = 300
 ACCESS_SPAN = 230
 RECORD_SPACING = 2000
+CLEAR_SLACK = 100
 
 _PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "dme_rev_tacan_pkg.sv")
 
@@ -78,6 +84,10 @@ def tacan_id():
     lanes = int(re.search(r"LANES\s*=\s*(\d+)", text).group(1))
     revision = int(re.search(r"REVISION\s*=\s*8'h([0-9A-Fa-f]+)", text).group(1), 16)
     return 0x444D0000 | (revision << 8) | lanes
+
+
+def arrival_latency(station):
+    return BEARING_LATENCY + CHAIN_CYCLES[station]
 
 
 def event_time(t):
@@ -401,8 +411,8 @@ class TacanUnit:
         self.identity = tacan_id() if active else None
         self.correlator = Correlator()
         self.references = [0] * lanes
-        self.forwarded = []         # (cycle, station, event, ends a window)
-        self.restarts = []          # (earliest, latest, cause) in cycles
+        self.forwarded = []         # (cycle, station, event, ends a window, sent)
+        self.restarts = []          # (earliest, latest, cause, clears runs, selected before, after, ends)
         self.groups = []            # (cycle, station) of recognized groups
         self.main_events = []       # forwarded index of main reference events
         self.losses = []            # cycle of loss ticks
@@ -410,25 +420,38 @@ class TacanUnit:
         self.records = []           # (cycle, record, forwarded index or None)
         self.loss_writes = []       # (earliest, latest) of BEARING_LOSS writes in a window
         self.correlated = []        # cycle of correlated pulse events
+        self.discarded = []         # (cycle, station, event) discarded after a restart
+        self.restart_cycle = None
+        self.clear_cycle = None
+
+    def selected(self):
+        correlator = self.correlator
+        return correlator.station if correlator.enabled else None
+
+    def keep_restart(self, earliest, latest, cause, at, clears, selected, ends):
+        self.restarts.append((earliest, latest, cause, clears, selected, self.selected(), ends))
+        self.restart_cycle = at
+        if clears:
+            self.clear_cycle = at
 
     def reset(self, cycle):
         self.correlator.reset()
         self.references = [0] * self.lanes
-        self.restarts.append((cycle, cycle, "reset"))
+        self.keep_restart(cycle, cycle, "reset", cycle, True, None, False)
 
     def reset_asserted(self, cycle):
-        self.restarts.append((cycle, cycle, "reset"))
-
-    def restart(self, earliest, latest, cause):
-        self.correlator.restart()
-        self.restarts.append((earliest, latest, cause))
+        self.keep_restart(cycle, cycle, "reset", cycle, True, self.selected(),
+                          self.correlator.ends_window(MAIN))
 
     def sync(self, cycle):
         if self.active:
-            self.restart(cycle, cycle, "sync")
+            selected, ends = self.selected(), self.correlator.ends_window(MAIN)
+            self.correlator.restart()
+            self.keep_restart(cycle, cycle, "sync", cycle, True, selected, ends)
 
-    def event(self, cycle, station, event):
-        """Returns a record or None."""
+    def event(self, cycle, station, event, sent):
+        """Returns a record or None.  `sent` is the cycle of the sample that
+        completed the event's pulse."""
         if not self.active:
             return None
         correlator = self.correlator
@@ -437,14 +460,25 @@ class TacanUnit:
             self.groups.append((cycle, station))
         if not correlator.enabled or correlator.station != station:
             return None
+
+        # Discard after a restart.  An event sent before a clear of the runs
+        # reaches the correlator within 11 cycles of the restart, however late
+        # the model's nominal latency brings it.
+        if self.clear_cycle is not None and sent < self.clear_cycle <= cycle:
+            self.discarded.append((cycle, station, event))
+            return None
+        if self.restart_cycle is not None and cycle < self.restart_cycle + RESTART_DISCARD:
+            self.discarded.append((cycle, station, event))
+            return None
+
         if event[0] == "pulse":
-            self.forwarded.append((cycle, station, event, False))
+            self.forwarded.append((cycle, station, event, False, sent))
             if correlator.pulse(event[1], event[2]):
                 self.correlated.append(cycle)
             return None
         _, kind, time, mode = event
         index = len(self.forwarded)
-        self.forwarded.append((cycle, station, event, correlator.ends_window(kind)))
+        self.forwarded.append((cycle, station, event, correlator.ends_window(kind), sent))
         if kind == MAIN:
             self.main_events.append(index)
             if correlator.open:
@@ -457,11 +491,12 @@ class TacanUnit:
     def tick(self, cycle):
         if not self.active:
             return None
+        selected, ends = self.selected(), self.correlator.ends_window(MAIN)
         record = self.correlator.tick()
         if record is not None:
             self.losses.append(cycle)
             self.records.append((cycle, record, None))
-            self.restarts.append((cycle, cycle, "loss"))
+            self.keep_restart(cycle, cycle, "loss", cycle, False, selected, ends)
         return record
 
     def write(self, addr, data, cycle, effect):
@@ -470,8 +505,9 @@ class TacanUnit:
         earliest, latest = cycle - effect, cycle - effect + ACCESS_SPAN
         if addr == REG_BEARING_LOSS and self.correlator.open:
             self.loss_writes.append((earliest, latest))
+        selected, ends = self.selected(), self.correlator.ends_window(MAIN)
         if self.correlator.write(addr, data):
-            self.restarts.append((earliest, latest, "write"))
+            self.keep_restart(earliest, latest, "write", cycle, addr == REG_BEARING_CONFIG, selected, ends)
 
     def clear_counters(self):
         self.correlator.drops = 0
@@ -496,7 +532,7 @@ class TacanUnit:
         timing = []
         full = []
         busy = None
-        for cycle, _, event, ends in self.forwarded:
+        for cycle, _, event, ends, _ in self.forwarded:
             start = cycle if busy is None else max(cycle, busy)
             queued = sum(1 for _, begin, _ in timing[-BUFFER_EVENTS:] if begin > cycle)
             if queued >= BUFFER_EVENTS - 1:
@@ -521,27 +557,52 @@ class TacanUnit:
         timing, full = self.service()
         problems += ["correlator input buffer near full at cycle %d" % cycle for cycle in full]
 
-        # Tile events, events in service and held records near a restart.
-        # A loss restart clears no runs and drops only its own window.
-        for earliest, latest, cause in self.restarts:
+        # Main events, window ends in service and held records near a restart.
+        # The correlator waits for a main event after a restart, so no pulse
+        # or auxiliary event near it changes a record.  A main event that the
+        # previously selected tile sent before the runs were cleared is taken
+        # before the restart or discarded, so it matters only if it ends the
+        # window.  Any other main event near a restart may open a window or
+        # be discarded.  A record that the model computes before a core reset
+        # belongs to the old epoch, which the testbench takes as optional.  A
+        # loss restart is checked against the ticks below.
+        ends_at = {(cycle, station): ends for cycle, station, event, ends, _ in self.forwarded
+                   if event[0] == "reference"}
+        resets = sorted(earliest for earliest, _, cause, *_ in self.restarts if cause == "reset")
+
+        def reset_between(first, last):
+            k = bisect.bisect_left(resets, first)
+            return k < len(resets) and resets[k] <= last
+
+        for earliest, latest, cause, clears, selected, after, ends in self.restarts:
             if cause == "loss":
                 continue
             low, high = earliest - ORDER_MARGIN, latest + RESTART_DISCARD + ORDER_MARGIN
-            for station, cycles in model.bearing_candidates.items():
-                k = bisect.bisect_left(cycles, low)
-                if k < len(cycles) and cycles[k] <= high:
-                    problems.append("event of station %d at cycle %d near a restart at %d to %d"
-                                    % (station, cycles[k], earliest, latest))
+            for station in {selected, after} - {None}:
+                for _, arrival, event in model.bearing_candidates.get(station, ()):
+                    if not low <= arrival <= high or event[0] != "reference" or event[1] != MAIN:
+                        continue
+                    if cause != "reset" and reset_between(arrival, earliest):
+                        continue
+                    if station != selected or not clears:
+                        problems.append("main event of station %d at cycle %d near a restart at %d to %d"
+                                        % (station, arrival, earliest, latest))
+                    elif cause == "reset" and (arrival, station) in ends_at:
+                        continue
+                    elif ends_at.get((arrival, station), ends):
+                        problems.append("main event of station %d at cycle %d may end the window at the "
+                                        "restart at %d to %d" % (station, arrival, earliest, latest))
             if cause == "reset":
                 continue
-            for arrival, _, end in timing:
-                if arrival <= high and end >= low:
-                    problems.append("event of cycle %d in service at the restart at %d to %d"
+            for index, (arrival, _, end) in enumerate(timing):
+                ends_window = self.forwarded[index][3]
+                if ends_window and arrival <= high and end >= low and not reset_between(arrival, earliest):
+                    problems.append("window end of cycle %d in service at the restart at %d to %d"
                                     % (arrival, earliest, latest))
             for cycle, _, index in self.records:
                 first = cycle if index is None else timing[index][0]
                 last = (cycle if index is None else timing[index][2]) + RECORD_SPACING
-                if first <= high and last >= low:
+                if first <= high and last >= low and not reset_between(first, earliest):
                     problems.append("record of cycle %d may be held at the restart at %d to %d"
                                     % (cycle, earliest, latest))
 
@@ -579,7 +640,7 @@ class TacanUnit:
                 for _, _, index in self.records:
                     if index is not None and timing[index][0] <= high and timing[index][2] >= low:
                         problems.append("read of BEARING at %d near a record" % cycle)
-                for earliest, latest, _ in self.restarts:
+                for earliest, latest, *_ in self.restarts:
                     if latest > 0 and earliest <= high and latest >= low:
                         problems.append("read of BEARING at %d near a restart" % cycle)
             elif isinstance(addr, tuple):
@@ -587,6 +648,10 @@ class TacanUnit:
                     if station == addr[1] and low <= when <= high:
                         problems.append("read of REFERENCES of station %d at %d near a group"
                                         % (station, cycle))
+                for when, station, _ in model.uncertain_groups:
+                    if station == addr[1] and cycle >= when - ORDER_MARGIN and len(addr) == 2:
+                        problems.append("read of REFERENCES of station %d at %d after a group that a clear "
+                                        "of its runs at %d may cut" % (station, cycle, when))
         return problems
 
 

@@ -3,6 +3,7 @@
 # gen_cases.py : testbench cases and expected results
 # -----------------------------------------------------------------------------
 
+import copy
 import math
 import os
 import random
@@ -40,6 +41,15 @@ DOUBLET = ((0, 1416, 0), (209, -1492, 348))
 
 # Uncertainty windows, cycles relative to the model's nominal times
 TICK_EARLY, TICK_LATE = 250, 150
+
+# Cycles from the sample that completes a main group to the restart that
+# finds its event on the chain (bearing_y)
+CHANGE_LEAD = 19
+SYNC_LEAD = 29
+
+# Cycles from the sample that completes the window's last group to the core
+# reset that meets its record (bearing_reset)
+RESET_LEAD = 220
 
 
 # -----------------------------------------------------------------------------
@@ -309,12 +319,36 @@ def close_pulses(b, channel, start_us, end_us, threshold, rng, end_cycle):
     raise SystemExit("%s: no pulses three samples apart found" % sc.name)
 
 
-def bearing_reads(b, station, time=0, valid_only=False):
+def bearing_reads(b, station, time=0, valid_only=False, references_either=False):
+    """Reads of the correlator and of one tile.  With `references_either`,
+    REFERENCES may return either of two values, because a clear of the runs
+    may have cut a group."""
     b.read(time, REG_BEARING, VALID_BIT if valid_only else 0xFFFFFFFF)
     for addr in (REG_BEARING_CONFIG, REG_BEARING_RATE, REG_GROUP_INTERVAL, REG_BEARING_LOSS, REG_EVENT_DROPS):
         b.read(0, addr)
     b.read(0, tile_address(station, TILE_CONFIG))
-    b.read(0, tile_address(station, dme_tacan.TILE_REFERENCES))
+    if references_either:
+        b.access(0, "read_either", addr=tile_address(station, dme_tacan.TILE_REFERENCES), references=True,
+                 first=None, second=None)
+    else:
+        b.read(0, tile_address(station, dme_tacan.TILE_REFERENCES))
+
+
+def main_sent(sc, channel, signal, start, end, carrier, station):
+    """Cycles of the samples that complete the main groups of a station,
+    from a trial of the case with the station's groups added alone."""
+    groups = signal.references(start - 2 * signal.rotation, end)
+    trial = copy.copy(sc)
+    trial.actions = list(sc.actions)
+    trial.pulses = list(sc.pulses)
+    trial.end = int(end * US) + 100 * US
+    for t, _ in signal.group_pulses(start, end):
+        amplitude = signal.amplitude_at(t, groups)
+        trial.add_pulse(int(round(t * UNITS_US)) - LEAD_UNITS, channel,
+                        int(round(amplitude * math.cos(carrier))), int(round(amplitude * math.sin(carrier))))
+    model = Model(trial).run()
+    return [sent for sent, _, event in model.bearing_candidates.get(station, ())
+            if event[0] == "reference" and event[1] == dme_tacan.MAIN]
 
 
 def bearing_records(model):
@@ -322,7 +356,7 @@ def bearing_records(model):
 
 
 def closest_events(model, station):
-    cycles = sorted(cycle for cycle, s, event, _ in model.tacan.forwarded if s == station and event[0] == "pulse")
+    cycles = sorted(cycle for cycle, s, event, *_ in model.tacan.forwarded if s == station and event[0] == "pulse")
     return min(later - earlier for earlier, later in zip(cycles, cycles[1:]))
 
 
@@ -1017,26 +1051,38 @@ def case_bearing_x():
     station = 8
     rng = random.Random(121)
 
-    # Rotation of 540 us with one auxiliary group, 23 ticks of 25 us to loss
+    # Rotation of 540 us with one auxiliary group, 50 ticks of 25 us to loss
     signal = dme_tacan.TacanStation(0, 540.0, 0.2, [352.0], first_main=5.0, amplitude=1200.0)
     threshold = 6200
     b.station(station, channel, 0, bursts=True, acq_count=255, threshold=threshold)
-    bearing_setup(b, station, signal, 440, loss=23)
+    bearing_setup(b, station, signal, 440, loss=50)
     sc.setup += [(REG_LOG_FLUSH, 2)]
     sc.action(0, "ready", rpt="random", log="random")
     b.write(200, REG_TICK_PERIOD, 4000)
     b.event(1000, station, 1000)
 
+    # A sync 0.5 us after the first pulse's half-amplitude point, whose time
+    # on the new base is then negative.  Every event time of the window
+    # differs from the main event's in its high bits, which a stuck bit on
+    # the east chain would change.
+    sc.action(int(5.5 * US), "sync")
+
     # One window from the main group at 5 us to the one at 1,085 us.  The
-    # station stops after the next auxiliary group, so that the loss follows
-    # 23 ticks after the record.  The close pulses lie in the gap before the
-    # third main group.
-    end = 1600.0
+    # station then sends eight auxiliary groups, so that the correlator
+    # predicts a main group, and stops, so that the loss follows 50 ticks
+    # after the record.  The close pulses lie in the gap before the third
+    # main group.
+    tail_start = 1432.0
+    tail = dme_tacan.TacanStation(0, 10000.0, 0.2, [352.0 + 140.0 * k for k in range(8)], first_main=1085.0,
+                                  amplitude=1200.0)
+    end = 1085.0 + 352.0 + 7 * 140.0 + 140.0
     close = (1040.0, 1080.0)
-    taken = station_pulses(b, channel, signal, 0.0, end, 8, 0.4, rng, skip=[close])
+    taken = station_pulses(b, channel, signal, 0.0, tail_start, 8, 0.4, rng, skip=[close])
+    taken += station_pulses(b, channel, tail, tail_start, end, 0, 0.4, rng)
     taken.append(close_pulses(b, channel, 1050.0, 1070.0, threshold, rng, 1200 * US))
-    gap_fruit(b, channel, taken, signal.busy(0.0, end, 6.0) + [close], 10.0, end, 10, rng)
-    sc.end = 2200 * US
+    busy = signal.busy(0.0, tail_start, 6.0) + tail.busy(tail_start, end, 6.0)
+    gap_fruit(b, channel, taken, busy + [close], 10.0, 1600.0, 10, rng)
+    sc.end = int(end * US) + 900 * US
     model = settle(sc)
     tacan_checks(sc.name, model, 1, 1)
 
@@ -1052,6 +1098,11 @@ def case_bearing_x():
     tacan_checks(sc.name, model, 1, 1)
     if closest_events(model, station) != 3 * SAMPLE_CYCLES:
         raise SystemExit("bearing_x: closest pulse events %d cycles apart" % closest_events(model, station))
+    references = [event for cycle, _, event, *_ in model.tacan.forwarded if event[0] == "reference"]
+    if [kind for _, kind, _, _ in references[-8:]] != [dme_tacan.AUXILIARY] * 8:
+        raise SystemExit("bearing_x: the window does not take eight auxiliary groups after the record")
+    if not references[0][2] >> 19 & 1 or any(time >> 19 & 1 for _, _, time, _ in references[1:]):
+        raise SystemExit("bearing_x: the first main event's time is not the only negative one")
     return sc, model, False
 
 
@@ -1063,15 +1114,12 @@ def case_bearing_y():
     sc.noise_level = 8
     rng = random.Random(122)
 
-    # Two mode Y stations with rotations of 400 us.  The second starts its
-    # groups just after the station change and again just after the sync,
-    # so that each window opens as early as it can.
-    change_at = 345.0
-    sync_at = 1505.0
-    end = 2650.0
+    # Two mode Y stations with rotations of 400 us.  Station 0 opens a window
+    # with its first group.  The change to station 1 follows the sample that
+    # completes its second group by CHANGE_LEAD cycles, so that the main
+    # event is on the west chain, where it stays longest, when the write
+    # restarts the correlator.
     first = dme_tacan.TacanStation(1, 400.0, 0.35, [], first_main=5.0)
-    second = dme_tacan.TacanStation(1, 400.0, 0.8, [], first_main=change_at + 6.0)
-    third = dme_tacan.TacanStation(1, 400.0, 0.6, [], first_main=sync_at + 6.0)
     b.station(0, 10, 1, bursts=True, acq_count=255)
     b.station(1, 20, 1, bursts=True, acq_count=255)
     bearing_setup(b, 0, first, 500, loss=20)
@@ -1080,34 +1128,55 @@ def case_bearing_y():
     b.write(200, REG_TICK_PERIOD, 4000)
     b.event(1000, 0, 1000)
     b.event(1000, 1, 1000)
+    quiet = []
 
-    # Station 0 up to 1,000 us, station 1 from the change on, with its groups
-    # started again after the sync
-    quiet = [(change_at - 4.0, change_at + 5.0), (sync_at - 4.0, sync_at + 5.0)]
-    segments = ((10, first, 0.0, 1000.0), (20, second, change_at + 3.0, sync_at - 3.0),
-                (20, third, sync_at + 3.0, end))
-    for channel, signal, start, stop in segments:
-        taken = station_pulses(b, channel, signal, start, stop, 4, 1.1, rng, skip=quiet)
+    def segment(channel, signal, start, stop, drop=()):
+        taken = station_pulses(b, channel, signal, start, stop, 4, 1.1, rng, skip=quiet, drop=drop)
         gap_fruit(b, channel, taken, signal.busy(start, stop, 6.0) + quiet, start + 10.0, stop, 4, rng)
-    b.reg_time = int(change_at * US)
-    b.write(int(change_at * US), REG_BEARING_CONFIG, 1 | 0x10 | (2 << 8))
-    sc.action(int(sync_at * US), "sync")
-    b.event(int(sync_at * US) + 200, 1, 200)
 
-    sc.end = 2800 * US
+    change = main_sent(sc, 10, first, 0.0, 800.0, 1.1, 0)[1] + CHANGE_LEAD
+    quiet.append((change / US - 4.0, change / US + 5.0))
+    segment(10, first, 0.0, change / US + 40.0)
+    b.reg_time = change
+    b.write(change, REG_BEARING_CONFIG, 1 | 0x10 | (2 << 8))
+
+    # Station 1 from just after the change.  Its first group opens a window,
+    # its third ends it with the first record and opens the next, and the
+    # sync follows the sample that completes its fourth group by SYNC_LEAD
+    # cycles, so that this main event is on the chain at the sync.
+    second = dme_tacan.TacanStation(1, 400.0, 0.8, [], first_main=change / US + 6.0)
+    sync = main_sent(sc, 20, second, change / US + 3.0, change / US + 1700.0, 1.1, 1)[3] + SYNC_LEAD
+    quiet.append((sync / US - 4.0, sync / US + 5.0))
+    # The seventh pulse of the fourth group is lost, so that the pulse that
+    # completes the group takes no pair whose lookup could meet the sync
+    lost = second.first_main + 3 * second.rotation + 6 * 30.0
+    segment(20, second, change / US + 3.0, sync / US - 3.0, drop=[(lost - 1.0, lost + 1.0)])
+    sc.action(sync, "sync")
+    b.event(sync + 200, 1, 200)
+
+    # Station 1 again from just after the sync, up to its second record
+    third = dme_tacan.TacanStation(1, 400.0, 0.6, [], first_main=sync / US + 6.0)
+    end = sync / US + 1150.0
+    segment(20, third, sync / US + 3.0, end)
+
+    sc.end = int(end * US) + 150 * US
     model = settle(sc)
     records = [cycle for cycle, _, index in model.tacan.records if index is not None]
     if len(records) != 2:
         raise SystemExit("bearing_y: %d bearing records before the reads" % len(records))
     bearing_reads(b, 1, time=records[0] + 5 * US)
-    if b.reg_time > sync_at * US - 2 * ACCESS_SPACING:
+    if b.reg_time > sync - 2 * ACCESS_SPACING:
         raise SystemExit("bearing_y: reads after the first record reach the sync")
-    bearing_reads(b, 1, time=records[1] + 5 * US)
+    bearing_reads(b, 1, time=records[1] + 5 * US, references_either=True)
     finish(b, max(b.reg_time, int(end * US) + 3 * 4000), [0, 1])
     b.access(b.reg_time, "check_matched", missing=0)
     sc.end = b.reg_time + TAIL
     model = settle(sc)
     tacan_checks(sc.name, model, 2)
+    cut = sorted((station, cycle) for cycle, station, _ in model.uncertain_groups)
+    if cut != [(0, change - CHANGE_LEAD), (1, sync - SYNC_LEAD)]:
+        raise SystemExit("bearing_y: groups cut by a clear at %s, expected the second of station 0 and "
+                         "the fourth of station 1" % cut)
     return sc, model, False
 
 
@@ -1120,59 +1189,80 @@ def case_bearing_reset():
     channel = 6
     rng = random.Random(123)
 
-    # Rotation of 500 us up to the core reset, so that the first window
-    # correlates from 383 us, then 380 us from a main group just after the sync
-    before = dme_tacan.TacanStation(0, 500.0, 0.6, [], first_main=5.0)
-    station_writes = b.station(0, channel, 0, bursts=True, acq_count=255)
-    bearing_setup(b, 0, before, 625, loss=20)
+    # Rotation of 400 us up to the core reset.  The first window ends with
+    # the third main group, and the reset follows the sample that completes
+    # it by RESET_LEAD cycles, while the record is computed.
+    before = dme_tacan.TacanStation(0, 400.0, 0.6, [], first_main=5.0)
+    threshold = 6200
+    station_writes = b.station(0, channel, 0, bursts=True, acq_count=255, threshold=threshold)
+    bearing_setup(b, 0, before, 500, loss=20)
     sc.setup += [(REG_LOG_FLUSH, 2)]
     sc.action(0, "ready", rpt="random", log="random")
     b.write(200, REG_TICK_PERIOD, 4000)
     b.event(1000, 0, 1000)
+    reset_at = main_sent(sc, channel, before, 0.0, 1200.0, 2.0, 0)[2] + RESET_LEAD
 
-    # Core reset in the first window, with a read in the first cycle after
-    # it, then the settings again and a sync
-    reset_at = 430 * US
+    # Core reset with a read in the first cycle after it, then the settings
+    # again and a sync.  The next station's first pulse has its half-amplitude
+    # point 0.5 us before the sync, so that its time on the new base is
+    # negative and differs from every later event time in its high bits,
+    # which a stuck bit on the west chain would change.  The tile runs with
+    # its settings for 5 us before that pulse.
     b.reg_time = reset_at
     b.access(reset_at, "core_reset", hold=40, access="read", addr=REG_BEARING_RATE, after=True)
-    sync_at = b.reg_time + 12 * ACCESS_SPACING + 400
-    after = dme_tacan.TacanStation(0, 380.0, 0.6, [], first_main=sync_at / US + 6.0)
-    bearing_writes = bearing_setup(b, 0, after, 475, loss=20, setup=False)
-    for addr, data in bearing_writes + [(REG_LOG_FLUSH, 2), (REG_TICK_PERIOD, 4000)] + station_writes:
+    sync_at = b.reg_time + 12 * ACCESS_SPACING + 400 + 5 * US
+    after = dme_tacan.TacanStation(0, 480.0, 0.6, [], first_main=sync_at / US - 0.5)
+    bearing_writes = bearing_setup(b, 0, after, 600, loss=30, setup=False)
+    for addr, data in station_writes + bearing_writes + [(REG_LOG_FLUSH, 2), (REG_TICK_PERIOD, 4000)]:
         b.write(0, addr, data)
     if b.reg_time > sync_at - 400:
         raise SystemExit("bearing_reset: settings reach the sync")
     sc.action(sync_at, "sync")
     b.event(sync_at + 200, 0, 200)
 
-    # Register port reset while the second rotation correlates, with a read
-    # at once after it
-    b.reg_time = 1050 * US
-    b.access(1050 * US, "reg_reset", slots=2, hold=3, offset=5, access="read", addr=REG_BEARING)
+    # Two pulses three samples apart from the far tile after the second main
+    # group, where the window correlates, and a register port reset in the
+    # third group with a read at once after it
+    second = after.first_main + after.rotation
+    close = (second + 380.0, second + 443.0)
+    reg_reset_at = int((second + after.rotation + 40.0) * US)
+    b.reg_time = reg_reset_at
+    b.access(reg_reset_at, "reg_reset", slots=2, hold=3, offset=5, access="read", addr=REG_BEARING)
     b.read(0, REG_BEARING_CONFIG)
 
-    end = 1550.0
-    quiet = [(reset_at / US - 3.0, sync_at / US + 3.0)]
+    end = second + after.rotation + 350.0
+    quiet = [(reset_at / US - 3.0, sync_at / US + 3.0), close]
     taken = []
-    for signal, start, stop, pairs in ((before, 0.0, quiet[0][0], 3), (after, quiet[0][1], end, 5)):
-        taken += station_pulses(b, channel, signal, start, stop, pairs, 2.0, rng)
+    for signal, start, stop, pairs in ((before, 0.0, reset_at / US, 3), (after, sync_at / US - 1.0, end, 5)):
+        taken += station_pulses(b, channel, signal, start, stop, pairs, 2.0, rng, skip=quiet)
         gap_fruit(b, channel, taken, signal.busy(start, stop, 6.0) + quiet, start + 10.0, stop, 3, rng)
-    gap_fruit(b, channel, taken, before.busy(0.0, end, 6.0) + quiet, 385.0, 425.0, 2, rng)
+    taken.append(close_pulses(b, channel, close[0] + 4.0, close[1] - 4.0, threshold, rng, int(end * US)))
 
-    sc.end = 1700 * US
+    sc.end = int(end * US) + 150 * US
     model = settle(sc)
     records = [cycle for cycle, _, index in model.tacan.records if index is not None]
-    if len(records) != 1:
-        raise SystemExit("bearing_reset: %d bearing records before the reads" % len(records))
+    if len(records) != 2 or not records[0] < reset_at < records[1]:
+        raise SystemExit("bearing_reset: bearing records at %s, reset at %d" % (records, reset_at))
     correlated = model.tacan.correlated
-    if not any(c < reset_at for c in correlated) or not any(sync_at < c < 1050 * US for c in correlated):
+    if not any(c < reset_at for c in correlated) or not any(sync_at < c < reg_reset_at for c in correlated):
         raise SystemExit("bearing_reset: no pulse correlated ahead of a reset")
-    bearing_reads(b, 0, time=records[0] + 5 * US)
+    bearing_reads(b, 0, time=records[1] + 5 * US)
     finish(b, max(b.reg_time, int(end * US) + 3 * 4000), [0])
     b.access(b.reg_time, "check_matched", missing=0)
     sc.end = b.reg_time + TAIL
     model = settle(sc)
-    tacan_checks(sc.name, model, 1, epochs=[1])
+    tacan_checks(sc.name, model, 2, epochs=[0, 1])
+    groups = [sent for sent, _, event in model.bearing_candidates[0] if event[0] == "reference"]
+    if groups[2] != reset_at - RESET_LEAD:
+        raise SystemExit("bearing_reset: the reset does not follow the third main group")
+    times = [event[2] for cycle, _, event, *_ in model.tacan.forwarded if event[0] == "reference" and cycle > sync_at]
+    if not times[0] >> 19 & 1 or any(time >> 19 & 1 for time in times[1:]):
+        raise SystemExit("bearing_reset: the first main event after the sync is not the only negative one")
+    close_cycles = [c for c, s, event, *_ in model.tacan.forwarded if s == 0 and event[0] == "pulse"
+                    and close[0] * US < c < close[1] * US + 200]
+    if (len(close_cycles) != 2 or closest_events(model, 0) != 3 * SAMPLE_CYCLES
+            or not set(close_cycles) <= set(model.tacan.correlated)):
+        raise SystemExit("bearing_reset: close pulses %s not both correlated" % close_cycles)
     return sc, model, False
 
 
