@@ -11,7 +11,8 @@ reading of the plan against the requirements added findings R13 to R15, and
 a review of the floorplan change of run 28 (report arbiter and time base in
 the middle spine, spine at 50%, two-column grid vias) added R16. Each
 finding below is a failing case that was shown, not a preference. Section 4
-holds the findings on the DME/TACAN revision. The fixes are
+holds the findings on the DME/TACAN revision, T16 among them, which was
+read from the timing and congestion reports of runs 36 to 38. The fixes are
 in the plan and in the interface specification, and each finding names the
 testbench run or flow run that covers it. The testbench runs are described in
 the test plan (``tb/README.rst``).
@@ -223,6 +224,11 @@ are listed in the following table.
      - low
      - The rule of section 5.9 governs, and the text says so.
      - none needed
+   * - T16
+     - The tiles' event words were ORed at the top level without a register. One bit of lane 0's word across the die was the only failing endpoint of run 36 (-0.036 ns) and the worst path of run 37 (+0.030 ns), and about 390 nets entered the correlator's region at one corner, where run 38's final global route left 18 gcell edges over capacity.
+     - medium
+     - A registered chain along each column's tile stripes, one stage a tile, and a hop across the north spine for the west chain (plan 10.2). The interface specification states each station's latency F(s) and that no event of the old station enters a new window (section 5.10). With a tie cell for each region, run 40 has no overflow and no event word among the worst paths.
+     - runs 39 and 40; runs ``bearing_x``, ``bearing_y`` and ``bearing_reset``
 
 The second review recomputed the following and found them sound: the units
 and constants (bearing unit, K = 51,540, D = 9,259), recognition with one
