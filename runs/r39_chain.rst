@@ -97,8 +97,12 @@ corner. Line coverage was 97.95% and branch coverage 96.66%, below release
 1.0's 96.77% by one branch: the arm that defines the correlator's buffer read
 past the last entry, which the read index never takes. The sign-off
 configuration now leaves that arm out with its reason. Mutants were 27 of 30
-and 18 of 20. The new survivor holds bit 31 of lane 11's tile word in its
-chain stage at 1 (bit 19 of the event time), which no case can see while
-every event of a window carries the same bit. The own equivalence job proved
+and 18 of 20. The new survivor held bit 31 of lane 11's tile word in its
+chain stage at 1 (bit 19 of the event time), which no case could see while
+every event of a window carried the same bit. The bearing runs were then
+extended so that the first group of a window starts just before a sync and
+its times differ in every high bit from the later ones. With them the
+mutant is caught, and the bench gives 28 of 30 and 18 of 20, 98.02% of lines
+and 96.94% of branches (``--only design,bench,coverage,mutants``). The own equivalence job proved
 run 40's routed netlist with the golden's unknown values free, in about one
 minute.

@@ -48,8 +48,9 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 36   fix: one buffer, limits       fix             +0.001    0          +0.030   18        0      64.9%
 37   fix stage: slow stages sized  fix             +0.005    0          +0.030   18        0      64.9%
 38   release build of both         fix             +0.005    0          +0.030   18        0      64.9%
-39   event chains, chain placement fix             +0.219    0          +0.056   1         0      \-
+39   event chains placed by query  fix             +0.219    0          +0.056   1         0      \-
 40   a tie cell for each region    fix             +0.252    0          +0.045   0         0      65.6%
+41   release 1.1 build of both     fix             +0.252    0          +0.045   0         0      65.6%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -85,3 +86,10 @@ clean checkout; its row gives the DME/TACAN figures. The DME layout of run 38
 is run 28's, bit for bit, and the DME/TACAN layout is run 37 rebuilt. Both
 revisions ended ``SIGNOFF PASS`` in the whole sign-off run and in the release
 run. Its record is ``r38_release.rst``.
+
+Runs 39 and 40 are DME/TACAN builds from the checkout with the event
+chains, run 40 with a tie cell for each region; sign-off read +0.251 ns on
+run 40. Their record is ``r39_chain.rst``. Run 41 is the release build of
+commit ``503c1dd``, release 1.1, from a clean checkout; its row gives the
+DME/TACAN figures. Its DME layout is release 1.0's bit for bit and its
+DME/TACAN layout is run 40 rebuilt. Its record is ``r41_release.rst``.
