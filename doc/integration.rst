@@ -15,14 +15,16 @@ builds. What the ports and registers do is specified in the Interface
 Specification.
 
 Every measured figure in these notes comes from the release run of release
-1.0 (run 38), unless another run is named. The release run is ``make
+1.1 (run 41), unless another run is named. The release run is ``make
 signoff`` and then ``make release`` from a clean checkout of commit
-``88d2bc0`` (tag ``v1.0``). It rebuilt the DME layout of run 28 bit for bit
-(final DEF MD5 ``ef7672d0...``) and the DME/TACAN layout of run 37, passed
-the project's own checks, and ended ``SIGNOFF PASS`` for both revisions in
-the whole sign-off run and in the release run (``signoff run --release``):
-``SIGNOFF PASS dme_rp: 30 passed`` and ``SIGNOFF PASS dme_rp_tacan: 31
-passed``.
+``503c1dd``. It rebuilt the DME layout of release 1.0 (run 28) bit for bit
+(final DEF MD5 ``ef7672d0...``) and the DME/TACAN layout of run 40 (MD5
+``87a58e30...``), passed the project's own checks, and ended ``SIGNOFF
+PASS`` for both revisions in the whole sign-off run and in the release run
+(``signoff run --release``): ``SIGNOFF PASS dme_rp: 30 passed`` and ``SIGNOFF PASS dme_rp_tacan: 31
+passed``. Release 1.0 was commit
+``88d2bc0`` (run 38), whose DME/TACAN layout ORed the tiles' event words
+without a register.
 
 ``make handoff`` writes the views listed in the following table to
 ``build/dme_rp/handoff/`` (DME) and ``build/dme_rp_tacan/handoff/``
@@ -175,12 +177,14 @@ Revision, rail         Limit  Block drop                   Left to the chip
 =====================  =====  ===========================  ==========================
 DME, ``VDD``           3%     0.72% (8.63 mV)              2.28% (27.4 mV)
 DME, ``VSS``           3%     0.85% (10.2 mV)              2.15% (25.8 mV)
-DME/TACAN, ``VDD``     3%     1.08% (13.0 mV)              1.92% (23.0 mV)
-DME/TACAN, ``VSS``     3%     1.03% (12.4 mV)              1.97% (23.6 mV)
+DME/TACAN, ``VDD``     3%     1.04% (12.4 mV)              1.96% (23.6 mV)
+DME/TACAN, ``VSS``     3%     1.12% (13.4 mV)              1.88% (22.6 mV)
 =====================  =====  ===========================  ==========================
 
-The worst points lie at clock buffers of lanes 1 and 3 in the west half of
-the die, (659, 647) um on ``VDD`` and (597, 960) um on ``VSS``. A chip that
+The worst points of DME lie at clock buffers of lanes 1 and 3 in the west
+half of the die, (659, 647) um on ``VDD`` and (597, 960) um on ``VSS``. Those
+of DME/TACAN lie at a clock buffer of lane 10, (2,173, 979) um on ``VDD``,
+and of lane 3's bank, (435, 960) um on ``VSS``. A chip that
 uses either revision must meet the smaller of the two revisions' shares.
 
 3.4 Grid current density
@@ -198,7 +202,7 @@ the following table (both from the release run).
 Revision               Grid current density
 =====================  ==================================================
 DME                    worst 0.36 of the limit (Metal1 rail of VSS, 0.156 mA)
-DME/TACAN              worst 0.49 of the limit (Metal1 rail of VSS, 0.216 mA)
+DME/TACAN              worst 0.41 of the limit (Metal1 rail of VSS)
 =====================  ==================================================
 
 4 Routing layers
@@ -349,14 +353,14 @@ in every port delay (``-reference_pin``). It is the register nearest the mean
 at the slow and the fast corner together, as the helper picks it in a session
 with both corners. The reference registers are listed in the following table.
 
-=========  ===========  ==================================================================
+=========  ===========  ==========================================================================================
 Revision   Clock        Reference pin
-=========  ===========  ==================================================================
+=========  ===========  ==========================================================================================
 DME        ``clk``      ``g_lane[7].u_tile.u_regs.memory_ticks[7]$_DFF_PP1_/CLK``
 DME        ``reg_clk``  ``u_reg_port.reg_rdata[27]$_DFFE_PP_/CLK``
-DME/TACAN  ``clk``      ``g_lane[4].u_tile.u_tracker.report_timer[12]$_DFFE_PP0P_/CLK``
-DME/TACAN  ``reg_clk``  ``u_reg_reset.u_sync.first_stage$_DFF_PN0_/CLK``
-=========  ===========  ==================================================================
+DME/TACAN  ``clk``      ``g_lane[0].u_tile.u_pair_decoder.g_bursts.u_burst_detect.main_count[2]$_DFFE_PP0P_/CLK``
+DME/TACAN  ``reg_clk``  ``u_reg_port.request_addr[5]$_DFFE_PP_/CLK``
+=========  ===========  ==========================================================================================
 
 ``make check_handoff_sdc`` reads each hand-off SDC, and in a separate session
 its source, in OpenSTA on the hand-off netlist and SPEF at the slow and fast
@@ -371,7 +375,7 @@ rounding, and it may not exceed 10 ps. The difference arises because a
 session of one corner has the helper pick the register nearest that corner's
 mean, while the hand-off file names one register for both corners. Paths that
 neither start nor end at a port read the same to the printed 0.1 ps. The
-figures on the release 1.0 layouts are listed in the following table, in ns.
+figures of the release run are listed in the following table, in ns.
 
 =========  =====  ======  ============  ==============  ===========  =============  ======
 Revision   Mode   Corner  Setup source  Setup hand-off  Hold source  Hold hand-off  Offset
@@ -380,10 +384,10 @@ DME        func   slow    0.1837        0.1837          0.0549       0.0549     
 DME        func   fast    1.8727        1.8732          0.0528       0.0528         0.0040
 DME        shift  slow    5.1496        5.1496          0.0547       0.0547         0.0064
 DME        shift  fast    5.8138        5.8138          0.0528       0.0528         0.0040
-DME/TACAN  func   slow    0.0052        0.0052          0.0309       0.0309         0.0012
-DME/TACAN  func   fast    1.6659        1.6681          0.0393       0.0393         0.0022
-DME/TACAN  shift  slow    5.1031        5.1031          0.0310       0.0310         0.0012
-DME/TACAN  shift  fast    5.7996        5.7996          0.0393       0.0393         0.0022
+DME/TACAN  func   slow    0.2529        0.2529          0.0792       0.0792         0.0004
+DME/TACAN  func   fast    1.7840        1.7842          0.0447       0.0447         0.0001
+DME/TACAN  shift  slow    5.1081        5.1081          0.0792       0.0792         0.0004
+DME/TACAN  shift  fast    5.8016        5.8016          0.0447       0.0447         0.0001
 =========  =====  ======  ============  ==============  ===========  =============  ======
 
 The worst setup path in functional mode at the fast corner starts at a port,
@@ -551,25 +555,25 @@ Grid current      section 3.4                             temperature above 105 
 
 In the DME/TACAN release run 31 checks of the sign-off command passed, the
 frozen check among them, and three did not apply (rebuilt, levels and
-faults). Its checks have the scope of section 10.1, with 270,794 instances
-and 140,958 nets compared by LVS, and 697 of 87,233 compare points of the
-RTL comparison resting on random runs. The own equivalence job ended
-undecided at its budget in the release build; with the RTL's unknown values
-taken as don't care, it proves the routed netlist (record of run 38). The
-final global route leaves 18 gcell edges over the adjusted capacity near the
-correlator, although detailed routing is clean. The figures of the release
-run are listed in the following table.
+faults). Its checks have the scope of section 10.1, with 269,216 instances and 139,321 nets
+compared by LVS, and 777 of 88,745 compare points of the RTL comparison resting on
+random runs. The own equivalence job proves the routed netlist with the RTL's
+unknown values free, and the final global route has no gcell edge over the
+adjusted capacity. The tiles' events reach the correlator on registered
+chains, F(s) = 1 to 8 cycles (Interface Specification, section 5.10), which
+no chip-level path sees. The figures of the release run are listed in the
+following table.
 
 ============================================  ==================================================
 Figure                                        DME/TACAN
 ============================================  ==================================================
 Outline and pins against the DME final DEF    equal (sign-off frozen, 3 of 3; abstracts compared)
-Setup slack, func, slow corner                +0.030 ns
-Hold slack                                    +0.037 ns
-Clock slew at typical                         129 ps
-Static IR drop, ``VDD`` and ``VSS``           1.08% and 1.03%
-Grid current density                          worst 0.49 of the limit
-Power on the workload                         88.4 mW
-Scan chain lengths                            3,518 or 3,519 flops in eight chains
+Setup slack, func, slow corner                +0.251 ns
+Hold slack                                    +0.046 ns
+Clock slew at typical                         88 ps
+Static IR drop, ``VDD`` and ``VSS``           1.04% and 1.12%
+Grid current density                          worst 0.41 of the limit
+Power on the workload                         84.1 mW
+Scan chain lengths                            3,581 or 3,582 flops in eight chains
 DRC, LVS, routing, antenna                    clean
 ============================================  ==================================================

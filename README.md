@@ -11,98 +11,139 @@ against them to give the station's bearing. The block is built flat in IHP
 SG13G2, in two revisions from one RTL tree: DME (`dme_rp`) and DME/TACAN
 (`dme_rp_tacan`), with one outline and identical pins.
 
-**Release 1.0 is commit `88d2bc0` (tag `v1.0`).** Both revisions sign off
-there: `make signoff` and `make release` from a clean checkout of that commit
-(run 38) ended `SIGNOFF PASS` for each, whole run and release run alike.
+**Release 1.1 is commit `503c1dd`.** Both revisions sign off there: `make
+signoff` and then `make release` from a clean checkout of that commit, with an
+empty build folder (run 41), ended `SIGNOFF PASS` for each, in the whole run
+and in the release run. Release 1.0 was commit `88d2bc0` (run 38).
 
-<img src="doc/layout.png" alt="Routed DME layout, run 38" width="520">
+From 1.0 to 1.1 only DME/TACAN's design and layout changed. Its tiles' event words now reach the
+correlator on registered chains along the tile stripes, one stage a tile,
+where 1.0 ORed them across the die without a register. The correlator's
+input-buffer read is defined at every index, the histogram bank's slot
+assertion waits for a first reset, and each layout region has its own tie
+cell. The hand-off SDCs of both revisions now stand alone, and the bearing runs of the testbench place restarts against events on the chains. The DME netlist is
+byte-identical to 1.0's, and its final DEF is 1.0's bit for bit.
 
-The picture is the routed DME revision (run 38, the same layout as run 28):
-the 17 SRAM macros in two columns at the west and east edges with their
-capture registers in the channels, the station tiles beside them, the
-association engine with the report arbiter and the time base in the middle of
-the spine, and the TopMetal1 straps of the power grid. `doc/layout_tacan.png`
-shows the DME/TACAN layout in the same outline, with the bearing correlator's
-region over the top of the east column. `make doc_picture` scales either from
-the final layout's picture.
+<img src="doc/layout_tacan.png" alt="Routed DME/TACAN layout, run 41" width="520">
+
+The picture is the routed DME/TACAN revision of release 1.1 (run 41): the 17
+SRAM macros in two columns at the west and east edges with their capture
+registers in the channels, the station tiles beside them, the association
+engine with the report arbiter and the time base in the middle of the spine,
+the bearing correlator's region over the top of the east column, and the
+TopMetal1 straps of the power grid. `doc/layout.png` shows the DME layout in
+the same outline (run 38, the same as run 41's). `make doc_picture` scales
+either from the final layout's picture.
 
 ## Status
 
 | Revision | Layout | Whole sign-off run (`make signoff`) | Release run (`make release`) |
 |---|---|---|---|
-| DME (`dme_rp`) | run 38 from `88d2bc0`, final DEF MD5 `ef7672d0...` (run 28's, bit for bit) | **SIGNOFF PASS dme_rp: 29 passed** (lock not applicable: the clean checkout had no locked limits beside it; the release run compared them) | **SIGNOFF PASS dme_rp: 30 passed** |
-| DME/TACAN (`dme_rp_tacan`) | run 38 from `88d2bc0`, final DEF MD5 `8ef28059...` (run 37 rebuilt) | **SIGNOFF PASS dme_rp_tacan: 31 passed** | **SIGNOFF PASS dme_rp_tacan: 31 passed** |
+| DME (`dme_rp`) | run 41 from `503c1dd`, final DEF MD5 `ef7672d0...` (1.0's, run 28's, bit for bit) | **SIGNOFF PASS dme_rp: 30 passed** | **SIGNOFF PASS dme_rp: 30 passed** |
+| DME/TACAN (`dme_rp_tacan`) | run 41 from `503c1dd`, final DEF MD5 `87a58e30...` | **SIGNOFF PASS dme_rp_tacan: 31 passed** | **SIGNOFF PASS dme_rp_tacan: 31 passed** |
 
-Every figure below comes from run 38's release runs at commit `88d2bc0`,
-unless another run is named; the record is `runs/r38_release.rst`. Only
+Every figure of the following table comes from run 41 at commit `503c1dd`,
+unless another run is named; the record is `runs/r41_release.rst`. Only
 `SIGNOFF PASS` of the sign-off command counts as signed off, and both
 revisions have it.
 
 | Target | Specification | DME | DME/TACAN | Check |
 |---|---|---|---|---|
-| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.277 ns | +0.030 ns | sign-off slack |
-| Hold, all corners and both modes | slack >= 0 | +0.056 ns | +0.037 ns | sign-off slack |
-| Clock slew at typical | at most 150 ps | 111 ps | 129 ps | sign-off clocks |
+| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.277 ns | +0.251 ns | sign-off slack |
+| Hold, all corners and both modes | slack >= 0 | +0.056 ns | +0.046 ns | sign-off slack |
+| Clock slew at typical | at most 150 ps | 111 ps | 88 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 19 of 19 | 19 of 19 | sign-off electrical |
 | DRC (kit's deck, extra rules off) | clean | clean | clean | sign-off drc |
 | LVS | clean | clean | clean | sign-off lvs |
-| Static IR drop at the strap ends | at most 3% | 0.72% VDD, 0.85% VSS | 1.08% VDD, 1.03% VSS | sign-off ir |
-| Grid current density | kit's limits | worst 0.36 of the limit (Metal1) | worst 0.49 of the limit (Metal1) | `flow/check_current.py` |
-| Power on the workload | reported | 78.4 mW | 88.4 mW | sign-off power |
+| Static IR drop at the strap ends | at most 3% | 0.72% VDD, 0.85% VSS | 1.04% VDD, 1.12% VSS | sign-off ir |
+| Grid current density | kit's limits | worst 0.36 of the limit (Metal1) | worst 0.41 of the limit (Metal1) | `flow/check_current.py` |
+| Power on the workload | reported | 78.4 mW | 84.1 mW | sign-off power |
 | Outline | die at most 5,134,883 um² | 2,607.36 x 1,969.38 um | same, pins identical | sign-off goals, frozen; `make compare_abstracts` |
-| Utilization, cells over core less macros | 59% (DME), 64% (DME/TACAN) | 59.1% | 64.9% | `make check` |
-| Global route | no overflow | 0 edges | 18 edges (open item) | `make check_overflow` |
+| Utilization, cells over core less macros | 59% (DME), 64% (DME/TACAN) | 59.1% | 65.6% | `make check` |
+| Global route | no overflow | 0 edges | 0 edges | `make check_overflow` |
 | Router violations | 0 | 0 | 0 | `make check_routed` |
-| Scan | 8 chains | 3,211 or 3,212 flops | 3,518 or 3,519 flops | `make scan_shift` |
+| Scan | 8 chains | 3,211 or 3,212 flops | 3,581 or 3,582 flops | `make scan_shift` |
 | Reset, four-state | no control output unknown | none | none | `make reset_x` |
-| Routed netlist against RTL | proved | proved | sign-off equiv passes; own job proved after the release, with the RTL's unknown values as don't care | `make equiv`, sign-off equiv |
-| Coverage | 90% lines and branches | 98.4%, 97.3% | 97.9%, 96.8% | sign-off coverage |
+| Routed netlist against RTL | proved | proved | proved | `make equiv`, sign-off equiv |
+| Hand-off SDCs read back | no error, same slacks | equal at slow; fast func setup 0.5 ps apart | equal at slow; fast func setup 0.2 ps apart | `make check_handoff_sdc` |
+| Coverage | 90% lines and branches | 98.4%, 97.3% | 98.0%, 96.9% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 | Gate simulation | the bench passes | 20 of 20 | 24 of 24 | sign-off gatesim |
 | Throughput | at most 2.0 cycles a pair | 1.455 | 1.477 (with a TACAN station) | `FIGURE assoc_cycles_per_pair` |
-| Synthesized size | about 100,000 / 108,000 cells | 100,820 | 112,115 | synthesis |
+| Synthesized size | about 100,000 / 108,000 cells | 100,820 | 112,882 | synthesis |
+
+The changes of DME/TACAN from release 1.0 (run 38, commit `88d2bc0`) to
+release 1.1 (run 41, commit `503c1dd`) are listed in the following table.
+
+| Figure | 1.0 (run 38, `88d2bc0`) | 1.1 (run 41, `503c1dd`) |
+|---|---|---|
+| Setup slack, func, slow corner (sign-off) | +0.030 ns, a bit of lane 0's event word | +0.251 ns, time base phase to lane 11's bank clock gate |
+| Hold slack, worst corner and mode (sign-off) | +0.037 ns | +0.046 ns |
+| Final global route overflow | 18 gcell edges | 0 |
+| Synthesized cells, registers | 112,115, 28,149 | 112,882, 28,653 |
+| Instances after the fix stage | 270,794 | 269,216 |
+| Utilization (`make check`) | 64.9% | 65.6% |
+| Detailed route wire length | 11.92 m | 9.49 m |
+| Power on the workload | 88.4 mW | 84.1 mW |
+| Clock slew at typical | 129 ps | 88 ps |
 
 Closed: the specification and reference model of both revisions (with the
-TACAN signal, recognition, correlator and registers in the interface
-specification, sections 5.9 and 5.10), the RTL of both revisions, the
-testbench runs of both, the design review of the DME/TACAN plan and
-specification (T1 to T15), the flow of both revisions with CI of both side by
-side, every sign-off check of both revisions at the release bars, the hand-off
-views, the integration notes (`doc/integration.rst`), and the grid
-current-density and abstract comparison checks.
+TACAN signal, recognition, event chains, correlator and registers in the
+interface specification, sections 5.9 and 5.10), the RTL of both revisions,
+the testbench runs of both, the design review of the DME/TACAN plan and
+specification (T1 to T16), the flow of both revisions with CI of both side by
+side, every sign-off check of both revisions at the release bars, the
+DME/TACAN global route without overflow, the hand-off views with stand-alone
+SDCs and their read-back, the integration notes (`doc/integration.rst`), and
+the grid current-density and abstract comparison checks. `signoff/pending`
+lists no open item.
 
 Open:
 
-- DME/TACAN's final global route leaves 18 gcell edges over the adjusted
-  capacity where the tiles' event words meet the correlator; they are ORed at
-  the top level without a register at each tile. Detailed routing is clean,
-  and `signoff/pending` lists the item. A registered chain along each tile
-  stripe would cure it, at about 440 flops and a new layout.
-- The own equivalence job of DME/TACAN was undecided at its 900 s budget in
-  the release build (the release lists it as open). The correlator leaves its
-  buffer read at index 6 and 7 undefined, which the index never takes; with
-  the RTL's unknown values taken as don't care (DME/TACAN only), the job
-  proves the routed netlist after the release. DME's job keeps unknown
-  values free.
-- DME/TACAN synthesizes to 112,115 cells against about 108,000, because the
-  correlator is 7,233 cells against the plan's 4,000.
+- The hand-off SDCs name one reference register for the port budgets of each
+  clock, where the sources pick the register nearest the mean clock arrival
+  at each corner anew. Read back at the fast corner, the worst functional
+  setup slack, which starts at a port, differs from the source's reading by
+  0.5 ps (DME) and 0.2 ps (DME/TACAN), within the arrival gap of the two
+  registers and 0.1 ps of rounding (integration notes, section 5.4). Every other worst slack of the
+  read-back is equal.
+- DME/TACAN synthesizes to 112,882 cells against about 108,000, because the
+  correlator is 6,319 cells against the plan's 4,000 and the event chains add
+  1,800. Utilization is 65.6% against the specification's 64%.
 - The correlator resolves bearing within 1 degree in about 95% of
   two-rotation windows in the model (rms 0.5 degree); each tone leaks into the
   other's sums (design review T6). A pulse from another station inside a
   reference group keeps that group from being recognized.
-- The bench takes about 100 s (DME/TACAN, 12 runs) and 50 s (DME, 10 runs)
+- The bench takes 103 s (DME/TACAN, 12 runs) and 59 s (DME, 10 runs)
   in sign-off against an aim of 40 s, because a bearing record needs two
   rotations even at the compressed test rate.
-- Five mutants of the DME RTL survive that cannot change the ports; the test
+- Mutants of both revisions survive that cannot change the ports; the test
   plan (`tb/README.rst`) gives the reason for each. The model applies a
   `THRESHOLD` or `MODE` change to a whole enabled stretch and restarts a tile
   on a `CHANNEL` change, where the RTL follows the timing of the interface
   specification (section 3.1); no case depends on the difference.
+- When `intg_sync` falls at, or up to 64 cycles before, the sample that
+  completes a pulse, the RTL decodes one pair fewer than the interface
+  specification gives (sections 3.2 and 5.3), and `PAIRS`, `PAIRS_TAKEN` and
+  `UNMATCHED` read one lower. The RTL appears to time that pulse on the new
+  base, where the specification takes the sample's own time. The cases keep
+  clear of it, and the RTL is unchanged.
+- The interface specification (section 5.10) does not say what becomes of a
+  reference event that a tile sends just after it takes `intg_sync`, from a
+  pulse timed before its runs were cleared. The RTL discards it, and the
+  model does the same. After a core reset the RTL starts with no 32-cycle
+  discard, where section 5.10 counts the reset as a restart; the ports
+  cannot show it, because the reset also clears the chains and deselects
+  every tile.
+- The bearing runs place their station change, sync and core reset at leads
+  found on this RTL, which put an event on a chain or the reset inside a
+  record's computation. Their expected results hold at any placement, but a
+  change of the RTL's timing can make the runs less sensitive.
+- Sign-off's RTL comparison rests some compare points on random cycles
+  (715 of 79,856 for DME and 777 of 88,745 for DME/TACAN, on 20,000 random cycles), which its notes list.
 - The kit's extra DRC rules and metal density are not run, the SRAMs are
   black boxes to DRC and LVS, power leaves out glitches, and IR drop is
   static only.
-- The constraints source the sign-off command's SDC helper, which is not part
-  of the hand-off views.
 
 ## Layout of the repository
 
@@ -137,11 +178,12 @@ of one of its inputs changes.
 | `make DESIGN=dme_rp_tacan BUILD=build/dme_rp_tacan TARGET` | any target below for the DME/TACAN revision (the default is DME) |
 | `make compare_abstracts`, `make check_current` | the two revisions' LEF abstracts compared, and the grid's currents from the last sign-off run against the kit's limits |
 | `make place`, `make fix`, `make gds` | the flow through placement, through the fix stage, and the GDS and picture |
-| `make handoff` | the views for chip integration in `build/<revision>/handoff/`: the LEF abstract, a Liberty model and SPEF parasitics for each of the slow, typical and fast corners, the final netlist and GDS, and both SDC files |
+| `make handoff` | the views for chip integration in `build/<revision>/handoff/`: the LEF abstract, a Liberty model and SPEF parasitics for each of the slow, typical and fast corners, the final netlist and GDS, and both SDC files, which source no installed file |
+| `make check_handoff_sdc`, `make check_handoff_sdc_selftest` | each hand-off SDC and its source read back in the open timer at the slow and fast corners, and the check's self-test |
 | `make check`, `make check_selftest` | utilization, floorplan and scan targets, and the check's self-test |
 | `make check_routed`, `make check_routed_selftest` | supplies, wiring, macros and router violations of the final database |
 | `make check_overflow` | gcell edges over the adjusted capacity after the final global route, against the open items, with the check's self-test |
 | `make clock_report` | skew, insertion delay, port registers and SRAM clock lead, with the leads outside their band counted |
-| `make equiv` | routed netlist against the RTL (DME/TACAN with the RTL's unknown values as don't care; see `tools/README.rst`) |
+| `make equiv` | routed netlist against the RTL, with the RTL's unknown values free (see `tools/README.rst`) |
 | `make scan_shift`, `make reset_x` | the gate-level scan shift and four-state reset checks, with `_selftest` variants |
 | `signoff run signoff/dme_rp.toml --only design,bench` | the testbench on the RTL |
