@@ -51,6 +51,9 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 39   event chains placed by query  fix             +0.219    0          +0.056   1         0      \-
 40   a tie cell for each region    fix             +0.252    0          +0.045   0         0      65.6%
 41   release 1.1 build of both     fix             +0.252    0          +0.045   0         0      65.6%
+42   CI of the 1.1 tree            placement       +0.274    0          -0.140   \-        \-     65.6%
+43   release 1.1 build, e4fc241    fix             +0.252    0          +0.045   0         0      65.6%
+44   CI of e4fc241                 fix             +0.252    0          +0.045   0         0      65.6%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -93,3 +96,13 @@ run 40. Their record is ``r39_chain.rst``. Run 41 is the release build of
 commit ``503c1dd``, release 1.1, from a clean checkout; its row gives the
 DME/TACAN figures. Its DME layout is release 1.0's bit for bit and its
 DME/TACAN layout is run 40 rebuilt. Its record is ``r41_release.rst``.
+
+Run 42 is ``make ci`` of the tree that followed run 41, in a clean checkout
+with an empty build folder, as CI runs it. Its row gives DME/TACAN's
+placement figures: the hold slack with ideal clocks, -0.140 ns, failed the
+slack step, since the open items did not list it; every other step of both
+revisions passed, and the layout is run 41's. Run 43 is the release build of
+commit ``e4fc241``, release 1.1, which lists that item and changes nothing
+else; it rebuilt both final DEFs of run 41 bit for bit. Run 44 is ``make
+ci`` of commit ``e4fc241``. The record of runs 42 to 44 is
+``r43_release.rst``.
