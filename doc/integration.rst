@@ -8,16 +8,16 @@ DME/TACAN Reply Processor: Integration Notes
 ``dme_rp`` is a flat hard block in IHP SG13G2 with a 160 MHz core clock, 17
 SRAM macros of 256x32 and a single supply. It is delivered in two revisions
 with one outline and identical pins: DME (``dme_rp``) and DME/TACAN
-(``dme_rp_tacan``). Both are signed off in release 1.0. The
+(``dme_rp_tacan``). Both are signed off in release 1.1. The
 views of both revisions describe the same cell, ``dme_rp``, so a chip netlist
 instantiates ``dme_rp`` in either case and takes the views of the revision it
 builds. What the ports and registers do is specified in the Interface
 Specification.
 
 Every measured figure in these notes comes from the release run of release
-1.1 (run 41), unless another run is named. The release run is ``make
+1.1 (run 43), unless another run is named. The release run is ``make
 signoff`` and then ``make release`` from a clean checkout of commit
-``503c1dd``. It rebuilt the DME layout of release 1.0 (run 28) bit for bit
+``e4fc241``. It rebuilt the DME layout of release 1.0 (run 28) bit for bit
 (final DEF MD5 ``ef7672d0...``) and the DME/TACAN layout of run 40 (MD5
 ``87a58e30...``), passed the project's own checks, and ended ``SIGNOFF
 PASS`` for both revisions in the whole sign-off run and in the release run

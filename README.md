@@ -11,10 +11,15 @@ against them to give the station's bearing. The block is built flat in IHP
 SG13G2, in two revisions from one RTL tree: DME (`dme_rp`) and DME/TACAN
 (`dme_rp_tacan`), with one outline and identical pins.
 
-**Release 1.1 is commit `503c1dd`.** Both revisions sign off there: `make
+**Release 1.1 is commit `e4fc241`.** Both revisions sign off there: `make
 signoff` and then `make release` from a clean checkout of that commit, with an
-empty build folder (run 41), ended `SIGNOFF PASS` for each, in the whole run
-and in the release run. Release 1.0 was commit `88d2bc0` (run 38).
+empty build folder (run 43), ended `SIGNOFF PASS` for each, in the whole run
+and in the release run, and `make ci` of that commit passed for both
+(run 44). Release 1.0 was commit `88d2bc0` (run 38). Commit `503c1dd` was
+built the same way in run 41, with the same results, but its tree failed
+the slack step of `make ci` (run 42): the DME/TACAN placement's hold slack
+with ideal clocks is negative and was not among the open items. Commit
+`e4fc241` lists it, and changes nothing else.
 
 From 1.0 to 1.1 only DME/TACAN's design and layout changed. Its tiles' event words now reach the
 correlator on registered chains along the tile stripes, one stage a tile,
@@ -24,26 +29,27 @@ assertion waits for a first reset, and each layout region has its own tie
 cell. The hand-off SDCs of both revisions now stand alone, and the bearing runs of the testbench place restarts against events on the chains. The DME netlist is
 byte-identical to 1.0's, and its final DEF is 1.0's bit for bit.
 
-<img src="doc/layout_tacan.png" alt="Routed DME/TACAN layout, run 41" width="520">
+<img src="doc/layout_tacan.png" alt="Routed DME/TACAN layout, run 41, rebuilt bit for bit by run 43" width="520">
 
-The picture is the routed DME/TACAN revision of release 1.1 (run 41): the 17
+The picture is the routed DME/TACAN revision of release 1.1 (run 41, whose
+final DEF run 43 rebuilt bit for bit): the 17
 SRAM macros in two columns at the west and east edges with their capture
 registers in the channels, the station tiles beside them, the association
 engine with the report arbiter and the time base in the middle of the spine,
 the bearing correlator's region over the top of the east column, and the
 TopMetal1 straps of the power grid. `doc/layout.png` shows the DME layout in
-the same outline (run 38, the same as run 41's). `make doc_picture` scales
+the same outline (run 38, the same as run 43's). `make doc_picture` scales
 either from the final layout's picture.
 
 ## Status
 
 | Revision | Layout | Whole sign-off run (`make signoff`) | Release run (`make release`) |
 |---|---|---|---|
-| DME (`dme_rp`) | run 41 from `503c1dd`, final DEF MD5 `ef7672d0...` (1.0's, run 28's, bit for bit) | **SIGNOFF PASS dme_rp: 30 passed** | **SIGNOFF PASS dme_rp: 30 passed** |
-| DME/TACAN (`dme_rp_tacan`) | run 41 from `503c1dd`, final DEF MD5 `87a58e30...` | **SIGNOFF PASS dme_rp_tacan: 31 passed** | **SIGNOFF PASS dme_rp_tacan: 31 passed** |
+| DME (`dme_rp`) | run 43 from `e4fc241`, final DEF MD5 `ef7672d0...` (1.0's, run 28's, bit for bit) | **SIGNOFF PASS dme_rp: 30 passed** | **SIGNOFF PASS dme_rp: 30 passed** |
+| DME/TACAN (`dme_rp_tacan`) | run 43 from `e4fc241`, final DEF MD5 `87a58e30...` (run 41's) | **SIGNOFF PASS dme_rp_tacan: 31 passed** | **SIGNOFF PASS dme_rp_tacan: 31 passed** |
 
-Every figure of the following table comes from run 41 at commit `503c1dd`,
-unless another run is named; the record is `runs/r41_release.rst`. Only
+Every figure of the following table comes from run 43 at commit `e4fc241`,
+unless another run is named; the record is `runs/r43_release.rst`. Only
 `SIGNOFF PASS` of the sign-off command counts as signed off, and both
 revisions have it.
 
@@ -73,9 +79,9 @@ revisions have it.
 | Synthesized size | about 100,000 / 108,000 cells | 100,820 | 112,882 | synthesis |
 
 The changes of DME/TACAN from release 1.0 (run 38, commit `88d2bc0`) to
-release 1.1 (run 41, commit `503c1dd`) are listed in the following table.
+release 1.1 (run 43, commit `e4fc241`) are listed in the following table.
 
-| Figure | 1.0 (run 38, `88d2bc0`) | 1.1 (run 41, `503c1dd`) |
+| Figure | 1.0 (run 38, `88d2bc0`) | 1.1 (run 43, `e4fc241`) |
 |---|---|---|
 | Setup slack, func, slow corner (sign-off) | +0.030 ns, a bit of lane 0's event word | +0.251 ns, time base phase to lane 11's bank clock gate |
 | Hold slack, worst corner and mode (sign-off) | +0.037 ns | +0.046 ns |
@@ -96,9 +102,19 @@ side, every sign-off check of both revisions at the release bars, the
 DME/TACAN global route without overflow, the hand-off views with stand-alone
 SDCs and their read-back, the integration notes (`doc/integration.rst`), and
 the grid current-density and abstract comparison checks. `signoff/pending`
-lists no open item.
+lists one open item, which no sign-off check judges: the DME/TACAN
+placement's hold slack.
 
 Open:
+
+- After placement, with ideal clocks at the slow corner, DME/TACAN reads a
+  hold slack of -0.140 ns (runs 42 and 43): lane 2's bank mask register
+  reaches its SRAM's `A_BM[31]` through one buffer, against the SRAM's
+  0.776 ns library hold. In a rebuild of 1.0's placement a setup repair
+  buffer on that path gave +0.017 ns. Hold is repaired after the clock tree;
+  the fix stage reads +0.045 ns and sign-off +0.046 ns. `signoff/pending`
+  lists it as `tacan_placed_hold_slack`, and the slack step of `make ci`
+  fails if it goes unlisted or is met while listed.
 
 - The hand-off SDCs name one reference register for the port budgets of each
   clock, where the sources pick the register nearest the mean clock arrival
@@ -114,8 +130,8 @@ Open:
   two-rotation windows in the model (rms 0.5 degree); each tone leaks into the
   other's sums (design review T6). A pulse from another station inside a
   reference group keeps that group from being recognized.
-- The bench takes 103 s (DME/TACAN, 12 runs) and 59 s (DME, 10 runs)
-  in sign-off against an aim of 40 s, because a bearing record needs two
+- The bench takes 109 s (DME/TACAN, 12 runs) and 53 s (DME, 10 runs)
+  in the release runs of run 43 against an aim of 40 s, because a bearing record needs two
   rotations even at the compressed test rate.
 - Mutants of both revisions survive that cannot change the ports; the test
   plan (`tb/README.rst`) gives the reason for each. The model applies a
