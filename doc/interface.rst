@@ -133,11 +133,12 @@ the time base.
 
 An event is taken at an edge at which ``intg_valid`` and ``intg_ready`` are
 both 1. ``intg_time`` is the time of the interrogation's first pulse on the
-time base of section 3.2. One station's interrogations are at least 4,152 us
-(664,320 cycles) apart, and each event is taken before the first reply that it
-can match. An event for a station at or above ``LANES`` is counted in
-``INTG_DROPPED`` and has no other effect. ``intg_ready`` is 0 while the core is
-in reset, and is otherwise 1 unless the input buffer is full.
+time base of section 3.2. Each event is taken before the first reply that it
+can match. One station's interrogations are at least 4,152 us (664,320 cycles)
+apart. Closer events are allowed and follow the table rules of section 5.5. An
+event for a station at or above ``LANES`` is counted in ``INTG_DROPPED`` and
+has no other effect. ``intg_ready`` is 0 while the core is in reset, and is
+otherwise 1 unless the input buffer is full.
 
 4 Streams
 =========
@@ -173,7 +174,8 @@ h[k]   103  122  143  164  184  203  221  235  246  253  255
 The taps are a Gaussian of 3.5 us half-amplitude width, scaled to 255. Their
 sum is 4,003, so y fits 16 bits signed. While ``ENABLE`` is 0 the tile takes no
 samples, and its window, edge detector and pulse list are held empty. A pulse
-whose samples were all taken before ``ENABLE`` fell still completes.
+whose samples were all taken before ``ENABLE`` fell still completes and is
+decoded against the pulse list as it stood.
 
 5.2 Envelope
 ------------
@@ -207,8 +209,9 @@ and the pulse time, in time units, is
 
     t = 2 * T_j + f - 493   (modulo 2^33)
 
-where T_j is the time of sample j at the pins. The constant 493 is the lag of
-the filtered standard pulse's half-amplitude point behind the received
+where T_j is the time of sample j at the pins. A sample before the first has
+e = 0 and a time 32 cycles a sample before the first. The constant 493 is the
+lag of the filtered standard pulse's half-amplitude point behind the received
 pulse's, including the filter's group delay of 10 samples (640 units). It is
 derived in the plan, section 4.3. Each timed pulse increments ``PULSES``.
 
@@ -232,21 +235,20 @@ at time t:
    if the list held four.
 
 Each pair increments ``PAIRS`` and enters the tile's pair queue of two entries,
-with the tile's mode at that moment. A pair that finds the queue full is
-counted in ``QUEUE_DROPS`` and lost. The time from the sample at the pins that
-completes a pair to the pair's entry into the queue is fixed and at most 64
-cycles.
+with the mode kept with its completing sample (section 3.1). A pair that finds
+the queue full is counted in ``QUEUE_DROPS`` and lost. The time from the sample
+at the pins that completes a pair to the pair's entry into the queue is fixed
+and at most 64 cycles.
 
 5.5 Association
 ---------------
 
 The interrogation table holds two entries per station, each a time in cycles
 and a valid bit. A taken event is written into the invalid entry of its
-station, or else into the older one. Entries are invalid after a core reset
-and after ``intg_sync``. An entry becomes invalid once its age
-T - time exceeds 672,000 cycles (4,200 us) while being less than 2^31. Ages are
-checked by a sweep that visits every station at least once in ``LANES``
-cycles.
+station, or else into the entry written first. Entries are invalid after a core
+reset and after ``intg_sync``. An entry becomes invalid once its age T - time
+exceeds 672,000 cycles (4,200 us) while being less than 2^31. Ages are checked
+by a sweep that visits every station at least once in ``LANES`` cycles.
 
 The engine takes one pair at a time from the tiles' queues, round robin over the
 stations. For a pair of time t and a station with reply delay R (16,000 units
@@ -279,7 +281,8 @@ A tick occurs once every ``TICK_PERIOD`` cycles (160,000 after reset, one
 millisecond), counted from the end of the core reset. A write to
 ``TICK_PERIOD`` restarts the count, and the next tick follows ``TICK_PERIOD``
 cycles after the write takes effect. Ticks drive the trackers and the log flush
-timer. Values below 64 are taken as 64.
+timer. Values below 64 are taken as 64, and the register reads the value
+written.
 
 5.7 Histograms
 --------------
@@ -327,9 +330,10 @@ On a tick, in LOCKED or MEMORY:
    timer and the reply count are set to 0.
 
 A reply and a tick in the same cycle are processed reply first. A tracker holds
-one report until the report stream takes it. A new report replaces a held one
-and increments ``OVERRUNS``. The report stream takes held reports round robin
-over the stations.
+one report until the report stream takes it. The stream keeps no record but the
+one it offers on ``rpt_data``, so every other report waits at its tracker or at
+the correlator. A new report replaces a held one and increments ``OVERRUNS``.
+The report stream takes held reports round robin over the stations.
 
 5.9 TACAN reference groups (DME/TACAN)
 --------------------------------------
@@ -547,8 +551,9 @@ At the end of a window with N = 0, no record is sent. Otherwise:
    coarse angle picks its sector, k = floor((9 * q15 - q135 + 32,768 +
    9 * 65,536) / 65,536) mod 9, which is 0 to 8, and the bearing is
    b = floor((q135 + 65,536 * k) / 9).
-5. A bearing record is sent with b and N (section 6.1), and ``BEARING`` takes
-   b with ``VALID`` set.
+5. A bearing record is sent with b and N (section 6.1). ``BEARING`` takes b
+   with ``VALID`` set when the record is computed, and keeps b if a restart
+   then drops the record.
 
 While a window is open, the correlator counts ticks since the latest main
 reference event that it has processed, in 16 bits that saturate. A tick adds
@@ -620,16 +625,20 @@ The log has two pages of 256 records. The engine writes records into the
 filling page, in the order of the pairs. The filling page is handed over to
 readout when it is full, or when the flush timer has expired, in both cases
 only while the other page is empty. The flush timer counts ticks while the
-filling page holds a record, and expires at ``LOG_FLUSH`` ticks (0 disables
-it). A write to ``LOG_FLUSH`` is compared at the next tick. It restarts at each hand-over, and an expired timer waits for the readout
-page to empty. A record that finds the filling page full is counted in ``LOG_DROPPED``
-and lost. Readout sends the handed-over page's records in order on ``log_*``,
-with ``log_last`` on the last. The page is empty once that record is taken,
-and the hand-over of the other page may happen in the next cycle. While
-``CONTROL.LOG_ENABLE`` is 0, records are neither written nor counted.
+filling page holds a record, and expires at ``LOG_FLUSH`` ticks. It counts
+while ``LOG_FLUSH`` is 0, which only keeps it from expiring. A write to
+``LOG_FLUSH`` applies at once. The timer restarts at each hand-over, and an
+expired timer waits for the readout page to empty. A record that finds the
+filling page full is counted in ``LOG_DROPPED`` and lost. Readout sends the
+handed-over page's records in order on ``log_*``, with ``log_last`` on the
+last. The page is empty once that record is taken, and the hand-over of the
+other page may happen in the next cycle. While ``CONTROL.LOG_ENABLE`` is 0,
+records are neither written nor counted.
 
 7 Register port
 ===============
+
+Unlisted addresses and unused bits of every register read 0 and ignore writes.
 
 7.1 Protocol
 ------------
@@ -647,8 +656,7 @@ takes effect in the core before ``reg_ack`` rises. An access takes about 12
 The global registers are listed in the following table. Addresses are byte
 addresses. Counters are 32 bits, wrap, and are cleared by a core reset and by
 ``CONTROL.COUNTER_CLEAR``, which leaves the tile counters alone and wins over
-a count in the same cycle. Unlisted
-addresses and unused bits read 0 and ignore writes.
+a count in the same cycle.
 
 =======  ================  ====  =========  ===============================================
 Address  Name              Type  Reset      Function
@@ -755,8 +763,9 @@ itself is not reset.
 ``reg_ack`` is 0 and requests are ignored. An access that it interrupts is
 ended without effect if the core has not yet performed it, and with its effect
 otherwise. After the release the front end waits until the core has ended the
-interrupted access, so a stale acknowledge never completes the next request.
-The core keeps running.
+interrupted access, so a stale acknowledge never completes the next request. A
+request still raised at the release is served as a new access after the
+interrupted one has ended. The core keeps running.
 
 9 Where requests meet
 =====================
@@ -773,7 +782,7 @@ Increment during a clear of its histogram             dropped, counted in NOT_CO
 Register read during a clear                          returns 0
 Clear requested during a clear                        the clear restarts from word 0
 Interrogation and pair of one station, same cycle     the pair sees the table without the new event
-Two events of one station, same table slot            the newer replaces the older entry
+Two events of one station, same table slot            the newer replaces the entry written first
 Log record with the filling page full                 lost, counted in LOG_DROPPED
 Page full and other page still being read             hand-over waits until the readout page is empty
 Flush timer expiry and page full in one cycle         one hand-over

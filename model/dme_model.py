@@ -219,10 +219,8 @@ class EdgeTimer:
         q = self.peak_index
         half = self.peak // 2
         for j in range(q - 1, q - CROSSING_WINDOW - 1, -1):
-            if j < 0:
-                break
-            if int(e[j]) <= half:
-                low = int(e[j])
+            low = int(e[j]) if j >= 0 else 0
+            if low <= half:
                 high = int(e[j + 1])
                 fraction = (64 * (half - low)) // (high - low)
                 return j, fraction
@@ -260,7 +258,9 @@ def process_tile(samples_i, samples_q, times, time_of, threshold, mode):
         if timed is None:
             continue
         j, fraction = timed
-        t = (2 * time_of(int(times[j])) + fraction - TIME_OFFSET) & UNIT_MASK
+        # Samples before the first are zeros, 32 cycles apart
+        sample_cycle = int(times[j]) if j >= 0 else int(times[0]) + SAMPLE_CYCLES * j
+        t = (2 * time_of(sample_cycle) + fraction - TIME_OFFSET) & UNIT_MASK
         pulses.append((int(times[m]), t, timer.peak))
         first = decoder.step(t, mode)
         if first is not None:
@@ -658,7 +658,6 @@ class Model:
         self.tick_base = cycle
         self.page_fill = 0
         self.flush_ticks = 0
-        self.flush_expired = False
         self.readout_busy = False
         self.readout_held = getattr(self, "readout_held", False)
         self.last_taken = LANES - 1
@@ -741,21 +740,22 @@ class Model:
                 self.start_clear(station, cycle)
         if self.page_fill:
             self.flush_ticks += 1
-            flush = self.globals["log_flush"]
-            if flush and self.flush_ticks >= flush:
-                self.flush_expired = True
-                self.hand_over()
+            self.hand_over()
+
+    def flush_expired(self):
+        # Compared in every cycle, so a LOG_FLUSH write applies at once
+        flush = self.globals["log_flush"]
+        return flush != 0 and self.flush_ticks >= flush
 
     def hand_over(self):
         if self.readout_busy or not self.page_fill:
             return
-        if self.page_fill < PAGE_RECORDS and not self.flush_expired:
+        if self.page_fill < PAGE_RECORDS and not self.flush_expired():
             return
         station, epoch, record, _ = self.logs[-1]
         self.logs[-1] = (station, epoch, record, True)
         self.page_fill = 0
         self.flush_ticks = 0
-        self.flush_expired = False
         self.readout_busy = self.readout_held
 
     def start_clear(self, station, cycle):
@@ -949,6 +949,7 @@ class Model:
                 self.tacan.clear_counters()
         elif addr == REG_LOG_FLUSH:
             g["log_flush"] = data & 0xFFFF
+            self.hand_over()
         elif addr == REG_HIST_STATION:
             g["hist_station"] = data & 0xF
         elif addr == REG_TICK_PERIOD:
