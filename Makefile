@@ -34,7 +34,7 @@ export FINAL_DIR     := $(FINAL)
 PYTHON_EXE ?= python3
 
 .PHONY: all synth floorplan place cts global_route route eco fix clock_report gds handoff picture doc_picture check check_selftest \
-        check_routed check_routed_selftest check_overflow power_sources early signoff clean FORCE
+        check_routed check_routed_selftest check_overflow shift_slack shift_slack_selftest power_sources early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -238,6 +238,45 @@ check_routed_selftest: $(PNR)/11_fix.odb
 	STAGE_IN=$< DRC_REPORT=$(PNR)/11_fix_drc.rpt CHECK_FAULTS=1 \
 	  $(call PNR_COMMAND,flow/check_routed.tcl,$(PNR)/check_routed_selftest.log)
 
+# Scan shift timing of the fixed database at the slow and fast corners, on
+# the fix stage's last parasitics, against the open items as for the
+# functional slack. No layout stage reads the shift constraints. The
+# self-test moves the scan inputs' earliest change 5 ns ahead of the clock
+# edge, which no chain head holds, and passes only if the check then fails on
+# hold.
+SHIFT_CORNERS := slow fast
+SHIFT_SPEF    := $(foreach corner,$(SHIFT_CORNERS),$(PNR)/11_fix_$(corner).spef)
+SHIFT_INPUTS  := $(PNR)/11_fix.odb $(SHIFT_SPEF) flow/shift_slack.tcl $(PNR_HOOKS) tools/tools.mk
+
+$(SHIFT_SPEF): $(PNR)/11_fix.odb
+
+$(PNR)/11_fix_shift.rpt: constraints/shift.sdc $(SHIFT_INPUTS)
+	STAGE_IN=$(PNR)/11_fix.odb STAGE_OUT=$@ SHIFT_SDC=$< \
+	  $(call PNR_COMMAND,flow/shift_slack.tcl,$(PNR)/shift_slack.log) > /dev/null \
+	  || { tail -30 $(PNR)/shift_slack.log; exit 1; }
+
+$(PNR)/shift_selftest.sdc: constraints/shift.sdc
+	{ cat $<; echo 'set_input_delay {*}$$core -min -5.0 [get_ports scan_in*]'; } > $@
+
+$(PNR)/11_fix_shift_selftest.rpt: $(PNR)/shift_selftest.sdc $(SHIFT_INPUTS)
+	STAGE_IN=$(PNR)/11_fix.odb STAGE_OUT=$@ SHIFT_SDC=$< \
+	  $(call PNR_COMMAND,flow/shift_slack.tcl,$(PNR)/shift_slack_selftest.log) > /dev/null \
+	  || { tail -30 $(PNR)/shift_slack_selftest.log; exit 1; }
+
+shift_slack: $(PNR)/11_fix_shift.rpt flow/check_slack.py
+	python3 flow/check_slack.py $< signoff/pending $(PENDING_PREFIX)shift $(SHIFT_CORNERS)
+
+shift_slack_selftest: $(PNR)/11_fix_shift_selftest.rpt flow/check_slack.py
+	python3 flow/check_slack.py --selftest
+	@if python3 flow/check_slack.py $< /dev/null shift $(SHIFT_CORNERS) > $(PNR)/shift_slack_selftest.txt; then \
+	  cat $(PNR)/shift_slack_selftest.txt; \
+	  echo "shift_slack_selftest: the check passed scan inputs that change 5 ns before the clock edge"; exit 1; \
+	elif grep -q "^FAIL  hold slack" $(PNR)/shift_slack_selftest.txt; then \
+	  cat $(PNR)/shift_slack_selftest.txt; \
+	  echo "shift_slack_selftest: scan inputs that change 5 ns before the clock edge failed the check on hold, as they must"; \
+	else cat $(PNR)/shift_slack_selftest.txt; \
+	  echo "shift_slack_selftest: the check stopped without a hold failure"; exit 1; fi
+
 # Gcell edges over the adjusted capacity after the final global route, against
 # the open items, and the check's self-test on bad reports. The open items of
 # the own checks carry the revision's prefix (PENDING_PREFIX), none for the base.
@@ -291,10 +330,11 @@ $(CI_RUNS): ci-run-%:
 # One revision: the function checks, the flow at full size through detailed
 # routing, the ECO and the fix stage, equivalence of the routed netlist, the
 # early sign-off on the placed DEF, the floorplan, routing, slack and overflow
-# checks, and the gate-level scan and reset checks with their self-tests.
+# checks, shift slack, and the gate-level scan and reset checks with their
+# self-tests.
 # Every step runs, and the last line counts them.
 CI_OUT   = $(BUILD_ROOT)/ci/$(DESIGN)
-CI_STEPS = ci-function ci-layout ci-equiv ci-early ci-floorplan ci-routed ci-slack ci-gate
+CI_STEPS = ci-function ci-layout ci-equiv ci-early ci-floorplan ci-routed ci-slack ci-shift ci-gate
 
 .PHONY: $(CI_STEPS) equiv_listed
 
@@ -334,6 +374,8 @@ ci-slack: $(PNR)/6_place.rpt $(PNR)/11_fix.odb
 	python3 flow/check_slack.py $(PNR)/6_place.rpt signoff/pending $(PENDING_PREFIX)placed
 	python3 flow/check_slack.py $(PNR)/11_fix.rpt signoff/pending $(PENDING_PREFIX)routed
 	$(MAKE) --no-print-directory check_overflow
+
+ci-shift: shift_slack shift_slack_selftest
 
 ci-gate: $(FINAL)/$(DESIGN).v
 	$(MAKE) --no-print-directory scan_shift reset_x scan_shift_selftest reset_x_selftest

@@ -188,7 +188,7 @@ of one of its inputs changes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, for both revisions side by side: function checks with coverage and mutants, the flow at full size to GDS, equivalence of the routed netlist, early sign-off, the floorplan, routed-database, slack and overflow checks with their self-tests, and the gate-level scan and reset checks |
+| `make ci` | the test command, for both revisions side by side: function checks with coverage and mutants, the flow at full size to GDS, equivalence of the routed netlist, early sign-off, the floorplan, routed-database, slack, shift slack and overflow checks with their self-tests, and the gate-level scan and reset checks |
 | `make signoff` | for each revision, every result from a clean checkout to GDS and the hand-off views, the own checks, the whole sign-off run and the grid current check; then the abstract comparison |
 | `make release` | after `make signoff` in the same checkout, `signoff run --release` of each revision, where nothing may be open (`SIGNOFF_JOBS=14` gives a sign-off run more of the machine; it changes no figure) |
 | `make DESIGN=dme_rp_tacan BUILD=build/dme_rp_tacan TARGET` | any target below for the DME/TACAN revision (the default is DME) |
@@ -198,6 +198,7 @@ of one of its inputs changes.
 | `make check_handoff_sdc`, `make check_handoff_sdc_selftest` | each hand-off SDC and its source read back in the open timer at the slow and fast corners, and the check's self-test |
 | `make check`, `make check_selftest` | utilization, floorplan and scan targets, and the check's self-test |
 | `make check_routed`, `make check_routed_selftest` | supplies, wiring, macros and router violations of the final database |
+| `make shift_slack`, `make shift_slack_selftest` | setup and hold in scan shift mode at the slow and fast corners on the fix stage's database, against the open items, and the check's self-test |
 | `make check_overflow` | gcell edges over the adjusted capacity after the final global route, against the open items, with the check's self-test |
 | `make clock_report` | skew, insertion delay, port registers and SRAM clock lead, with the leads outside their band counted |
 | `make equiv` | routed netlist against the RTL, with the RTL's unknown values free (see `tools/README.rst`) |
