@@ -66,10 +66,10 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=range",
-      "+test=gating",
+      "+test=gating,sync_straddle",
       "+test=histogram",
       "+test=log_pages",
-      "+test=tracker",
+      "+test=tracker,report_stall",
       "+test=bearing_x"
     ],
     "timescale": "1ns/1ps"

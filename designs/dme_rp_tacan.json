@@ -72,10 +72,10 @@
       "+test=reset_core +revision=tacan",
       "+test=reset_reg +revision=tacan",
       "+test=range +revision=tacan",
-      "+test=gating +revision=tacan",
+      "+test=gating,sync_straddle +revision=tacan",
       "+test=histogram +revision=tacan",
       "+test=log_pages +revision=tacan",
-      "+test=tracker +revision=tacan",
+      "+test=tracker,report_stall,bearing_stall +revision=tacan",
       "+test=bearing_x +revision=tacan",
       "+test=bearing_y +revision=tacan",
       "+test=bearing_reset +revision=tacan"

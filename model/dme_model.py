@@ -8,8 +8,9 @@ import os
 import re
 import numpy as np
 
-from dme_tacan import (ACCESS_SPAN, CLEAR_SLACK, REG_BEARING, REG_BEARING_CONFIG, REG_EVENT_DROPS,
-                       TILE_REFERENCES, TacanUnit, arrival_latency, tile_events)
+from dme_tacan import (ACCESS_SPAN, BUFFER_EVENTS, CLEAR_SLACK, ORDER_MARGIN, PULSE_SERVICE,
+                       REFERENCE_SERVICE, REG_BEARING, REG_BEARING_CONFIG, REG_EVENT_DROPS, TILE_REFERENCES,
+                       WINDOW_SERVICE, TacanUnit, arrival_latency, tile_events)
 
 # -----------------------------------------------------------------------------
 # Constants
@@ -87,6 +88,13 @@ PAIR_LOOKUP = 104           # completing sample to lookup: 64 to the queue, 32 t
 REPLY_LATENCY = 12
 ACCESS_EFFECT = 40
 RESET_RELEASE = 3
+
+# Report stream stalls.  Reports are taken at once while rpt_ready is not
+# held at 0, so a stall is modelled only where every report lies this far
+# from its start and its end, and the first report in it lies this far from
+# every other.
+STALL_MARGIN = 500
+RECORD_SERVICE = WINDOW_SERVICE + REFERENCE_SERVICE + BUFFER_EVENTS * PULSE_SERVICE
 
 
 def tile_address(station, offset):
@@ -433,7 +441,11 @@ class Model:
         self.sc = scenario
         self.tacan = TacanUnit((revision or scenario.revision) == "tacan", LANES)
         self.logs = []          # (station, epoch, record, page_last)
-        self.reports = []       # (station, epoch, record)
+        self.reports = []       # (station, epoch, record, sent in order after a stall)
+        self.report_spans = []  # (earliest, latest) cycle at which each report is made
+        self.stalls = []        # [start, end, first report] of each rpt_ready stall
+        self.stalled = False
+        self.held_drops = []    # (stall, latest cycle of the record, restart) of dropped records
         self.reply_times = []   # (cycle, station) at which a tracker saw a reply
         self.increment_times = []
         self.tick_times = []
@@ -487,17 +499,25 @@ class Model:
         self.pulse_events = pulse_events
         self.pair_events = pair_events
 
+        self.bearing_reads = []
+        self.sync_entries = {}
+        self.event_cycles = [[] for _ in range(LANES)]
+        self.run_core(actions)
+
         # A pair completed just before a sync may be looked up in the table
-        # before or after the sync clears it
+        # before or after the sync clears it.  That changes the result only
+        # where the station holds an entry at the sync or takes an event
+        # before the lookup.
         for arrival, station, _, _ in pair_events:
             completed = arrival - PAIR_LATENCY
             for sync in syncs[1:]:
-                if completed <= sync <= completed + PAIR_LOOKUP:
+                if not completed <= sync <= completed + PAIR_LOOKUP:
+                    continue
+                events = [c for c in self.event_cycles[station] if sync <= c <= completed + PAIR_LOOKUP]
+                if station in self.sync_entries.get(sync, ()) or events:
                     self.problems.append("pair of station %d completed at %d meets the sync at %d"
                                          % (station, completed, sync))
-
-        self.bearing_reads = []
-        self.run_core(actions)
+        self.check_stalls()
         if self.tacan.active:
             self.problems += self.tacan.check(self, self.bearing_reads)
         return self
@@ -661,6 +681,8 @@ class Model:
         self.readout_busy = False
         self.readout_held = getattr(self, "readout_held", False)
         self.last_taken = LANES - 1
+        self.port = None
+        self.held = [None] * (LANES + 1)
         self.tacan.reset(cycle)
 
     def run_core(self, actions):
@@ -731,11 +753,11 @@ class Model:
         self.tick_times.append(cycle)
         record = self.tacan.tick(cycle)
         if record is not None:
-            self.reports.append((self.tacan.correlator.station, self.epoch, record))
+            self.offer(cycle, LANES, record)
         for station in range(LANES):
             record, lost = self.trackers[station].tick(self.tiles[station])
             if record is not None:
-                self.reports.append((station, self.epoch, record))
+                self.offer(cycle, station, record)
             if lost:
                 self.start_clear(station, cycle)
         if self.page_fill:
@@ -771,6 +793,8 @@ class Model:
             self.in_reset = True
             self.epoch += 1
             self.tacan.reset_asserted(cycle)
+            self.port = None
+            self.held = [None] * (LANES + 1)
             waiting.clear()
             return
         if kind == "release":
@@ -784,8 +808,11 @@ class Model:
         if self.in_reset:
             return
         if kind == "sync":
+            self.sync_entries[cycle] = {s for s in range(LANES) if any(e[3] for e in self.table[s])}
             self.table = [[] for _ in range(LANES)]
+            restarts = len(self.tacan.restarts)
             self.tacan.sync(cycle)
+            self.restarted(restarts)
         elif kind == "event":
             self.event(cycle, a.station, a.intg_time)
         elif kind == "write":
@@ -803,10 +830,11 @@ class Model:
             self.bearing_reads.append((cycle, ("references", station, "either")))
         elif kind == "ready":
             self.readout(a.log == "hold")
+            self.report_ready(cycle, a)
         elif kind == "bearing":
             record = self.tacan.event(cycle, *a)
             if record is not None:
-                self.reports.append((self.tacan.correlator.station, self.epoch, record))
+                self.offer(cycle, LANES, record, cycle + RECORD_SERVICE)
         elif kind == "pulse":
             counters = self.tile_counters[a]
             counters["pulses"] = (counters["pulses"] + 1) & 0xFFFF
@@ -828,6 +856,7 @@ class Model:
         if station >= LANES:
             self.count("intg_dropped")
             return
+        self.event_cycles[station].append(cycle)
         entries = self.table[station]
         self.expire(station, cycle)
         self.sequence += 1
@@ -902,7 +931,7 @@ class Model:
         if not searching or report is not None:
             self.reply_times.append((effect, station, scenario_units, mode))
         if report is not None:
-            self.reports.append((station, self.epoch, report))
+            self.offer(effect, station, report)
 
     def wait_estimate(self, arrival, cycle):
         # Cycles with a pair waiting, counted once over overlapping waits
@@ -928,6 +957,89 @@ class Model:
         if not held:
             self.readout_busy = False
             self.hand_over()
+
+    # -- report stream -------------------------------------------------------
+
+    def offer(self, cycle, source, record, latest=None):
+        """A new report of a tracker (source = station) or of the correlator
+        (source = LANES).  In a stall the first report takes the port, and
+        every later one waits at its source, where a newer one replaces it."""
+        latest = cycle if latest is None else latest
+        self.report_spans.append((cycle, latest))
+        station = source if source < LANES else self.tacan.correlator.station
+        if not self.stalled:
+            self.reports.append((station, self.epoch, record, False))
+            return
+        if self.port is None:
+            self.port = (source, station, record)
+            self.stalls[-1][2] = cycle
+            return
+        if self.held[source] is not None and source < LANES:
+            counters = self.tile_counters[source]
+            counters["overruns"] = (counters["overruns"] + 1) & 0xFFFF
+        self.held[source] = (station, record, latest)
+
+    def report_ready(self, cycle, a):
+        hold = a.fields.get("rpt") == "hold"
+        if hold and not self.stalled:
+            self.stalled = True
+            self.stalls.append([cycle, None, None])
+        elif not hold and self.stalled:
+            # The port's record leaves first, then the held reports round
+            # robin from its source, the correlator after station LANES - 1
+            self.stalled = False
+            self.stalls[-1][1] = cycle
+            sent = []
+            if self.port is not None:
+                source, station, record = self.port
+                sent.append((station, record))
+                for step in range(1, LANES + 2):
+                    held = self.held[(source + step) % (LANES + 1)]
+                    if held is not None:
+                        sent.append(held[:2])
+            for station, record in sent:
+                self.reports.append((station, self.epoch, record, True))
+            a.fields["released"] = len(sent)
+            self.port = None
+            self.held = [None] * (LANES + 1)
+
+    def restarted(self, restarts):
+        """A restart of the correlator drops its held record."""
+        if len(self.tacan.restarts) == restarts or not self.stalled:
+            return
+        held = self.held[LANES]
+        if held is not None:
+            earliest, latest = self.tacan.restarts[-1][:2]
+            self.held_drops.append((len(self.stalls) - 1, held[2], earliest, latest))
+        self.held[LANES] = None
+
+    def in_stall(self, low, high):
+        """Index of the stall that holds low to high with its margins, or None."""
+        for index, (start, end, _) in enumerate(self.stalls):
+            if end is not None and start + STALL_MARGIN <= low and high + STALL_MARGIN <= end:
+                return index
+        return None
+
+    def check_stalls(self):
+        for start, end, first in self.stalls:
+            if end is None:
+                self.problems.append("report stream stalled at %d to the end" % start)
+                continue
+            for low, high in self.report_spans:
+                for edge in (start, end):
+                    if low - STALL_MARGIN <= edge <= high + STALL_MARGIN:
+                        self.problems.append("report of cycle %d near the stall edge at %d" % (low, edge))
+            if first is None:
+                continue
+            near = [low for low, high in self.report_spans
+                    if low - STALL_MARGIN <= first <= high + STALL_MARGIN]
+            if len(near) > 1:
+                self.problems.append("first report of the stall at %d meets others at %s" % (first, near))
+        for index, record_end, earliest, latest in self.held_drops:
+            _, end, _ = self.stalls[index]
+            if record_end + ORDER_MARGIN > earliest or latest + ORDER_MARGIN > end:
+                self.problems.append("bearing record made by %d, restart at %d to %d, stall ends at %d"
+                                     % (record_end, earliest, latest, end))
 
     # -- registers -----------------------------------------------------------
 
@@ -966,7 +1078,9 @@ class Model:
             else:
                 self.tile_write(self.tiles[station], offset, data)
         elif addr >= REG_BEARING_BASE:
+            restarts = len(self.tacan.restarts)
             self.tacan.write(addr, data, cycle, ACCESS_EFFECT)
+            self.restarted(restarts)
 
     def read(self, addr, cycle):
         addr &= 0xFFC

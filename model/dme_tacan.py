@@ -601,10 +601,17 @@ class TacanUnit:
                                     % (arrival, earliest, latest))
             for cycle, _, index in self.records:
                 first = cycle if index is None else timing[index][0]
-                last = (cycle if index is None else timing[index][2]) + RECORD_SPACING
-                if first <= high and last >= low and not reset_between(first, earliest):
-                    problems.append("record of cycle %d may be held at the restart at %d to %d"
-                                    % (cycle, earliest, latest))
+                made = cycle if index is None else timing[index][2]
+                last = made + RECORD_SPACING
+                if first > high or last < low or reset_between(first, earliest):
+                    continue
+                # A record held in a stall is dropped by a restart in that stall
+                stall = model.in_stall(first, made)
+                if (stall is not None and stall == model.in_stall(earliest, latest)
+                        and made + ORDER_MARGIN <= earliest):
+                    continue
+                problems.append("record of cycle %d may be held at the restart at %d to %d"
+                                % (cycle, earliest, latest))
 
         # Main events and loss ticks against the ticks
         ticks = sorted(model.tick_times)
@@ -627,11 +634,14 @@ class TacanUnit:
             if tick_within(earliest - ORDER_MARGIN, latest + ORDER_MARGIN):
                 problems.append("BEARING_LOSS write at %d to %d near a tick" % (earliest, latest))
 
-        # Records close enough to replace a held one
-        sent = sorted(cycle if index is None else timing[index][2] for cycle, _, index in self.records)
-        for first, second in zip(sent, sent[1:]):
-            if second - first < RECORD_SPACING:
-                problems.append("records at %d and %d too close" % (first, second))
+        # Records close enough to replace a held one, unless a stall holds both
+        made = sorted((cycle if index is None else timing[index][2], cycle) for cycle, _, index in self.records)
+        for (first, first_start), (second, second_start) in zip(made, made[1:]):
+            stall = model.in_stall(first_start, first)
+            if second - first >= RECORD_SPACING or (stall is not None
+                                                    and stall == model.in_stall(second_start, second)):
+                continue
+            problems.append("records at %d and %d too close" % (first, second))
 
         # Reads against the updates they could see
         for cycle, addr in bearing_reads:

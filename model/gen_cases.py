@@ -51,6 +51,11 @@ SYNC_LEAD = 29
 # reset that meets its record (bearing_reset)
 RESET_LEAD = 220
 
+# Tick period of the report stalls, and the station whose record waits on
+# the port through the stall (report_stall)
+STALL_TICK_PERIOD = 2516
+STALL_STATION = 11
+
 
 # -----------------------------------------------------------------------------
 # Scenario helpers
@@ -352,7 +357,7 @@ def main_sent(sc, channel, signal, start, end, carrier, station):
 
 
 def bearing_records(model):
-    return [(epoch, record) for _, epoch, record in model.reports if record >> 60 == 3]
+    return [(epoch, record) for _, epoch, record, _ in model.reports if record >> 60 == 3]
 
 
 def closest_events(model, station):
@@ -390,6 +395,7 @@ def encode_action(a):
         aux = (f["hold"] << 16) | f.get("offset", 0)
     elif a.op == "ready":
         flags = READY_MODES[f["rpt"]] | (READY_MODES[f["log"]] << 4)
+        data = f.get("released", 0)
     elif a.op == "check_matched":
         data = f.get("missing", 0)
     elif a.op == "reset_read_before":
@@ -426,6 +432,8 @@ def write_case(sc, model, log_last_known=False, name=None):
         if a.op == "read" and a.expect is None:
             raise SystemExit("%s: read of 0x%03x at %d has no value" % (sc.name, a.fields["addr"], a.time))
     pulses = sorted(sc.pulses)
+    if pulses and pulses[0][0] < 0:
+        raise SystemExit("%s: pulse before the first sync at %d units" % (name, pulses[0][0]))
     words = []
     companions = len([a for a in actions if a.op == "core_reset" and a.fields["access"] == "read"
                       and not a.fields.get("after")])
@@ -448,8 +456,8 @@ def write_case(sc, model, log_last_known=False, name=None):
         words.append(((amp_q & 0xFFF) << 52) | ((amp_i & 0xFFF) << 40) | (channel << 32) | start)
     for station, epoch, record, last in model.logs:
         words.append((epoch << 120) | (int(last) << 118) | record)
-    for station, epoch, record in model.reports:
-        words.append((epoch << 120) | record)
+    for station, epoch, record, ordered in model.reports:
+        words.append((epoch << 120) | (int(ordered) << 118) | record)
     path = os.path.join(CASE_DIR, name + ".hex")
     with open(path, "w") as f:
         f.write(HEADER + "\n")
@@ -1352,9 +1360,294 @@ def lane_sequence(b, t0):
     return far_end, doublets
 
 
+def timed_samples(sc, channel, threshold, end):
+    """(crossing sample j, completing sample m) of every pulse that a tile
+    times on one channel, as the cycles of those samples at the pins."""
+    slot = sc.slot_of(channel)
+    times = np.arange(slot, end, SAMPLE_CYCLES, dtype=np.int64)
+    noise = noise_sequence(sc.seed, sc.noise_level, end + 1)
+    samples_i, samples_q = channel_samples(sc.pulses, channel, times, noise)
+    e = envelope(matched_filter(samples_i), matched_filter(samples_q))
+    timer = EdgeTimer()
+    found = []
+    for m in range(len(e)):
+        timed = timer.step(e, m, threshold)
+        if timed is not None:
+            found.append((int(times[timed[0]]), int(times[m])))
+    return found
+
+
+def case_sync_straddle():
+    b = Builder("sync_straddle", 24)
+    sc = b.sc
+    sc.noise_level = 0
+    threshold = 400
+    amplitude = 900
+
+    # Tile k takes channel k + 1, placed in a slot chosen so that the three
+    # syncs, whose cycles differ modulo 32, meet each tile at other phases
+    slots = [0, 31, 1, 7, 6, 8, 19, 18, 20, 12, 25, 3, 14]
+    channels = [s + 1 for s in range(LANES)]
+    free = [c for c in range(32) if c not in channels]
+    sc.slot_channel = [channels[slots.index(k)] if k in slots else free.pop() for k in range(32)]
+    modes = [0] * 10 + [1] * 3
+    for s in range(LANES):
+        b.station(s, channels[s], modes[s], threshold=threshold)
+    sc.action(0, "ready", rpt="always", log="always")
+
+    # Exact syncs in each round: at the crossing sample (0), one cycle after
+    # it, one cycle before the completing sample (-1), at it (L), one cycle
+    # and one sample after it (L + 1, L + 32).  The other tiles spread over
+    # the span between.
+    syncs = [7008, 13511, 20019]
+    exact = [{0: "L", 1: 1, 2: "L-1", 12: "L+"},
+             {3: 0, 4: "L+1", 5: 31, 0: "L+"},
+             {6: "L", 7: 1, 8: "L-1", 9: "L+"}]
+    planned = {}
+    for round_index, sync in enumerate(syncs):
+        spread = [s for s in range(LANES) if s not in exact[round_index]]
+        for s in range(LANES):
+            rank = spread.index(s) if s in spread else 0
+            channel, mode = channels[s], modes[s]
+            spacing = SPACING[mode]
+
+            # The pulse alone, to find its crossing and completing samples
+            trial = Scenario("trial")
+            trial.slot_channel = sc.slot_channel
+            first = 2 * (sync - 1000) - LEAD_UNITS + 64 * s
+            trial.add_pulse(first, channel, amplitude)
+            (j, m), = timed_samples(trial, channel, threshold, sync + 2000)
+            length = m - j
+            residue = (sync - j) % SAMPLE_CYCLES
+            goal = exact[round_index].get(s, (rank + 1) * length // (len(spread) + 1))
+            goal = {"L": length, "L-1": length - 1, "L+1": length + 1, "L+": length + residue}.get(goal, goal)
+            if goal % SAMPLE_CYCLES != residue and s in exact[round_index]:
+                raise SystemExit("sync_straddle: station %d cannot meet spacing %d in round %d"
+                                 % (s, goal, round_index))
+            shift = round((sync - goal - j) / SAMPLE_CYCLES)
+            second = first + 2 * SAMPLE_CYCLES * shift
+            phase = 0.45 * s + round_index
+            amp_i = int(round(amplitude * math.cos(phase)))
+            amp_q = int(round(amplitude * math.sin(phase)))
+            sc.add_pulse(second - spacing, channel, amp_i, amp_q)
+            sc.add_pulse(second, channel, amp_i, amp_q)
+            # A third pulse one spacing later pairs only with a second pulse
+            # that was wrongly stored
+            if mode == 0 and round_index < 2 and s % 2 == 0:
+                sc.add_pulse(second + spacing, channel, amp_i, amp_q)
+            planned[(round_index, s)] = (j + SAMPLE_CYCLES * shift, m + SAMPLE_CYCLES * shift)
+        sc.action(sync, "sync")
+
+        # Counters after each round, before the next pulses complete
+        b.reg_time = sync + 800
+        for s in range(LANES):
+            b.read(0, tile_address(s, TILE_PAIRS))
+        b.read(0, REG_PAIRS_TAKEN)
+        b.read(0, REG_UNMATCHED)
+
+    b.reg_time = syncs[-1] + 3000
+    for s in range(LANES):
+        b.read(0, tile_address(s, TILE_PULSES))
+    for addr in (REG_PAIRS_TAKEN, REG_PAIRS_MATCHED, REG_UNMATCHED):
+        b.read(0, addr)
+    sc.end = b.reg_time + TAIL
+    model = Model(sc).run()
+
+    # Each second pulse must lie where it was planned, and pair unless the
+    # sync is at its crossing sample
+    expected = 0
+    for s in range(LANES):
+        found = timed_samples(sc, channels[s], threshold, sc.end)
+        for round_index, sync in enumerate(syncs):
+            j, m = planned[(round_index, s)]
+            if (j, m) not in found:
+                raise SystemExit("sync_straddle: station %d times no pulse at %d to %d" % (s, j, m))
+            low, high = syncs[round_index] - 1500, syncs[round_index] + 1500
+            pairs = [t for arrival, station, t, _ in model.pair_events
+                     if station == s and low <= arrival - PAIR_LATENCY <= high]
+            want = 0 if sync == j else 1
+            expected += want
+            if len(pairs) != want:
+                raise SystemExit("sync_straddle: station %d gives %d pairs at the sync at %d (j %d, m %d)"
+                                 % (s, len(pairs), sync, j, m))
+    if model.counters["unmatched"] != expected or len(model.pair_events) != expected:
+        raise SystemExit("sync_straddle: %d pairs, %d unmatched, expected %d"
+                         % (len(model.pair_events), model.counters["unmatched"], expected))
+    spacings = sorted(sync - planned[(r, s)][0] - (planned[(r, s)][1] - planned[(r, s)][0])
+                      for r, sync in enumerate(syncs) for s in range(LANES))
+    print("sync_straddle: sync less completing sample, cycles: %s" % spacings)
+    return sc, model, False
+
+
+def mid_period(tick, period, offset=0):
+    """Cycle `offset` from the middle of the tick period that starts at `tick`."""
+    return tick + period // 2 + offset
+
+
+def reply_at(b, station, intg, cycle, amplitude=1200, phase=0.0):
+    """A reply pair of a station that reaches its tracker near `cycle`."""
+    channel, mode = b.stations[station]
+    second = 2 * cycle - 2600
+    delay = second - SPACING[mode] + LEAD_UNITS - 2 * intg - REPLY_DELAY[mode]
+    b.reply(station, intg, delay, amplitude=amplitude, phase=phase)
+    return delay
+
+
+def case_report_stall():
+    b = Builder("report_stall", 25)
+    sc = b.sc
+    sc.noise_level = 12
+    late = STALL_STATION
+    for s in range(LANES):
+        b.station(s, 2 * s + 1, 0, acq_count=1, report_ticks=1, memory_ticks=5000, gate=60000)
+    sc.setup += [(REG_LOG_FLUSH, 1)]
+    sc.action(0, "ready", rpt="always", log="always")
+    period = STALL_TICK_PERIOD
+    b.write(200, REG_TICK_PERIOD, period)
+    tick = 200 + ACCESS_EFFECT
+    intg = 1000
+    for s in range(LANES):
+        b.event(intg, s, intg)
+
+    # Every tracker but one acquires in the first periods and then reports
+    # at every tick.  A second reply gives each a rate, so that the range
+    # moves and every record differs from the one before.
+    others = [s for s in range(LANES) if s != late]
+    for k, s in enumerate(others):
+        at = mid_period(tick + period * (5 + k // 6), period, 160 * (k % 6) - 400)
+        reply_at(b, s, intg, at, phase=0.5 * s)
+        reply_at(b, s, intg, at + 2 * period + 8 * s, amplitude=1100, phase=0.5 * s + 1.0)
+
+    # The stall starts between two ticks.  The last tracker acquires in it,
+    # alone, so that its record takes the port, and the stall then lasts
+    # over five ticks at which all 13 trackers report.
+    first = tick + 8 * period
+    stall = first + 700
+    protect = [2 * reply_at(b, late, intg, first + 1300, phase=1.0)]
+    protect.append(2 * reply_at(b, late, intg, first + 2 * period + 1300, phase=2.0))
+    release = mid_period(first + 5 * period, period)
+    sc.action(stall, "ready", rpt="hold", log="always")
+    sc.action(release, "ready", rpt="always", log="always")
+
+    traffic_end = release + 2 * period + 1000
+    sc.end = traffic_end
+    model = settle(sc, protect)
+    b.reg_time = traffic_end
+    b.write(traffic_end, REG_TICK_PERIOD, 0xFFFFF)
+    for s in range(LANES):
+        b.read(0, tile_address(s, TILE_OVERRUNS))
+        b.read(0, tile_address(s, TILE_STATUS))
+    for addr in (REG_PAIRS_TAKEN, REG_PAIRS_MATCHED, REG_UNMATCHED):
+        b.read(0, addr)
+    b.access(b.reg_time, "check_matched", missing=0)
+    sc.end = b.reg_time + TAIL
+    model = settle(sc, protect)
+
+    # After the port's record, every station once with its newest record,
+    # in station order from the last tracker
+    ordered = [(station, record) for station, _, record, flag in model.reports if flag]
+    order = [station for station, _ in ordered]
+    want = [late] + [(late + k) % LANES for k in range(1, LANES + 1)]
+    if order != want:
+        raise SystemExit("report_stall: stations leave the stall in order %s" % order)
+    overruns = [c["overruns"] for c in model.tile_counters]
+    if overruns != [4] * LANES:
+        raise SystemExit("report_stall: OVERRUNS %s" % overruns)
+    return sc, model, False
+
+
+def case_bearing_stall():
+    b = Builder("bearing_stall", 26)
+    sc = b.sc
+    sc.revision = "tacan"
+    sc.twin = True
+    sc.noise_level = 8
+    rng = random.Random(126)
+
+    # A mode Y TACAN station on tile 5 with rotations of 400 us, and one
+    # tracker on tile 9 that reports at every tick, so that its record
+    # takes the port when the report stream stalls
+    tacan, ranging = 5, 9
+    channel = 12
+    signal = dme_tacan.TacanStation(1, 400.0, 0.55, [], first_main=5.0)
+    b.station(tacan, channel, 1, bursts=True, acq_count=255)
+    b.station(ranging, 20, 0, acq_count=1, report_ticks=1, memory_ticks=5000, gate=60000)
+    bearing_setup(b, tacan, signal, 500, loss=0)
+    sc.setup += [(REG_LOG_FLUSH, 2)]
+    sc.action(0, "ready", rpt="always", log="always")
+    period = STALL_TICK_PERIOD
+    b.write(200, REG_TICK_PERIOD, period)
+    ticks = [200 + ACCESS_EFFECT + period * k for k in range(1, 200)]
+
+    def tick_after(cycle):
+        return next(t for t in ticks if t > cycle)
+
+    intg = 1000
+    b.event(intg, ranging, intg)
+    reply_at(b, ranging, intg, ticks[5] + period // 2)
+    reply_at(b, ranging, intg, ticks[7] + period // 2, phase=1.0)
+
+    # Main events.  The first opens a window.  After the restart the second
+    # opens one again, and the fourth ends it.
+    end = 5.0 + 3 * signal.rotation + 380.0
+    mains = [sent + arrival_latency(tacan) for sent in main_sent(sc, channel, signal, 0.0, end, 0.9, tacan)]
+
+    # First stall: the tracker's record takes the port, the window then
+    # ends by loss, and BEARING_CONFIG is written before the stall ends, in
+    # the gap after the group, so that the held loss record is dropped
+    port = tick_after(mains[0] + STALL_MARGIN)
+    sc.action(port - period // 2, "ready", rpt="hold", log="always")
+    b.write(port + period // 2 - ACCESS_EFFECT, REG_BEARING_LOSS, 1)
+    lost = port + period
+    gap = int((signal.first_main + 360.0 + 6.0) * US)
+    restart = max(lost + dme_tacan.ORDER_MARGIN, gap)
+    b.write(restart - ACCESS_SPACING, REG_BEARING_LOSS, 0)
+    b.write(restart, REG_BEARING_CONFIG, tacan | 0x10 | (2 << 8))
+    release = tick_after(restart + dme_tacan.ACCESS_SPAN + dme_tacan.ORDER_MARGIN) + period // 2
+    sc.action(release, "ready", rpt="always", log="always")
+    quiet = [(restart / US - 6.0, restart / US + 8.0)]
+
+    # Second stall: the tracker's record takes the port, the window that
+    # the fourth main event ends makes a bearing record, and a loss record
+    # of the window that opens with it replaces the held one
+    made = mains[3] + RECORD_SERVICE
+    port = max(t for t in ticks if t < mains[3] - STALL_MARGIN)
+    sc.action(port - period // 2, "ready", rpt="hold", log="always")
+    write_at = made + dme_tacan.ORDER_MARGIN
+    before = tick_after(write_at) - dme_tacan.ORDER_MARGIN - dme_tacan.ACCESS_SPAN
+    if write_at > before:
+        write_at = tick_after(write_at) + dme_tacan.ORDER_MARGIN
+    b.write(write_at - ACCESS_EFFECT, REG_BEARING_LOSS, 1)
+    lost = tick_after(write_at)
+    release = lost + period // 2
+    sc.action(release, "ready", rpt="always", log="always")
+    b.write(release + 600, REG_BEARING_LOSS, 0)
+
+    taken = station_pulses(b, channel, signal, 0.0, end, 4, 0.9, rng, skip=quiet)
+    gap_fruit(b, channel, taken, signal.busy(0.0, end, 6.0) + quiet, 10.0, end, 4, rng)
+    sc.end = release + 4000
+    model = settle(sc)
+    finish(b, release + 2000, [ranging])
+    bearing_reads(b, tacan)
+    b.access(b.reg_time, "check_matched", missing=0)
+    sc.end = b.reg_time + TAIL
+    model = settle(sc)
+
+    computed = [record for _, record, index in model.tacan.records if index is not None]
+    ordered = [record >> 60 for _, _, record, flag in model.reports if flag]
+    if len(computed) != 1 or ordered != [1, 1, 1, 3, 1]:
+        raise SystemExit("bearing_stall: %d records computed, records after the stalls of types %s"
+                         % (len(computed), ordered))
+    tacan_checks(sc.name, model, 0, 1)
+    if model.tacan.correlator.bearing != (computed[0] >> 40) & 0xFFFF:
+        raise SystemExit("bearing_stall: BEARING does not keep the replaced record's bearing")
+    return sc, model, False
+
+
 CASES = [case_workload, case_ready, case_reset_core, case_reset_reg, case_range, case_gating,
          case_histogram, case_log_pages, case_tracker, case_bearing_x, case_bearing_y, case_bearing_reset,
-         case_workload_tacan]
+         case_workload_tacan, case_sync_straddle, case_report_stall,
+         case_bearing_stall]
 
 
 def summary(name, sc, model, path):

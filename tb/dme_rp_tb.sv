@@ -39,6 +39,12 @@ module dme_rp_tb;
   localparam longint ACCESS_LATE = 24;
   localparam longint ACCESS_LONG = 200;
 
+  // The reports held across a stall must all leave within this many cycles
+  // of rpt_ready returning, before the next report can be made.
+  localparam longint DRAIN_CYCLES = 200;
+
+  localparam int READY_HOLD = 3;
+
   // ---------------------------------------------------------------------------
   // Design under test
   // ---------------------------------------------------------------------------
@@ -194,6 +200,10 @@ module dme_rp_tb;
   int log_epoch_seen = 0;
   int report_received = 0;
   int page_count = 0;
+  int ordered_next = 0;
+  int ordered_received = 0;
+  int drain_target = 0;
+  longint drain_deadline = 0;
 
   function automatic int next_for(input int base, input int count, input int from, input int station);
     for (int i = from; i < count; i++)
@@ -201,6 +211,27 @@ module dme_rp_tb;
         return i;
     return count;
   endfunction
+
+  // Records sent after a stall carry bit 118 and must arrive in the case's
+  // order across stations and the correlator.
+  function automatic int next_ordered(input int from);
+    for (int i = from; i < n_reports; i++)
+      if (case_mem[report_base + i][118] === 1'b1)
+        return i;
+    return n_reports;
+  endfunction
+
+  task automatic take_ordered(input int i, input logic [63:0] data);
+    if (case_mem[report_base + i][118] !== 1'b1)
+      return;
+    while (ordered_next < n_reports && int'(case_mem[report_base + ordered_next][127:120]) < epoch)
+      ordered_next = next_ordered(ordered_next + 1);
+    if (i != ordered_next)
+      fail($sformatf("report %016x leaves the stall out of order, expected %016x next", data,
+                     case_mem[report_base + ordered_next][63:0]));
+    ordered_next = next_ordered(i + 1);
+    ordered_received++;
+  endtask
 
   // Bearing records keep their own order, apart from the station records,
   // because the latency between the two kinds is free.
@@ -248,6 +279,7 @@ module dme_rp_tb;
         fail($sformatf("unexpected bearing record %016x", data));
       if (case_mem[report_base + i][63:0] !== data)
         fail($sformatf("bearing record %0d is %016x, expected %016x", i, data, case_mem[report_base + i][63:0]));
+      take_ordered(i, data);
       bearing_next = next_bearing(i + 1);
       report_received++;
       return;
@@ -261,6 +293,7 @@ module dme_rp_tb;
     if (case_mem[report_base + i][63:0] !== data)
       fail($sformatf("report %0d of station %0d is %016x, expected %016x",
                      i, station, data, case_mem[report_base + i][63:0]));
+    take_ordered(i, data);
     report_next[station] = next_for(report_base, n_reports, i + 1, station);
     report_received++;
   endtask
@@ -410,6 +443,14 @@ module dme_rp_tb;
       log_hold = 1'b0;
     end
 
+    // Stall drained in time
+    if (drain_deadline != 0 && edge_count >= drain_deadline) begin
+      if (ordered_received < drain_target)
+        fail($sformatf("%0d held reports still not sent %0d cycles after rpt_ready rose",
+                       drain_target - ordered_received, DRAIN_CYCLES));
+      drain_deadline = 0;
+    end
+
     // Event taken
     if (intg_valid && intg_ready === 1'b1 && rst_n)
       event_head++;
@@ -441,6 +482,10 @@ module dme_rp_tb;
           last_sync = s_next;
           time_known = 1'b1;
         end else if (op == OP_READY) begin
+          if (rpt_mode == READY_HOLD && int'(word[83:80]) != READY_HOLD) begin
+            drain_target = ordered_received + int'(word[63:32]);
+            drain_deadline = edge_count + DRAIN_CYCLES;
+          end
           rpt_mode = int'(word[83:80]);
           log_mode = int'(word[87:84]);
         end
@@ -696,33 +741,15 @@ module dme_rp_tb;
   // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
-  initial begin
+  longint watchdog_limit = 0;
+
+  task automatic load_case(input string name);
     string case_file;
     logic [127:0] header;
-    bit immediate;
-
-    for (int s = 0; s < STATIONS; s++) begin
-      log_next[s] = 0;
-      report_next[s] = 0;
-    end
-    for (int k = 0; k < ACTIVE_MAX; k++)
-      active[k] = 0;
-    for (int k = 0; k < 64; k++)
-      event_queue[k] = 0;
-
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("revision=%s", revision))
-      revision = "dme";
-    if (revision == "dme")
-      id_expected = 24'h444D01;
-    else if (revision == "tacan")
-      id_expected = 24'h444D02;
-    else
-      fail($sformatf("unknown revision %s", revision));
 
     // A run without a DME/TACAN case of its own takes the DME case, which
     // holds for both revisions apart from the ID.
+    test_name = name;
     case_file = $sformatf("tests/cases/%s.hex", test_name);
     if (revision == "tacan") begin
       int handle;
@@ -735,7 +762,6 @@ module dme_rp_tb;
     for (int k = 0; k < CASE_WORDS; k++)
       case_mem[k] = '0;
     $readmemh(case_file, case_mem);
-    $readmemh("tests/cases/pulse_shape.hex", shape);
 
     header = case_mem[0];
     n_setup = int'(header[127:96]);
@@ -759,23 +785,45 @@ module dme_rp_tb;
     report_base = log_base + n_log;
     if (n_actions == 0 || report_base + n_reports > CASE_WORDS)
       fail($sformatf("case file %s missing or too large", case_file));
+
+    // Per-case state
     for (int s = 0; s < STATIONS; s++) begin
       log_next[s] = next_for(log_base, n_log, 0, s);
       report_next[s] = next_for(report_base, n_reports, 0, s);
     end
     bearing_next = next_bearing(0);
+    ordered_next = next_ordered(0);
+    ordered_received = 0;
+    drain_target = 0;
+    drain_deadline = 0;
+    epoch = 0;
+    log_received_epoch = 0;
+    log_epoch_seen = 0;
+    core_ptr = 0;
+    next_pulse = 0;
+    active_count = 0;
+    event_head = 0;
+    event_tail = 0;
+    reg_done = 1'b0;
     $display("revision %s, case %s", revision, case_file);
     $display("test %s: %0d actions, %0d pulses, %0d log records, %0d reports, %0d cycles",
              test_name, n_actions, n_pulses, n_log, n_reports, end_cycle);
+  endtask
+
+  task automatic run_case(input string name);
+    bit immediate;
 
     // Reset both domains. The resets start released and fall once both
     // clocks run, so every flop, including those behind a closed clock gate,
-    // sees an edge of its asynchronous reset whatever its initial value.
+    // sees an edge of its asynchronous reset whatever its initial value. A
+    // later case loads its file while both resets are asserted.
+    watchdog_limit = edge_count + 1000000;
     repeat (4) @(posedge reg_clk);
     @(negedge clk);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     @(posedge clk);
+    load_case(name);
     powered = 1'b1;
     repeat (20) @(posedge clk);
     @(negedge reg_clk);
@@ -795,6 +843,7 @@ module dme_rp_tb;
     repeat (700) @(posedge clk);
     start_sync = 1'b1;
     wait (synced);
+    watchdog_limit = edge_count + end_cycle + 1000000;
 
     // Register actions in order
     immediate = 1'b0;
@@ -830,18 +879,58 @@ module dme_rp_tb;
       if (id_value[7:0] == 8'd0 || id_value[7:0] > 8'(STATIONS))
         fail($sformatf("ID reads %08x, whose lane count is out of range", id_value));
     end
-    $display("%0d log records and %0d reports checked", log_received, report_received);
+    $display("test %s: %0d log records and %0d reports checked", test_name, log_received, report_received);
+
+    // Quiet the inputs for the next case
+    powered = 1'b0;
+    synced = 1'b0;
+    start_sync = 1'b0;
+    rpt_mode = 0;
+    log_mode = 0;
+    log_received = 0;
+    report_received = 0;
+  endtask
+
+  // +test takes one case or several, separated by commas, which run one
+  // after the other from their own resets.
+  initial begin
+    string tests;
+    int from;
+
+    for (int k = 0; k < ACTIVE_MAX; k++)
+      active[k] = 0;
+    for (int k = 0; k < 64; k++)
+      event_queue[k] = 0;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "dme";
+    test_name = tests;
+    if (revision == "dme")
+      id_expected = 24'h444D01;
+    else if (revision == "tacan")
+      id_expected = 24'h444D02;
+    else
+      fail($sformatf("unknown revision %s", revision));
+    $readmemh("tests/cases/pulse_shape.hex", shape);
+
+    from = 0;
+    for (int k = 0; k <= tests.len(); k++) begin
+      if (k == tests.len() || tests[k] == ",") begin
+        if (k == from)
+          fail($sformatf("empty case name in %s", tests));
+        run_case(tests.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
     $display("BENCH PASS");
     $finish;
   end
 
   // Watchdog
-  initial begin
-    longint limit;
-    wait (n_actions != 0);
-    limit = end_cycle + 1000000;
-    while (edge_count < limit) @(posedge clk);
-    fail("watchdog expired");
+  always @(posedge clk) begin
+    if (watchdog_limit != 0 && edge_count > watchdog_limit)
+      fail("watchdog expired");
   end
 
 endmodule
