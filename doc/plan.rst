@@ -98,6 +98,8 @@ regs to units            ``rbus_req``,             a one-cycle request; the addr
                          ``wdata``                 zero when idle and are ORed
 timebase to units        ``time_pin[31:0]``,       time of the current pin-register contents; tick pulse;
                          ``tick``, ``phase``       ``phase`` 1 marks histogram read slots
+timebase to tiles        ``base_offset[31:0]``     time of the old base at the last zero of T (0 after a wrap),
+                                                   added to a pulse whose crossing sample came before that zero
 =======================  ========================  ===============================================================
 
 3 Clocks, resets and modes

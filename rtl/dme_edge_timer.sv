@@ -16,6 +16,7 @@ module dme_edge_timer
   input  logic                                envelope_valid,
   input  logic [ENVELOPE_BITS-1:0]            envelope,
   input  logic [TIME_BITS-1:0]                sample_time,
+  input  logic [TIME_BITS-1:0]                base_offset,
   input  logic                                sample_first,
 
   // Timed pulse, held until the next pulse
@@ -78,6 +79,10 @@ module dme_edge_timer
   logic                                         fits;
   logic [ENVELOPE_BITS-1:0]                     crossing_offset;
   logic [UNIT_BITS-1:0]                         offset_extended;
+  logic                                         before_zero;
+  logic                                         old_base;
+  logic [ENVELOPE_BITS-1:0]                     zero_offset;
+  logic [TIME_BITS-1:0]                         time_origin;
   logic [UNIT_BITS-1:0]                         next_time;
   logic [UNIT_BITS-1:0]                         next_distance;
   logic                                         list_stale;
@@ -185,6 +190,16 @@ module dme_edge_timer
   // units for each of the 1 + back samples and the timestamp constant.
   assign crossing_offset = {{(ENVELOPE_BITS - 10){1'b1}}, -back_q, half[FRACTION_BITS-1:0]} - TIME_BIAS;
 
+  // Sample j is on the old base when the time base passed zero after it,
+  // that is when the time of the sample that ends the pulse is below
+  // 32 * (1 + back). The pulse is then timed from the old base's time at that
+  // zero, and the offset takes the ending sample's time. The filter and the
+  // envelope take longer than the 8 cycles by which a slot outlasts the
+  // search, so the ending sample is taken before the last step and
+  // sample_time already holds its time.
+  assign before_zero = (sample_time[TIME_BITS-1:9] == '0) && (sample_time[8:5] <= back_q);
+  assign zero_offset = before_zero ? ENVELOPE_BITS'({sample_time[8:0], 1'b0}) : '0;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= STEP_IDLE;
@@ -218,7 +233,8 @@ module dme_edge_timer
       low  <= {1'b0, half} - low;
       high <= high - low;
     end else if (step == STEP_FINISH) begin
-      low  <= crossing_offset;
+      low      <= crossing_offset + zero_offset;
+      old_base <= before_zero;
     end else if (step != STEP_IDLE) begin
       low  <= fits ? difference[ENVELOPE_BITS-1:0] : shifted[ENVELOPE_BITS-1:0];
       half <= {half[HALF_BITS-2:0], fits};
@@ -231,8 +247,9 @@ module dme_edge_timer
   // The pair decoder keeps its entries as distances from the last pulse, so
   // the distance between consecutive pulse times is formed here with the time.
   assign offset_extended = {{(UNIT_BITS - ENVELOPE_BITS){low[ENVELOPE_BITS-1]}}, low};
-  assign next_time       = {sample_time, 1'b0} + offset_extended;
-  assign next_distance   = {sample_time, 1'b0} + offset_extended - pulse_time;
+  assign time_origin     = old_base ? base_offset : sample_time;
+  assign next_time       = {time_origin, 1'b0} + offset_extended;
+  assign next_distance   = next_time - pulse_time;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

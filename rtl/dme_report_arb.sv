@@ -22,28 +22,16 @@ module dme_report_arb
   input  logic                        rpt_ready
 );
 
-  // A take lands in the buffer one cycle after it is issued, and a slot that
-  // the stream frees is seen one cycle after that, so three entries keep the
-  // stream busy in every cycle.
-  localparam logic [2:0] DEPTH = 3'd3;
-
   localparam int unsigned REQUESTERS = TACAN ? LANES + 1 : LANES;
 
-  logic [1:0]   count;
-  logic [1:0]   write_index;
-  logic [1:0]   read_index;
   logic         take_pending;
   logic         room;
-  logic         advance;
-  logic         pop;
-  logic [63:0]  entry [DEPTH];
 
   // ---------------------------------------------------------------------------
   // Round robin over the held reports
   // ---------------------------------------------------------------------------
 
   logic [REQUESTERS-1:0]  request_valid;
-  logic [REQUESTERS-1:0]  request_take;
   logic [REQUESTERS-1:0]  above_last;
   logic [REQUESTERS-1:0]  eligible;
   logic [REQUESTERS-1:0]  eligible_above;
@@ -55,14 +43,11 @@ module dme_report_arb
 
   if (TACAN) begin : g_bearing
     assign request_valid = {bearing_valid, report_valid};
-    assign request_take  = {bearing_take, report_take};
   end else begin : g_no_bearing
     assign request_valid = report_valid;
-    assign request_take  = report_take;
   end
 
-  // A station whose take is in flight still shows its report this cycle
-  assign eligible       = request_valid & ~request_take;
+  assign eligible       = request_valid;
   assign eligible_above = eligible & above_last;
   assign any_above      = |eligible_above;
 
@@ -79,7 +64,11 @@ module dme_report_arb
 
   assign grant      = any_above ? (eligible_above & ~below_above) : (eligible & ~below_all);
   assign next_above = any_above ? below_above : below_all;
-  assign room           = ({1'b0, count} + {2'b00, take_pending}) < DEPTH;
+
+  // A report is taken only into a free output register, so every report
+  // that waits stays at its source, where a newer one replaces it and a
+  // restart drops it.
+  assign room = (rpt_ready | ~rpt_valid) & ~take_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,54 +116,23 @@ module dme_report_arb
     assign bearing_take = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (take_pending) begin
-      entry[write_index] <= take_data;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Buffer pointers
-  // ---------------------------------------------------------------------------
-
-  assign advance = rpt_ready | ~rpt_valid;
-  assign pop     = advance & (count != 2'd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count       <= '0;
-      write_index <= '0;
-      read_index  <= '0;
-    end else begin
-      count <= count + {1'b0, take_pending} - {1'b0, pop};
-      if (take_pending) begin
-        write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
-      end
-      if (pop) begin
-        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
 
-  // rpt_ready selects hold or advance directly, so the record in the register
-  // is the one taken at this edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
-    end else if (advance) begin
-      rpt_valid <= (count != 2'd0);
+    end else if (take_pending) begin
+      rpt_valid <= 1'b1;
+    end else if (rpt_ready) begin
+      rpt_valid <= 1'b0;
     end
   end
 
-  // The read index counts 0 to 2, so the third entry also serves index 3
-  // and no read of the buffer is undefined.
   always_ff @(posedge clk) begin
-    if (pop) begin
-      rpt_data <= read_index[1] ? entry[2] : entry[read_index[0]];
+    if (take_pending) begin
+      rpt_data <= take_data;
     end
   end
 
