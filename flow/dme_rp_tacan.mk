@@ -84,8 +84,8 @@ export FIX_SLOW_STAGE_SIZE    := 1
 # Gate-level checks
 # ------------------------------------------------------------------------------
 
-# Chain lengths of the scan shift check: 28,653 scan flops in eight chains
-SCAN_LENGTHS                  := 3581 3582
+# Chain lengths of the scan shift check: 28,500 scan flops in eight chains
+SCAN_LENGTHS                  := 3562 3563
 
 # ------------------------------------------------------------------------------
 # Open items and sign-off
