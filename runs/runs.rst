@@ -54,6 +54,11 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 42   CI of the 1.1 tree            placement       +0.274    0          -0.140   \-        \-     65.6%
 43   release 1.1 build, e4fc241    fix             +0.252    0          +0.045   0         0      65.6%
 44   CI of e4fc241                 fix             +0.252    0          +0.045   0         0      65.6%
+45   report stream, pulse time     fix             +0.161    0          +0.048   1         0      66.1%
+46   run 45, spine at 47.6%        fix             -0.087    \-         +0.057   1         0      66.2%
+47   time base drives the offset   fix             +0.151    0          +0.051   0         0      65.9%
+48   release 1.2 build, 801715b    fix             +0.151    0          +0.051   0         0      65.9%
+49   CI of 801715b                 fix             +0.151    0          +0.051   0         0      65.9%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -106,3 +111,15 @@ commit ``e4fc241``, release 1.1, which lists that item and changes nothing
 else; it rebuilt both final DEFs of run 41 bit for bit. Run 44 is ``make
 ci`` of commit ``e4fc241``. The record of runs 42 to 44 is
 ``r43_release.rst``.
+
+Runs 45 to 47 are builds of both revisions in a working tree with the
+report stream that keeps no record of its own and the pulse time counted on
+sample j's own base; their rows give the DME/TACAN figures. Run 45 took the
+time base's offset to the tiles through a register in the south spine and
+left 3 (DME) and 1 gcell edges over capacity; run 46 lowered the spine's
+density and left 2 and 1; run 47 drives the offset from the time base in
+the middle of the spine and left none. Run 48 is the release build of
+commit ``801715b``, release 1.2, from a clean checkout; its final DEFs are
+run 47's bit for bit, and both revisions ended ``SIGNOFF PASS`` in the whole
+sign-off run and in the release run. Run 49 is ``make ci`` of that commit.
+Their record is ``r45_mended.rst``.

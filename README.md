@@ -11,139 +11,144 @@ against them to give the station's bearing. The block is built flat in IHP
 SG13G2, in two revisions from one RTL tree: DME (`dme_rp`) and DME/TACAN
 (`dme_rp_tacan`), with one outline and identical pins.
 
-**Release 1.1 is commit `e4fc241`.** Both revisions sign off there: `make
+**Release 1.2 is commit `801715b`.** Both revisions sign off there: `make
 signoff` and then `make release` from a clean checkout of that commit, with an
-empty build folder (run 43), ended `SIGNOFF PASS` for each, in the whole run
+empty build folder (run 48), ended `SIGNOFF PASS` for each, in the whole run
 and in the release run, and `make ci` of that commit passed for both
-(run 44). Release 1.0 was commit `88d2bc0` (run 38). Commit `503c1dd` was
-built the same way in run 41, with the same results, but its tree failed
-the slack step of `make ci` (run 42): the DME/TACAN placement's hold slack
-with ideal clocks is negative and was not among the open items. Commit
-`e4fc241` lists it, and changes nothing else.
+(run 49). Release 1.1 was commit `e4fc241` (run 43) and release 1.0 commit
+`88d2bc0` (run 38).
 
-From 1.0 to 1.1 only DME/TACAN's design and layout changed. Its tiles' event words now reach the
-correlator on registered chains along the tile stripes, one stage a tile,
-where 1.0 ORed them across the die without a register. The correlator's
-input-buffer read is defined at every index, the histogram bank's slot
-assertion waits for a first reset, and each layout region has its own tie
-cell. The hand-off SDCs of both revisions now stand alone, and the bearing runs of the testbench place restarts against events on the chains. The DME netlist is
-byte-identical to 1.0's, and its final DEF is 1.0's bit for bit.
+From 1.1 to 1.2 the RTL, and so the layout, of both revisions changed. The
+report stream keeps no record of its own: a report is taken only into a free
+output register, so every waiting report stays at its tracker or the
+correlator, where a newer one replaces it and a restart drops it. A pulse
+whose crossing sample comes before a sync is timed on the old time base,
+from the old base's time at that sync, which the time base now drives to
+every tile. The testbench has three cases for these, which the 1.1 RTL
+fails, and CI times scan shift mode at the slow and fast corners against
+the open items.
 
-<img src="doc/layout_tacan.png" alt="Routed DME/TACAN layout, run 41, rebuilt bit for bit by run 43" width="520">
+<img src="doc/layout_tacan.png" alt="Routed DME/TACAN layout, release 1.2, run 48" width="520">
 
-The picture is the routed DME/TACAN revision of release 1.1 (run 41, whose
-final DEF run 43 rebuilt bit for bit): the 17
+The picture is the routed DME/TACAN revision of release 1.2 (run 48): the 17
 SRAM macros in two columns at the west and east edges with their capture
 registers in the channels, the station tiles beside them, the association
 engine with the report arbiter and the time base in the middle of the spine,
 the bearing correlator's region over the top of the east column, and the
 TopMetal1 straps of the power grid. `doc/layout.png` shows the DME layout in
-the same outline (run 38, the same as run 43's). `make doc_picture` scales
-either from the final layout's picture.
+the same outline (run 48). `make doc_picture` scales either from the final
+layout's picture.
 
 ## Status
 
 | Revision | Layout | Whole sign-off run (`make signoff`) | Release run (`make release`) |
 |---|---|---|---|
-| DME (`dme_rp`) | run 43 from `e4fc241`, final DEF MD5 `ef7672d0...` (1.0's, run 28's, bit for bit) | **SIGNOFF PASS dme_rp: 30 passed** | **SIGNOFF PASS dme_rp: 30 passed** |
-| DME/TACAN (`dme_rp_tacan`) | run 43 from `e4fc241`, final DEF MD5 `87a58e30...` (run 41's) | **SIGNOFF PASS dme_rp_tacan: 31 passed** | **SIGNOFF PASS dme_rp_tacan: 31 passed** |
+| DME (`dme_rp`) | run 48 from `801715b`, final DEF MD5 `51a6bac6...` (run 47's) | **SIGNOFF PASS dme_rp: 30 passed** | **SIGNOFF PASS dme_rp: 30 passed** |
+| DME/TACAN (`dme_rp_tacan`) | run 48 from `801715b`, final DEF MD5 `4acee343...` (run 47's) | **SIGNOFF PASS dme_rp_tacan: 31 passed** | **SIGNOFF PASS dme_rp_tacan: 31 passed** |
 
-Every figure of the following table comes from run 43 at commit `e4fc241`,
-unless another run is named; the record is `runs/r43_release.rst`. Only
+Every figure of the following table comes from run 48 at commit `801715b`,
+unless another run is named; the record is `runs/r45_mended.rst`. Only
 `SIGNOFF PASS` of the sign-off command counts as signed off, and both
 revisions have it.
 
 | Target | Specification | DME | DME/TACAN | Check |
 |---|---|---|---|---|
-| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.277 ns | +0.251 ns | sign-off slack |
-| Hold, all corners and both modes | slack >= 0 | +0.056 ns | +0.046 ns | sign-off slack |
-| Clock slew at typical | at most 150 ps | 111 ps | 88 ps | sign-off clocks |
+| Core clock, setup, slow corner | 160 MHz, slack >= 0 | +0.083 ns | +0.138 ns | sign-off slack |
+| Hold, all corners and both modes | slack >= 0 | +0.055 ns | +0.052 ns | sign-off slack |
+| Scan shift in CI, slow and fast corners | slack >= 0 | setup +5.143 ns, hold +0.054 ns | setup +5.129 ns, hold +0.051 ns | `make shift_slack` (run 49) |
+| Clock slew at typical | at most 150 ps | 105 ps | 120 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 19 of 19 | 19 of 19 | sign-off electrical |
 | DRC (kit's deck, extra rules off) | clean | clean | clean | sign-off drc |
 | LVS | clean | clean | clean | sign-off lvs |
-| Static IR drop at the strap ends | at most 3% | 0.72% VDD, 0.85% VSS | 1.04% VDD, 1.12% VSS | sign-off ir |
-| Grid current density | kit's limits | worst 0.36 of the limit (Metal1) | worst 0.41 of the limit (Metal1) | `flow/check_current.py` |
-| Power on the workload | reported | 78.4 mW | 84.1 mW | sign-off power |
+| Static IR drop at the strap ends | at most 3% | 0.99% VDD, 0.65% VSS | 1.08% VDD, 1.10% VSS | sign-off ir |
+| Grid current density | kit's limits | worst 0.43 of the limit (Metal1) | worst 0.66 of the limit (Metal1) | `flow/check_current.py` |
+| Power on the workload | reported | 79.6 mW | 82.3 mW | sign-off power |
 | Outline | die at most 5,134,883 um² | 2,607.36 x 1,969.38 um | same, pins identical | sign-off goals, frozen; `make compare_abstracts` |
-| Utilization, cells over core less macros | 59% (DME), 64% (DME/TACAN) | 59.1% | 65.6% | `make check` |
+| Utilization, cells over core less macros | 59% (DME), 64% (DME/TACAN) | 59.4% | 65.9% | `make check` |
 | Global route | no overflow | 0 edges | 0 edges | `make check_overflow` |
 | Router violations | 0 | 0 | 0 | `make check_routed` |
-| Scan | 8 chains | 3,211 or 3,212 flops | 3,581 or 3,582 flops | `make scan_shift` |
+| Scan | 8 chains | 3,192 or 3,193 flops | 3,562 or 3,563 flops | `make scan_shift` |
 | Reset, four-state | no control output unknown | none | none | `make reset_x` |
 | Routed netlist against RTL | proved | proved | proved | `make equiv`, sign-off equiv |
-| Hand-off SDCs read back | no error, same slacks | equal at slow; fast func setup 0.5 ps apart | equal at slow; fast func setup 0.2 ps apart | `make check_handoff_sdc` |
-| Coverage | 90% lines and branches | 98.4%, 97.3% | 98.0%, 96.9% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| Hand-off SDCs read back | no error, same slacks | func setup 0.6 ps apart at slow, 0.5 ps at fast | equal at slow; fast func setup 0.3 ps apart | `make check_handoff_sdc` |
+| Coverage | 90% lines and branches | 98.6%, 97.5% | 98.1%, 97.1% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 | Gate simulation | the bench passes | 20 of 20 | 24 of 24 | sign-off gatesim |
 | Throughput | at most 2.0 cycles a pair | 1.455 | 1.477 (with a TACAN station) | `FIGURE assoc_cycles_per_pair` |
-| Synthesized size | about 100,000 / 108,000 cells | 100,820 | 112,882 | synthesis |
+| Synthesized size | about 100,000 / 108,000 cells | 102,596 | 114,625 | synthesis |
 
-The changes of DME/TACAN from release 1.0 (run 38, commit `88d2bc0`) to
-release 1.1 (run 43, commit `e4fc241`) are listed in the following table.
+The changes from release 1.1 (run 43, commit `e4fc241`) to release 1.2
+(run 48, commit `801715b`) are listed in the following table.
 
-| Figure | 1.0 (run 38, `88d2bc0`) | 1.1 (run 43, `e4fc241`) |
-|---|---|---|
-| Setup slack, func, slow corner (sign-off) | +0.030 ns, a bit of lane 0's event word | +0.251 ns, time base phase to lane 11's bank clock gate |
-| Hold slack, worst corner and mode (sign-off) | +0.037 ns | +0.046 ns |
-| Final global route overflow | 18 gcell edges | 0 |
-| Synthesized cells, registers | 112,115, 28,149 | 112,882, 28,653 |
-| Instances after the fix stage | 270,794 | 269,216 |
-| Utilization (`make check`) | 64.9% | 65.6% |
-| Detailed route wire length | 11.92 m | 9.49 m |
-| Power on the workload | 88.4 mW | 84.1 mW |
-| Clock slew at typical | 129 ps | 88 ps |
+| Figure | DME 1.1 | DME 1.2 | DME/TACAN 1.1 | DME/TACAN 1.2 |
+|---|---|---|---|---|
+| Setup slack, func, slow corner (sign-off) | +0.277 ns | +0.083 ns | +0.251 ns | +0.138 ns |
+| Hold slack, worst corner and mode (sign-off) | +0.056 ns | +0.055 ns | +0.046 ns | +0.052 ns |
+| Synthesized cells, registers | 100,837, 25,690 | 102,596, 25,537 | 112,882, 28,653 | 114,625, 28,500 |
+| Utilization (`make check`) | 59.1% | 59.4% | 65.6% | 65.9% |
+| Detailed route wire length | 9.89 m | 10.37 m | 9.49 m | 9.55 m |
+| Power on the workload | 78.4 mW | 79.6 mW | 84.1 mW | 82.3 mW |
+| Clock slew at typical | 111 ps | 105 ps | 88 ps | 120 ps |
 
 Closed: the specification and reference model of both revisions (with the
 TACAN signal, recognition, event chains, correlator and registers in the
 interface specification, sections 5.9 and 5.10), the RTL of both revisions,
-the testbench runs of both, the design review of the DME/TACAN plan and
-specification (T1 to T16), the flow of both revisions with CI of both side by
-side, every sign-off check of both revisions at the release bars, the
-DME/TACAN global route without overflow, the hand-off views with stand-alone
-SDCs and their read-back, the integration notes (`doc/integration.rst`), and
-the grid current-density and abstract comparison checks. `signoff/pending`
-lists one open item, which no sign-off check judges: the DME/TACAN
-placement's hold slack.
+with the report stream and the pulse time across a sync as the interface
+specification gives them (sections 3.2, 5.3, 5.8, 5.10 and 9), the
+testbench runs of both, the design review of the DME/TACAN plan and
+specification (T1 to T16), the flow of both revisions with CI of both side
+by side, functional and scan shift slack included, every sign-off check of
+both revisions at the release bars, the global route of both without
+overflow, the hand-off views with stand-alone SDCs and their read-back, the
+integration notes (`doc/integration.rst`), and the grid current-density and
+abstract comparison checks. `signoff/pending` lists one open item, which no
+sign-off check judges: the DME/TACAN placement's hold slack.
 
 Open:
 
 - After placement, with ideal clocks at the slow corner, DME/TACAN reads a
-  hold slack of -0.140 ns (runs 42 and 43): lane 2's bank mask register
-  reaches its SRAM's `A_BM[31]` through one buffer, against the SRAM's
-  0.776 ns library hold. In a rebuild of 1.0's placement a setup repair
-  buffer on that path gave +0.017 ns. Hold is repaired after the clock tree;
-  the fix stage reads +0.045 ns and sign-off +0.046 ns. `signoff/pending`
-  lists it as `tacan_placed_hold_slack`, and the slack step of `make ci`
-  fails if it goes unlisted or is met while listed.
-
+  hold slack of -0.127 ns (runs 47 to 49): lane 1's bank mask register
+  reaches its SRAM's `A_BM[31]` through one buffer, 0.644 ns against the
+  SRAM's 0.721 ns library hold and 0.050 ns of uncertainty. Hold is repaired
+  after the clock tree; the fix stage reads +0.051 ns and sign-off
+  +0.052 ns. `signoff/pending` lists it as `tacan_placed_hold_slack`, and
+  the slack step of `make ci` fails if it goes unlisted or is met while
+  listed.
+- A pulse is timed on sample j's own base while the zeros of the time base
+  (syncs, and its wrap every 2^32 cycles) lie more than about 550 cycles
+  apart. The time base keeps only the old base's time at the last zero, so
+  a pulse whose samples span two zeros, or whose timing in the tile follows
+  a second zero, is timed from the later one. The interface specification
+  allows a sync at any time (section 3.3); no case places two syncs that
+  close.
 - The hand-off SDCs name one reference register for the port budgets of each
   clock, where the sources pick the register nearest the mean clock arrival
-  at each corner anew. Read back at the fast corner, the worst functional
-  setup slack, which starts at a port, differs from the source's reading by
-  0.5 ps (DME) and 0.2 ps (DME/TACAN), within the arrival gap of the two
-  registers and 0.1 ps of rounding (integration notes, section 5.4). Every other worst slack of the
+  at each corner anew. Read back, the worst functional setup slack, which
+  starts at a port, differs from the source's reading by 0.6 ps at the slow
+  and 0.5 ps at the fast corner (DME) and by 0.3 ps at the fast corner
+  (DME/TACAN), within the arrival gap of the two registers and 0.1 ps of
+  rounding (integration notes, section 5.4). Every other worst slack of the
   read-back is equal.
-- DME/TACAN synthesizes to 112,882 cells against about 108,000, because the
+- DME/TACAN synthesizes to 114,625 cells against about 108,000, because the
   correlator is 6,319 cells against the plan's 4,000 and the event chains add
-  1,800. Utilization is 65.6% against the specification's 64%.
+  1,800. Utilization is 65.9% against the specification's 64%.
 - The correlator resolves bearing within 1 degree in about 95% of
   two-rotation windows in the model (rms 0.5 degree); each tone leaks into the
   other's sums (design review T6). A pulse from another station inside a
   reference group keeps that group from being recognized.
-- The bench takes 109 s (DME/TACAN, 12 runs) and 53 s (DME, 10 runs)
-  in the release runs of run 43 against an aim of 40 s, because a bearing record needs two
-  rotations even at the compressed test rate.
+- The bench takes 139 s (DME/TACAN, 12 runs) and 51 s (DME, 10 runs)
+  in the whole runs of run 48 against an aim of 40 s, because a bearing
+  record needs two rotations even at the compressed test rate.
 - Mutants of both revisions survive that cannot change the ports; the test
-  plan (`tb/README.rst`) gives the reason for each. The model applies a
-  `THRESHOLD` or `MODE` change to a whole enabled stretch and restarts a tile
-  on a `CHANNEL` change, where the RTL follows the timing of the interface
-  specification (section 3.1); no case depends on the difference.
-- When `intg_sync` falls at, or up to 64 cycles before, the sample that
-  completes a pulse, the RTL decodes one pair fewer than the interface
-  specification gives (sections 3.2 and 5.3), and `PAIRS`, `PAIRS_TAKEN` and
-  `UNMATCHED` read one lower. The RTL appears to time that pulse on the new
-  base, where the specification takes the sample's own time. The cases keep
-  clear of it, and the RTL is unchanged.
+  plan (`tb/README.rst`) gives the reason for each. DME's mutation check
+  passes at its bar, 26 of 30. The model applies a `THRESHOLD` or `MODE`
+  change to a whole enabled stretch and restarts a tile on a `CHANNEL`
+  change, where the RTL follows the timing of the interface specification
+  (section 3.1); no case depends on the difference.
+- The bearing record that `bearing_stall` has dropped at a restart is one
+  with the loss bit set, not one with a bearing, because a bearing at that
+  point would take two more rotations (about 130,000 cycles). The correlator
+  holds both kinds in one register and clears its valid bit at a restart.
 - The interface specification (section 5.10) does not say what becomes of a
   reference event that a tile sends just after it takes `intg_sync`, from a
   pulse timed before its runs were cleared. The RTL discards it, and the
@@ -152,11 +157,12 @@ Open:
   cannot show it, because the reset also clears the chains and deselects
   every tile.
 - The bearing runs place their station change, sync and core reset at leads
-  found on this RTL, which put an event on a chain or the reset inside a
+  found on the 1.1 RTL, which put an event on a chain or the reset inside a
   record's computation. Their expected results hold at any placement, but a
   change of the RTL's timing can make the runs less sensitive.
 - Sign-off's RTL comparison rests some compare points on random cycles
-  (715 of 79,856 for DME and 777 of 88,745 for DME/TACAN, on 20,000 random cycles), which its notes list.
+  (607 of 79,397 for DME and 574 of 88,286 for DME/TACAN, on 20,000 random
+  cycles), which its notes list.
 - The kit's extra DRC rules and metal density are not run, the SRAMs are
   black boxes to DRC and LVS, power leaves out glitches, and IR drop is
   static only.
