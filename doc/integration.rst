@@ -8,23 +8,24 @@ DME/TACAN Reply Processor: Integration Notes
 ``dme_rp`` is a flat hard block in IHP SG13G2 with a 160 MHz core clock, 17
 SRAM macros of 256x32 and a single supply. It is delivered in two revisions
 with one outline and identical pins: DME (``dme_rp``) and DME/TACAN
-(``dme_rp_tacan``). Both are signed off in release 1.1. The
+(``dme_rp_tacan``). Both are signed off in release 1.2. The
 views of both revisions describe the same cell, ``dme_rp``, so a chip netlist
 instantiates ``dme_rp`` in either case and takes the views of the revision it
 builds. What the ports and registers do is specified in the Interface
 Specification.
 
 Every measured figure in these notes comes from the release run of release
-1.1 (run 43), unless another run is named. The release run is ``make
-signoff`` and then ``make release`` from a clean checkout of commit
-``e4fc241``. It rebuilt the DME layout of release 1.0 (run 28) bit for bit
-(final DEF MD5 ``ef7672d0...``) and the DME/TACAN layout of run 40 (MD5
-``87a58e30...``), passed the project's own checks, and ended ``SIGNOFF
-PASS`` for both revisions in the whole sign-off run and in the release run
-(``signoff run --release``): ``SIGNOFF PASS dme_rp: 30 passed`` and ``SIGNOFF PASS dme_rp_tacan: 31
-passed``. Release 1.0 was commit
-``88d2bc0`` (run 38), whose DME/TACAN layout ORed the tiles' event words
-without a register.
+1.2 (run 48), unless another run is named. The release run is ``make
+signoff`` and then ``make release`` in a checkout of commit ``801715b``,
+whose layouts were built from a clean checkout of commit ``5d33124`` with
+an empty build folder. The two commits differ only in the recorded sign-off
+figures and the scan check's chain lengths, and the stamps rebuilt the
+DME/TACAN stages at ``801715b`` to the same final DEF. Its final DEFs have the MD5s ``51a6bac6...`` (DME) and
+``4acee343...`` (DME/TACAN). It passed the project's own checks and ended
+``SIGNOFF PASS`` for both revisions in the whole sign-off run and in the
+release run (``signoff run --release``): ``SIGNOFF PASS dme_rp: 30 passed``
+and ``SIGNOFF PASS dme_rp_tacan: 31 passed``. Release 1.1 was commit
+``e4fc241`` (run 43), and release 1.0 was commit ``88d2bc0`` (run 38).
 
 ``make handoff`` writes the views listed in the following table to
 ``build/dme_rp/handoff/`` (DME) and ``build/dme_rp_tacan/handoff/``
@@ -156,9 +157,9 @@ there (68 a net). It may feed them more densely, from TopMetal2 through
 TopVia2 onto the straps, which can only lower the block's drop. A strap fed
 at one end only, or not at all, is outside what was analysed.
 
-On the workload the block draws 78.4 mW at the typical corner, about 65 mA
-on each rail, or about 2 mA a strap (release run, sign-off power). The SRAM
-macros count for 0.007 mW of this, which is what the kit's Liberty model of
+On the workload the DME revision draws 79.6 mW at the typical corner, about
+66 mA on each rail, or about 2 mA a strap (release run, sign-off power). The
+SRAM macros count for 0.007 mW of this, which is what the kit's Liberty model of
 the macro gives, so this figure and the IR drop below hold only as far as
 that model does.
 
@@ -175,17 +176,17 @@ at 1.2 V, on the workload's activity at the typical corner.
 =====================  =====  ===========================  ==========================
 Revision, rail         Limit  Block drop                   Left to the chip
 =====================  =====  ===========================  ==========================
-DME, ``VDD``           3%     0.72% (8.63 mV)              2.28% (27.4 mV)
-DME, ``VSS``           3%     0.85% (10.2 mV)              2.15% (25.8 mV)
-DME/TACAN, ``VDD``     3%     1.04% (12.4 mV)              1.96% (23.6 mV)
-DME/TACAN, ``VSS``     3%     1.12% (13.4 mV)              1.88% (22.6 mV)
+DME, ``VDD``           3%     0.99% (11.9 mV)              2.01% (24.1 mV)
+DME, ``VSS``           3%     0.65% (7.81 mV)              2.35% (28.2 mV)
+DME/TACAN, ``VDD``     3%     1.08% (13.0 mV)              1.92% (23.0 mV)
+DME/TACAN, ``VSS``     3%     1.10% (13.2 mV)              1.90% (22.8 mV)
 =====================  =====  ===========================  ==========================
 
-The worst points of DME lie at clock buffers of lanes 1 and 3 in the west
-half of the die, (659, 647) um on ``VDD`` and (597, 960) um on ``VSS``. Those
-of DME/TACAN lie at a clock buffer of lane 10, (2,173, 979) um on ``VDD``,
-and of lane 3's bank, (435, 960) um on ``VSS``. A chip that
-uses either revision must meet the smaller of the two revisions' shares.
+The worst points of DME lie at clock buffers of lanes 6 and 4 in the west
+half of the die, (29, 1,757) um on ``VDD`` and (474, 1,270) um on ``VSS``.
+Those of DME/TACAN lie at clock buffers of lanes 2 and 3, (562, 647) um on
+``VDD`` and (454, 960) um on ``VSS``. A chip that uses either revision must
+meet the smaller of the two revisions' shares.
 
 3.4 Grid current density
 ------------------------
@@ -201,8 +202,8 @@ the following table (both from the release run).
 =====================  ==================================================
 Revision               Grid current density
 =====================  ==================================================
-DME                    worst 0.36 of the limit (Metal1 rail of VSS, 0.156 mA)
-DME/TACAN              worst 0.41 of the limit (Metal1 rail of VSS)
+DME                    worst 0.43 of the limit (Metal1 rail of VDD, 0.189 mA)
+DME/TACAN              worst 0.66 of the limit (Metal1 rail of VSS, 0.290 mA)
 =====================  ==================================================
 
 4 Routing layers
@@ -210,16 +211,16 @@ DME/TACAN              worst 0.41 of the limit (Metal1 rail of VSS)
 
 Signals are routed on Metal1 to Metal5, and the grid uses Metal1, Metal5 and
 TopMetal1. The use of each layer is listed in the following table, with the
-signal wire length of the release run's routing check.
+signal wire length of the DME revision in the release run's routing check.
 
 =============  =========================================  ==============  ================
 Layer          Use in the block                           Signal wire, m  Over the block
 =============  =========================================  ==============  ================
 Metal1         cell rails, short signal wires             0.18            closed
-Metal2         signals                                    2.00            closed
-Metal3         signals                                    3.26            closed
-Metal4         signals, signal pins, SRAM supply pins     2.65            closed
-Metal5         signals, supply straps over the macros     1.80            closed
+Metal2         signals                                    2.14            closed
+Metal3         signals                                    3.28            closed
+Metal4         signals, signal pins, SRAM supply pins     2.82            closed
+Metal5         signals, supply straps over the macros     1.94            closed
 TopMetal1      supply straps (the supply pins)            0               closed
 TopMetal2      not used                                   0               free
 =============  =========================================  ==============  ================
@@ -253,20 +254,22 @@ clocks run at 25 MHz from the tester, in phase (section 7).
 The block's clock trees start at the ``clk`` and ``reg_clk`` pins. The port
 budgets of section 5.2 count from the mean clock arrival at the block's
 registers, whose values in the release run's sign-off are listed in the
-following table.
+following table, in ns.
 
-=================  ======================  ==========================
-Corner             ``clk`` mean arrival    ``reg_clk`` mean arrival
-=================  ======================  ==========================
-slow_1p08V_125C    2.30 ns                 0.59 ns
-typ_1p20V_25C      1.46 ns                 0.37 ns
-fast_1p32V_m40C    0.98 ns                 0.25 ns
-=================  ======================  ==========================
+=================  =========  =============  ===============  ===================
+Corner             DME        DME            DME/TACAN        DME/TACAN
+                   ``clk``    ``reg_clk``    ``clk``          ``reg_clk``
+=================  =========  =============  ===============  ===================
+slow_1p08V_125C    2.31       0.66           2.55             0.60
+typ_1p20V_25C      1.45       0.41           1.62             0.39
+fast_1p32V_m40C    0.95       0.26           1.08             0.27
+=================  =========  =============  ===============  ===================
 
-The 211 port registers of ``clk`` lie within 0.20 ns of the mean at the slow
-corner, and the 65 of ``reg_clk`` within 0.01 ns. The chip's clock tree must
-balance the registers that talk to the block against this insertion delay,
-so that the budgets below hold at the chip level.
+At the slow corner the port registers of ``clk`` lie within 0.29 ns of the
+mean in DME (234 registers) and within 0.27 ns in DME/TACAN (236), and those
+of ``reg_clk`` within 0.022 ns (65) and 0.014 ns (69). The chip's clock tree
+must balance the registers that talk to the block against the insertion delay
+of the revision it builds, so that the budgets below hold at the chip level.
 
 5.2 Port budgets
 ----------------
@@ -313,10 +316,10 @@ corner's SPEF and writes the model. The following points apply to the models.
 * The clock insertion delay of section 5.1 is inside the arcs. Input setup
   times are therefore negative and hold times large against the ``clk`` pin,
   and clock-to-output delays include the insertion delay. At the slow corner
-  with 0.1 ns transitions, ``smp_i`` has setup times of -1.61 to -1.03 ns
-  and hold times of 1.39 to 1.95 ns, and at the lightest load of the tables
-  ``rpt_data`` has delays of 3.40 to 4.10 ns and ``log_data`` of 3.35 to
-  4.40 ns.
+  with 0.1 ns transitions, ``smp_i`` has setup times of -0.88 to -0.21 ns
+  and hold times of 0.64 to 1.25 ns, and at the lightest load of the tables
+  ``rpt_data`` has delays of 2.95 to 4.08 ns and ``log_data`` of 3.28 to
+  4.05 ns.
 * ``rst_n``, ``reg_rst_n`` and ``scan_in`` appear as setup arcs only, from
   their 6.25 ns bounds.
 * The model leaves out path exceptions given with ``-through`` or ``-to``,
@@ -327,10 +330,10 @@ corner's SPEF and writes the model. The following points apply to the models.
   corner and 0.88 at the fast corner, the factors that sign-off applies. The
   chip's timer must not scale it again.
 * The models were written on the router's own extraction. Their sessions read
-  worst slacks of +0.18 ns setup and -0.03 ns hold at the slow corner,
-  +1.39 and +0.08 ns at typical, and +1.79 and +0.01 ns at fast, without
-  input drivers. Sign-off of the same layout reads +0.277 and +0.071 ns at
-  slow, +1.381 and +0.083 ns at typical, and +1.866 and +0.056 ns at fast.
+  worst slacks of +0.17 ns setup and +0.13 ns hold at the slow corner,
+  +1.24 and +0.11 ns at typical, and +1.74 and +0.05 ns at fast, without
+  input drivers. Sign-off of the same layout reads +0.083 and +0.134 ns at
+  slow, +1.105 and +0.112 ns at typical, and +1.659 and +0.055 ns at fast.
   The models abstract the block's ports and do not replace its sign-off.
 
 5.4 Constraints
@@ -356,10 +359,10 @@ with both corners. The reference registers are listed in the following table.
 =========  ===========  ==========================================================================================
 Revision   Clock        Reference pin
 =========  ===========  ==========================================================================================
-DME        ``clk``      ``g_lane[7].u_tile.u_regs.memory_ticks[7]$_DFF_PP1_/CLK``
-DME        ``reg_clk``  ``u_reg_port.reg_rdata[27]$_DFFE_PP_/CLK``
-DME/TACAN  ``clk``      ``g_lane[0].u_tile.u_pair_decoder.g_bursts.u_burst_detect.main_count[2]$_DFFE_PP0P_/CLK``
-DME/TACAN  ``reg_clk``  ``u_reg_port.request_addr[5]$_DFFE_PP_/CLK``
+DME        ``clk``      ``g_lane[6].u_tile.u_window.far_window_i[56]$_DFF_P_/CLK``
+DME        ``reg_clk``  ``u_reg_port.request_wdata[0]$_DFFE_PP_/CLK``
+DME/TACAN  ``clk``      ``g_lane[10].u_tile.u_edge_timer.history[105]$_DFF_P_/CLK``
+DME/TACAN  ``reg_clk``  ``u_reg_port.request_wdata[15]$_DFFE_PP_/CLK``
 =========  ===========  ==========================================================================================
 
 ``make check_handoff_sdc`` reads each hand-off SDC, and in a separate session
@@ -380,20 +383,21 @@ figures of the release run are listed in the following table, in ns.
 =========  =====  ======  ============  ==============  ===========  =============  ======
 Revision   Mode   Corner  Setup source  Setup hand-off  Hold source  Hold hand-off  Offset
 =========  =====  ======  ============  ==============  ===========  =============  ======
-DME        func   slow    0.1837        0.1837          0.0549       0.0549         0.0064
-DME        func   fast    1.8727        1.8732          0.0528       0.0528         0.0040
-DME        shift  slow    5.1496        5.1496          0.0547       0.0547         0.0064
-DME        shift  fast    5.8138        5.8138          0.0528       0.0528         0.0040
-DME/TACAN  func   slow    0.2529        0.2529          0.0792       0.0792         0.0004
-DME/TACAN  func   fast    1.7840        1.7842          0.0447       0.0447         0.0001
-DME/TACAN  shift  slow    5.1081        5.1081          0.0792       0.0792         0.0004
-DME/TACAN  shift  fast    5.8016        5.8016          0.0447       0.0447         0.0001
+DME        func   slow    0.1142        0.1136          0.1327       0.1327         0.0007
+DME        func   fast    1.6582        1.6587          0.0539       0.0539         0.0030
+DME        shift  slow    5.1433        5.1433          0.1327       0.1327         0.0007
+DME        shift  fast    5.8122        5.8122          0.0539       0.0539         0.0030
+DME/TACAN  func   slow    0.1502        0.1502          0.1358       0.1358         0.0004
+DME/TACAN  func   fast    1.7482        1.7485          0.0510       0.0510         0.0004
+DME/TACAN  shift  slow    5.1287        5.1287          0.1358       0.1358         0.0004
+DME/TACAN  shift  fast    5.8098        5.8098          0.0510       0.0510         0.0004
 =========  =====  ======  ============  ==============  ===========  =============  ======
 
-The worst setup path in functional mode at the fast corner starts at a port,
-so its slack moves with the reference register. The slacks are the open
-timer's on the hand-off SPEF, not sign-off's on its own extraction, and serve
-to compare the two files only. Sign-off's figures are those of section 5.3.
+In functional mode the worst setup path of DME at both corners, and of
+DME/TACAN at the fast corner, starts at ``rpt_ready``, so its slack moves
+with the reference register. The slacks are the open timer's on the hand-off
+SPEF, not sign-off's on its own extraction, and serve to compare the two
+files only. Sign-off's figures are those of section 5.3.
 
 ``make check_handoff_sdc_selftest`` raises the maximum input delay of
 ``smp_valid`` by 0.1 ns in a copy of the hand-off ``func.sdc`` and hands off
@@ -449,24 +453,24 @@ Capture           1              0            clock gates follow their enables, 
                                               bypassed, not timed
 ================  =============  ===========  =================================================
 
-The chains of the release run's layout, as its stitch stage and the
+The chains of the release run's DME layout, as its stitch stage and the
 gate-level shift check (``make scan_shift``, passed) measured them, are
 listed in the following table.
 
 =====  ===========  =============  ===================================================
 Chain  Scan flops   Lockup latch   Order
 =====  ===========  =============  ===================================================
-0      3,211        none           ``clk`` flops
-1      3,211        none           ``clk`` flops
-2      3,211        none           ``clk`` flops
-3      3,212        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
-4      3,211        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
-5      3,211        none           ``clk`` flops
-6      3,211        none           ``clk`` flops
-7      3,212        none           ``clk`` flops
+0      3,192        none           ``clk`` flops
+1      3,192        none           ``clk`` flops
+2      3,192        none           ``clk`` flops
+3      3,192        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
+4      3,192        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
+5      3,192        none           ``clk`` flops
+6      3,192        none           ``clk`` flops
+7      3,193        none           ``clk`` flops
 =====  ===========  =============  ===================================================
 
-The chains hold all 25,690 flops. The two lockup latches (``scan_lockup_3``
+The chains hold all 25,537 flops. The two lockup latches (``scan_lockup_3``
 and ``scan_lockup_4``, ``sg13g2_dllrq_1``) are open while ``reg_clk`` is low
 and hold the last ``reg_clk`` bit for half a period, so they work only when
 the tester gives both clocks in one phase. They add no shift cycle. No test
@@ -534,17 +538,17 @@ Check             Result in the release run               Not covered
 DRC               590 rules of the kit's deck,            the kit's extra rules (over 40 minutes on one
                   0 violations                            core without finishing), metal density, the
                                                           inside of the SRAMs (black boxes)
-LVS               277,676 instances, 127,526 nets and     the inside of the SRAMs (black boxes)
+LVS               276,404 instances, 128,741 nets and     the inside of the SRAMs (black boxes)
                   305 ports, clean
 Routing           0 opens, 0 shorts, 0 router             some LEF58_ENCLOSURE rules, which the
                   violations, no net above Metal5         router's checker skips
 Antenna           0 nets over a rule
 IR drop           section 3.3                             dynamic drop, feeds other than the strap ends
-Power             78.4 mW at typical on the workload      glitch power (the activity comes from a run
+Power             79.6 mW at typical on the workload      glitch power (the activity comes from a run
                                                           without cell delays)
 Timing            setup and hold in both modes at three   capture in test mode
                   corners, 5% OCV, met
-Equivalence       routed netlist equal to the             proof of 715 of 79,856 compare points (64
+Equivalence       routed netlist equal to the             proof of 607 of 79,397 compare points (64
                   synthesized netlist and the RTL         random runs of 20,000 cycles stand in), scan
                                                           mode, ``scan_out``
 Grid current      section 3.4                             temperature above 105 °C, the limits' condition
@@ -555,9 +559,9 @@ Grid current      section 3.4                             temperature above 105 
 
 In the DME/TACAN release run 31 checks of the sign-off command passed, the
 frozen check among them, and three did not apply (rebuilt, levels and
-faults). Its checks have the scope of section 10.1, with 269,216 instances and 139,321 nets
-compared by LVS, and 777 of 88,745 compare points of the RTL comparison resting on
-random runs. The own equivalence job proves the routed netlist with the RTL's
+faults). Its checks have the scope of section 10.1, with 271,475 instances
+and 141,314 nets compared by LVS, and 574 of 88,286 compare points of the RTL
+comparison resting on random runs. The own equivalence job proves the routed netlist with the RTL's
 unknown values free, and the final global route has no gcell edge over the
 adjusted capacity. The tiles' events reach the correlator on registered
 chains, F(s) = 1 to 8 cycles (Interface Specification, section 5.10), which
@@ -568,12 +572,12 @@ following table.
 Figure                                        DME/TACAN
 ============================================  ==================================================
 Outline and pins against the DME final DEF    equal (sign-off frozen, 3 of 3; abstracts compared)
-Setup slack, func, slow corner                +0.251 ns
-Hold slack                                    +0.046 ns
-Clock slew at typical                         88 ps
-Static IR drop, ``VDD`` and ``VSS``           1.04% and 1.12%
-Grid current density                          worst 0.41 of the limit
-Power on the workload                         84.1 mW
-Scan chain lengths                            3,581 or 3,582 flops in eight chains
+Setup slack, func, slow corner                +0.138 ns
+Hold slack                                    +0.052 ns
+Clock slew at typical                         120 ps
+Static IR drop, ``VDD`` and ``VSS``           1.08% and 1.10%
+Grid current density                          worst 0.66 of the limit
+Power on the workload                         82.3 mW
+Scan chain lengths                            3,562 or 3,563 flops in eight chains
 DRC, LVS, routing, antenna                    clean
 ============================================  ==================================================

@@ -78,18 +78,21 @@ and 0.050 ns of uncertainty. ``signoff/pending`` lists it with that figure.
 3 Run 48: release build
 =======================
 
-Run 48 is the release build of commit ``801715b``, in a clean checkout with
-an empty build folder and the locked limits beside it. The layouts were
-made at commit ``5d33124`` (``make DESIGN=<revision> BUILD=build/<revision>
-fix gds picture power_sources handoff`` for both, side by side). Their final
-DEFs equal run 47's bit for bit. Because setup slack, power, wire length and
-cell counts had moved, ``signoff run --only
+Run 48 is the release build of commit ``801715b``. It began in a clean
+checkout of commit ``5d33124`` with an empty build folder and the locked
+limits beside it, where the layouts were made (``make DESIGN=<revision>
+BUILD=build/<revision> fix gds picture power_sources handoff`` for both,
+side by side). Their final DEFs equal run 47's bit for bit. Because setup
+slack, power, wire length and cell counts had moved, ``signoff run --only
 design,bench,size,slack,power,routing,exceptions,constrained,placement
 --record`` wrote the sign-off figures of each revision into
-``runs/signoff.csv``, which commit ``0bd84e4`` holds. The checkout then moved
-to ``801715b``, which adds the scan chain lengths of the gate-level check.
-The DME stamps redid nothing; the DME/TACAN configuration file had changed,
-so its stages ran again and gave the same final DEF. ``make signoff
+``runs/signoff.csv``, which commit ``0bd84e4`` holds. A first ``make
+signoff`` at that commit was stopped during the DME own checks, before any
+sign-off run, because the scan check still expected release 1.1's chain
+lengths. The checkout then moved to ``801715b``, which adds the chain
+lengths (DME 3,192 or 3,193 flops, DME/TACAN 3,562 or 3,563). The DME stamps
+redid nothing; the DME/TACAN configuration file holds its lengths, so its
+stages ran again and gave the same final DEF. ``make signoff
 SIGNOFF_JOBS=14`` and ``make release SIGNOFF_JOBS=14`` followed.
 
 ``make signoff`` ran the own checks of each revision before its whole

@@ -119,7 +119,7 @@ time base's offset to the tiles through a register in the south spine and
 left 3 (DME) and 1 gcell edges over capacity; run 46 lowered the spine's
 density and left 2 and 1; run 47 drives the offset from the time base in
 the middle of the spine and left none. Run 48 is the release build of
-commit ``801715b``, release 1.2, from a clean checkout; its final DEFs are
-run 47's bit for bit, and both revisions ended ``SIGNOFF PASS`` in the whole
+commit ``801715b``, release 1.2, in a checkout whose layouts were built
+clean at ``5d33124``; its final DEFs are run 47's bit for bit, and both revisions ended ``SIGNOFF PASS`` in the whole
 sign-off run and in the release run. Run 49 is ``make ci`` of that commit.
 Their record is ``r45_mended.rst``.

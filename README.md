@@ -12,10 +12,13 @@ SG13G2, in two revisions from one RTL tree: DME (`dme_rp`) and DME/TACAN
 (`dme_rp_tacan`), with one outline and identical pins.
 
 **Release 1.2 is commit `801715b`.** Both revisions sign off there: `make
-signoff` and then `make release` from a clean checkout of that commit, with an
-empty build folder (run 48), ended `SIGNOFF PASS` for each, in the whole run
-and in the release run, and `make ci` of that commit passed for both
-(run 49). Release 1.1 was commit `e4fc241` (run 43) and release 1.0 commit
+signoff` and then `make release` in a checkout of that commit (run 48) ended
+`SIGNOFF PASS` for each, in the whole run and in the release run, and `make
+ci` of that commit from a clean checkout passed for both (run 49). The
+layouts of run 48 were built from a clean checkout of commit `5d33124` with
+an empty build folder; `801715b` adds only the recorded sign-off figures and
+the scan check's chain lengths, and the stamps rebuilt the DME/TACAN stages
+there to the same final DEF. Release 1.1 was commit `e4fc241` (run 43) and release 1.0 commit
 `88d2bc0` (run 38).
 
 From 1.1 to 1.2 the RTL, and so the layout, of both revisions changed. The
