@@ -209,11 +209,13 @@ and the pulse time, in time units, is
 
     t = 2 * T_j + f - 493   (modulo 2^33)
 
-where T_j is the time of sample j at the pins. A sample before the first has
-e = 0 and a time 32 cycles a sample before the first. The constant 493 is the
-lag of the filtered standard pulse's half-amplitude point behind the received
-pulse's, including the filter's group delay of 10 samples (640 units). It is
-derived in the plan, section 4.3. Each timed pulse increments ``PULSES``.
+where T_j is the time of sample j at the pins, on the base that T had at that
+edge, however many zeros of T (section 3.3) follow it. A sample before the
+first has e = 0, and its time is the first sample's time less 32 for each
+sample between them. The constant 493 is the lag of the filtered standard
+pulse's half-amplitude point behind the received pulse's, including the
+filter's group delay of 10 samples (640 units). It is derived in the plan,
+section 4.3. Each timed pulse increments ``PULSES``.
 
 A ``THRESHOLD`` write that the core performs at time W (section 7.3) applies
 from e[m] of the first sample m of time W - 28 or later. Every earlier envelope
