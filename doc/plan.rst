@@ -98,8 +98,6 @@ regs to units            ``rbus_req``,             a one-cycle request; the addr
                          ``wdata``                 zero when idle and are ORed
 timebase to units        ``time_pin[31:0]``,       time of the current pin-register contents; tick pulse;
                          ``tick``, ``phase``       ``phase`` 1 marks histogram read slots
-timebase to tiles        ``base_offset[31:0]``     time of the old base at the last zero of T (0 after a wrap),
-                                                   added to a pulse whose crossing sample came before that zero
 =======================  ========================  ===============================================================
 
 3 Clocks, resets and modes
@@ -174,6 +172,16 @@ sample at the pins to the pair event that it completes is fixed at 40 cycles,
 against a limit of 64: three register stages to the tile, 24 for the filter's
 products, two for the envelope, and the edge timer's search and division and
 the pair decoder's steps in the rest.
+
+A pulse is timed on the base of its crossing sample, which lies up to 16
+samples before the sample that ends the pulse, and any number of zeros of T
+can fall between them. The edge timer therefore keeps with each history entry
+a flag, set where T passed zero since the previous sample, and the five low
+bits of the sample's time, which is then below 32. It also keeps the whole
+time of the oldest entry, taken back from each new sample while no zero lies
+between them. The crossing search walks the entries oldest first and counts
+samples from the oldest entry or from the last flagged one. This costs about
+140 registers a tile.
 
 4.2 Association
 ---------------

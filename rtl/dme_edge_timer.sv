@@ -16,7 +16,6 @@ module dme_edge_timer
   input  logic                                envelope_valid,
   input  logic [ENVELOPE_BITS-1:0]            envelope,
   input  logic [TIME_BITS-1:0]                sample_time,
-  input  logic [TIME_BITS-1:0]                base_offset,
   input  logic                                sample_first,
 
   // Timed pulse, held until the next pulse
@@ -47,9 +46,9 @@ module dme_edge_timer
   localparam logic [4:0] STEP_PREPARE   = 5'd17;
   localparam logic [4:0] STEP_FINISH    = 5'd24;
 
-  // Sample j is 1 + back samples before the current one, and the pulse
-  // offset is subtracted with the first of those 64 units.
-  localparam logic [ENVELOPE_BITS-1:0] TIME_BIAS = ENVELOPE_BITS'(TIME_OFFSET + 2 * SAMPLE_CYCLES);
+  localparam logic [ENVELOPE_BITS-1:0] TIME_BIAS   = ENVELOPE_BITS'(TIME_OFFSET);
+  localparam logic [TIME_BITS-1:0]     FILL_SPAN   = TIME_BITS'((HISTORY_LENGTH - 1) * SAMPLE_CYCLES);
+  localparam logic [TIME_BITS-1:0]     SAMPLE_STEP = TIME_BITS'(SAMPLE_CYCLES);
 
   logic                                         gated_clk;
   logic                                         history_clk;
@@ -59,13 +58,16 @@ module dme_edge_timer
   logic [1:0]                                   current_state;
   logic [1:0]                                   next_state;
   logic [HISTORY_LENGTH-1:0][ENVELOPE_BITS-1:0] history;
+  logic [HISTORY_LENGTH-1:0][5:0]               history_time;
+  logic [TIME_BITS-1:0]                         oldest_time;
+  logic                                         after_zero;
+  logic                                         newer_zero;
   logic [4:0]                                   history_fill;
   logic [ENVELOPE_BITS-1:0]                     peak;
   logic                                         pulse_end;
   logic [4:0]                                   step;
   logic                                         searching;
   logic [3:0]                                   back;
-  logic [3:0]                                   back_q;
   logic [ENVELOPE_BITS-1:0]                     oldest;
   logic                                         beyond_fill;
   logic                                         hit;
@@ -77,11 +79,19 @@ module dme_edge_timer
   logic [ENVELOPE_BITS:0]                       shifted;
   logic [ENVELOPE_BITS+1:0]                     difference;
   logic                                         fits;
+  logic                                         entry_zero;
+  logic                                         chain_zero;
+  logic [4:0]                                   chain_low;
+  logic [3:0]                                   chain_count;
+  logic                                         walk_zero;
+  logic [4:0]                                   walk_low;
+  logic [3:0]                                   walk_count;
+  logic                                         crossing_zero;
+  logic [4:0]                                   crossing_low;
+  logic [3:0]                                   crossing_count;
   logic [ENVELOPE_BITS-1:0]                     crossing_offset;
   logic [UNIT_BITS-1:0]                         offset_extended;
-  logic                                         before_zero;
-  logic                                         old_base;
-  logic [ENVELOPE_BITS-1:0]                     zero_offset;
+  logic                                         on_oldest;
   logic [TIME_BITS-1:0]                         time_origin;
   logic [UNIT_BITS-1:0]                         next_time;
   logic [UNIT_BITS-1:0]                         next_distance;
@@ -169,6 +179,47 @@ module dme_edge_timer
   end
 
   // ---------------------------------------------------------------------------
+  // Sample times
+  // ---------------------------------------------------------------------------
+  // A sample's time is the previous sample's time plus 32 unless T passed
+  // zero between them, and then it is below 32. Each entry keeps that flag
+  // and the time's low bits, and the oldest entry's whole time is kept, so
+  // every entry's time on its own base follows however many zeros lie in
+  // the history.
+  assign after_zero = (sample_time[TIME_BITS-1:5] == '0);
+
+  always_ff @(posedge history_clk) begin
+    if (envelope_valid) begin
+      history_time <= {history_time[HISTORY_LENGTH-2:0], {after_zero, sample_time[4:0]}};
+    end else begin
+      history_time <= {history_time[HISTORY_LENGTH-2:0], history_time[HISTORY_LENGTH-1]};
+    end
+  end
+
+  always_comb begin
+    newer_zero = after_zero;
+    for (int k = 0; k < HISTORY_LENGTH - 2; k++) begin
+      newer_zero |= history_time[k][5] && (history_fill > 5'(k));
+    end
+  end
+
+  // The oldest time is taken back from the new sample's while no zero lies
+  // between them, which also sets it right again after a change of channel.
+  // The envelope follows its sample within the slot, so sample_time still
+  // holds that sample's time here.
+  always_ff @(posedge gated_clk) begin
+    if (envelope_valid) begin
+      if (sample_first || !newer_zero) begin
+        oldest_time <= sample_time - FILL_SPAN;
+      end else if ((history_fill >= 5'(HISTORY_LENGTH - 1)) && history_time[HISTORY_LENGTH-2][5]) begin
+        oldest_time <= {{(TIME_BITS - 5){1'b0}}, history_time[HISTORY_LENGTH-2][4:0]};
+      end else begin
+        oldest_time <= oldest_time + SAMPLE_STEP;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Crossing search
   // ---------------------------------------------------------------------------
   // The last entry at or below half the peak is the nearest to it. Its
@@ -179,6 +230,13 @@ module dme_edge_timer
   assign beyond_fill = (history_fill <= {1'b0, back});
   assign hit         = (step < STEP_LAST_READ) && (beyond_fill || (oldest <= {1'b0, half}));
 
+  // The walk counts samples from the oldest entry, or from the last entry
+  // that follows a zero of T, whose time is then its low bits.
+  assign entry_zero  = history_time[HISTORY_LENGTH-1][5] && !beyond_fill && (step != 5'd1);
+  assign chain_zero  = entry_zero || ((step != 5'd1) && walk_zero);
+  assign chain_low   = entry_zero ? history_time[HISTORY_LENGTH-1][4:0] : walk_low;
+  assign chain_count = (entry_zero || (step == 5'd1)) ? 4'd0 : (walk_count + 4'd1);
+
   // ---------------------------------------------------------------------------
   // Fraction
   // ---------------------------------------------------------------------------
@@ -186,19 +244,12 @@ module dme_edge_timer
   assign difference = {1'b0, shifted} - {2'b00, high};
   assign fits       = ~difference[ENVELOPE_BITS+1];
 
-  // The pulse time is the current sample's time plus the fraction, less 64
-  // units for each of the 1 + back samples and the timestamp constant.
-  assign crossing_offset = {{(ENVELOPE_BITS - 10){1'b1}}, -back_q, half[FRACTION_BITS-1:0]} - TIME_BIAS;
-
-  // Sample j is on the old base when the time base passed zero after it,
-  // that is when the time of the sample that ends the pulse is below
-  // 32 * (1 + back). The pulse is then timed from the old base's time at that
-  // zero, and the offset takes the ending sample's time. The filter and the
-  // envelope take longer than the 8 cycles by which a slot outlasts the
-  // search, so the ending sample is taken before the last step and
-  // sample_time already holds its time.
-  assign before_zero = (sample_time[TIME_BITS-1:9] == '0) && (sample_time[8:5] <= back_q);
-  assign zero_offset = before_zero ? ENVELOPE_BITS'({sample_time[8:0], 1'b0}) : '0;
+  // Sample j lies crossing_count samples after the start of its walk, so the
+  // offset takes 64 units for each of them, and the low bits of a zero's
+  // entry where the walk starts there.
+  assign crossing_offset = {{(ENVELOPE_BITS - 10){1'b0}}, crossing_count, half[FRACTION_BITS-1:0]}
+                         + (crossing_zero ? ENVELOPE_BITS'({crossing_low, 1'b0}) : '0)
+                         - TIME_BIAS;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,11 +271,16 @@ module dme_edge_timer
       found <= 1'b0;
       hit_q <= 1'b0;
     end else if (searching) begin
-      hit_q <= hit;
+      hit_q      <= hit;
+      walk_zero  <= chain_zero;
+      walk_low   <= chain_low;
+      walk_count <= chain_count;
       if (hit) begin
-        found  <= 1'b1;
-        back_q <= back;
-        low    <= beyond_fill ? '0 : oldest;
+        found          <= 1'b1;
+        crossing_zero  <= chain_zero;
+        crossing_low   <= chain_low;
+        crossing_count <= chain_count;
+        low            <= beyond_fill ? '0 : oldest;
       end
       if (hit_q) begin
         high <= oldest;
@@ -233,8 +289,8 @@ module dme_edge_timer
       low  <= {1'b0, half} - low;
       high <= high - low;
     end else if (step == STEP_FINISH) begin
-      low      <= crossing_offset + zero_offset;
-      old_base <= before_zero;
+      low       <= crossing_offset;
+      on_oldest <= ~crossing_zero;
     end else if (step != STEP_IDLE) begin
       low  <= fits ? difference[ENVELOPE_BITS-1:0] : shifted[ENVELOPE_BITS-1:0];
       half <= {half[HALF_BITS-2:0], fits};
@@ -247,7 +303,7 @@ module dme_edge_timer
   // The pair decoder keeps its entries as distances from the last pulse, so
   // the distance between consecutive pulse times is formed here with the time.
   assign offset_extended = {{(UNIT_BITS - ENVELOPE_BITS){low[ENVELOPE_BITS-1]}}, low};
-  assign time_origin     = old_base ? base_offset : sample_time;
+  assign time_origin     = on_oldest ? oldest_time : '0;
   assign next_time       = {time_origin, 1'b0} + offset_extended;
   assign next_distance   = next_time - pulse_time;
 

@@ -116,7 +116,6 @@ module dme_rp
 
   // Time base
   logic [31:0]                        time_pin;
-  logic [31:0]                        base_offset;
   logic                               sync_pin;
   logic                               tick;
   logic                               phase;
@@ -223,7 +222,6 @@ module dme_rp
     .tick_period  (tick_period),
     .tick_restart (tick_restart),
     .time_pin     (time_pin),
-    .base_offset  (base_offset),
     .tick         (tick),
     .phase        (phase)
   );
@@ -275,7 +273,6 @@ module dme_rp
       .smp_bus_i       (smp_bus_i),
       .smp_bus_q       (smp_bus_q),
       .smp_bus_time    (smp_bus_time),
-      .base_offset     (base_offset),
       .pair_valid      (pair_valid[s]),
       .pair_time       (pair_time[s]),
       .pair_mode       (pair_mode[s]),

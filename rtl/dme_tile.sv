@@ -18,7 +18,6 @@ module dme_tile
   input  logic [11:0]             smp_bus_i,
   input  logic [11:0]             smp_bus_q,
   input  logic [31:0]             smp_bus_time,
-  input  logic [31:0]             base_offset,
 
   // Pair queue head
   output logic                    pair_valid,
@@ -169,7 +168,6 @@ module dme_tile
     .envelope_valid (envelope_valid),
     .envelope       (envelope),
     .sample_time    (sample_time),
-    .base_offset    (base_offset),
     .sample_first   (sample_first),
     .pulse_valid    (pulse_valid),
     .pulse_time     (pulse_time),

@@ -13,7 +13,6 @@ module dme_timebase
   input  logic          tick_restart,
 
   output logic [31:0]   time_pin,
-  output logic [31:0]   base_offset,
   output logic          tick,
   output logic          phase
 );
@@ -40,20 +39,6 @@ module dme_timebase
   // The sync sits in the pin registers during the cycle that carries T = 0,
   // so it forces that cycle's time here rather than one cycle late.
   assign time_pin = sync_pin ? 32'd0 : count;
-
-  // The old base's time at the last zero of T, or 0 where T wrapped. A pulse
-  // whose crossing sample came before that zero is timed on the old base by
-  // adding it back. Only the last zero is kept, so a pulse whose samples span
-  // two zeros, or whose timing follows a second one, takes the later one.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base_offset <= '0;
-    end else if (sync_pin) begin
-      base_offset <= count;
-    end else if (count == '0) begin
-      base_offset <= '0;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Tick
