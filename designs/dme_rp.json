@@ -66,7 +66,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=range",
-      "+test=gating,sync_straddle",
+      "+test=gating,sync_straddle,sync_repeat",
       "+test=histogram",
       "+test=log_pages",
       "+test=tracker,report_stall",

@@ -72,7 +72,7 @@
       "+test=reset_core +revision=tacan",
       "+test=reset_reg +revision=tacan",
       "+test=range +revision=tacan",
-      "+test=gating,sync_straddle +revision=tacan",
+      "+test=gating,sync_straddle,sync_repeat +revision=tacan",
       "+test=histogram +revision=tacan",
       "+test=log_pages +revision=tacan",
       "+test=tracker,report_stall,bearing_stall +revision=tacan",

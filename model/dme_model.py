@@ -266,9 +266,13 @@ def process_tile(samples_i, samples_q, times, time_of, threshold, mode):
         if timed is None:
             continue
         j, fraction = timed
-        # Samples before the first are zeros, 32 cycles apart
-        sample_cycle = int(times[j]) if j >= 0 else int(times[0]) + SAMPLE_CYCLES * j
-        t = (2 * time_of(sample_cycle) + fraction - TIME_OFFSET) & UNIT_MASK
+        # Samples before the first are timed back from the first sample's
+        # time, which differs from their own cycle's base after a sync
+        if j >= 0:
+            sample_time = time_of(int(times[j]))
+        else:
+            sample_time = time_of(int(times[0])) + SAMPLE_CYCLES * j
+        t = (2 * sample_time + fraction - TIME_OFFSET) & UNIT_MASK
         pulses.append((int(times[m]), t, timer.peak))
         first = decoder.step(t, mode)
         if first is not None:

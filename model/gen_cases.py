@@ -56,6 +56,15 @@ RESET_LEAD = 220
 STALL_TICK_PERIOD = 2516
 STALL_STATION = 11
 
+# Syncs of each round of sync_repeat, in cycles from its first: held for two
+# and three edges, then two syncs at growing spacings.  A pulse lasts 384 or
+# 416 cycles from its crossing to its completing sample, so the two syncs of
+# the last rounds cannot both fall inside it.
+REPEAT_PATTERNS = ((0, 1), (0, 1, 2), (0, 2), (0, 9), (0, 40), (0, 100), (0, 175), (0, 250),
+                   (0, 330), (0, 400), (0, 500))
+REPEAT_START = 4000
+REPEAT_ROUND = 5000         # pulses up to 10 us apart merge at a THRESHOLD of 400
+
 
 # -----------------------------------------------------------------------------
 # Scenario helpers
@@ -1479,6 +1488,155 @@ def case_sync_straddle():
     return sc, model, False
 
 
+def repeat_offsets(first_sync, span, slots, trials, round_index):
+    """Cycles from each tile's crossing sample to the first sync, with the
+    tile's pulse length, for one placement of the first sync."""
+    offsets = []
+    free = []
+    for s in range(LANES):
+        length = trials[s][2] - trials[s][1]
+        residue = (first_sync - slots[s]) % SAMPLE_CYCLES
+        last = length - span
+        if residue in (0, 1):
+            offsets.append((residue, length))
+        elif last >= 1 and residue == last % SAMPLE_CYCLES:
+            offsets.append((last, length))
+        else:
+            offsets.append(None)
+            free.append(s)
+
+    # The other tiles spread over the offsets that keep every sync inside
+    # the pulse, or only the first where the syncs lie too far apart, in an
+    # order that turns with the round
+    free = free[round_index % len(free):] + free[:round_index % len(free)]
+    for rank, s in enumerate(free):
+        length = trials[s][2] - trials[s][1]
+        residue = (first_sync - slots[s]) % SAMPLE_CYCLES
+        high = length - span if length - span >= 1 else length
+        goal = 1 + (rank + 1) * (high - 1) // (len(free) + 1)
+        offset = residue + SAMPLE_CYCLES * round((goal - residue) / SAMPLE_CYCLES)
+        while offset < 1 and offset + SAMPLE_CYCLES <= high:
+            offset += SAMPLE_CYCLES
+        while offset > high and offset - SAMPLE_CYCLES >= 1:
+            offset -= SAMPLE_CYCLES
+        offsets[s] = (offset, length)
+    return offsets
+
+
+def case_sync_repeat():
+    b = Builder("sync_repeat", 26)
+    sc = b.sc
+    sc.noise_level = 0
+    threshold = 400
+    amplitude = 900
+    spacing = SPACING[0]
+
+    # Tile k takes channel k + 1 in slot 5 k mod 32, so that the residues of
+    # the tiles' samples against a sync step by 5 cycles
+    slots = [(5 * s) % 32 for s in range(LANES)]
+    channels = [s + 1 for s in range(LANES)]
+    free = [c for c in range(32) if c not in channels]
+    sc.slot_channel = [channels[slots.index(k)] if k in slots else free.pop() for k in range(32)]
+    for s in range(LANES):
+        b.station(s, channels[s], 0, threshold=threshold)
+    sc.action(0, "ready", rpt="always", log="always")
+
+    # Rounds of syncs, as offsets from the first sync of the round
+    planned = {}
+    rounds = []
+    for round_index, pattern in enumerate(REPEAT_PATTERNS):
+        base = REPEAT_START + REPEAT_ROUND * round_index
+        span = pattern[-1]
+
+        # Second pulse of every tile alone, at a sub-sample offset of its
+        # own, to find its crossing and completing samples
+        trials = []
+        for s in range(LANES):
+            phase = 0.45 * s + round_index
+            amp_i = int(round(amplitude * math.cos(phase)))
+            amp_q = int(round(amplitude * math.sin(phase)))
+            trial = Scenario("trial")
+            trial.slot_channel = sc.slot_channel
+            start = 2 * (base - 1000) - LEAD_UNITS + (23 * s + 41 * round_index) % 64
+            trial.add_pulse(start, channels[s], amp_i, amp_q)
+            (j, m), = timed_samples(trial, channels[s], threshold, base + 2000)
+            trials.append((start, j, m, amp_i, amp_q))
+
+        # Of the 32 phases of the first sync, take the one that gives most
+        # tiles an edge: the crossing at the first sync or one cycle before
+        # it, or the completing sample at the last sync
+        best = None
+        for adjust in range(SAMPLE_CYCLES):
+            offsets = repeat_offsets(base + adjust, span, slots, trials, round_index)
+            exact = sum(1 for o, length in offsets if o == 1 or o == 0 or o == length - span)
+            if best is None or exact > best[0]:
+                best = (exact, adjust, offsets)
+        _, adjust, offsets = best
+        first_sync = base + adjust
+        syncs = [first_sync + d for d in pattern]
+        rounds.append(syncs)
+        for s in range(LANES):
+            start, j, m, amp_i, amp_q = trials[s]
+            shift = (first_sync - offsets[s][0] - j) // SAMPLE_CYCLES
+            second = start + 2 * SAMPLE_CYCLES * shift
+            sc.add_pulse(second - spacing, channels[s], amp_i, amp_q)
+            sc.add_pulse(second, channels[s], amp_i, amp_q)
+            planned[(round_index, s)] = (j + SAMPLE_CYCLES * shift, m + SAMPLE_CYCLES * shift)
+        for cycle in syncs:
+            sc.action(cycle, "sync")
+
+        # Counters after each round, before the next pulses complete
+        b.reg_time = first_sync + 800
+        for s in range(LANES):
+            b.read(0, tile_address(s, TILE_PAIRS))
+        b.read(0, REG_PAIRS_TAKEN)
+        b.read(0, REG_UNMATCHED)
+
+    for s in range(LANES):
+        b.read(0, tile_address(s, TILE_PULSES))
+    for addr in (REG_PAIRS_TAKEN, REG_PAIRS_MATCHED, REG_UNMATCHED):
+        b.read(0, addr)
+    sc.end = b.reg_time + TAIL
+    model = Model(sc).run()
+
+    # A second pulse pairs when every sync of its round follows its
+    # crossing sample
+    expected = 0
+    inside = 0
+    for s in range(LANES):
+        found = timed_samples(sc, channels[s], threshold, sc.end)
+        for round_index, syncs in enumerate(rounds):
+            j, m = planned[(round_index, s)]
+            if (j, m) not in found:
+                raise SystemExit("sync_repeat: station %d times no pulse at %d to %d" % (s, j, m))
+            low, high = syncs[0] - 1500, syncs[0] + 1500
+            pairs = [t for arrival, station, t, _ in model.pair_events
+                     if station == s and low <= arrival - PAIR_LATENCY <= high]
+            want = int(j < syncs[0])
+            expected += want
+            inside += int(j < syncs[0] and syncs[-1] <= m)
+            if len(pairs) != want:
+                raise SystemExit("sync_repeat: station %d gives %d pairs at the syncs %s (j %d, m %d)"
+                                 % (s, len(pairs), syncs, j, m))
+    if model.counters["unmatched"] != expected or len(model.pair_events) != expected:
+        raise SystemExit("sync_repeat: %d pairs, %d unmatched, expected %d"
+                         % (len(model.pair_events), model.counters["unmatched"], expected))
+
+    # DME/TACAN restarts its runs and correlator at every sync, which no
+    # port shows with BURSTS and the correlator off
+    tacan = Model(sc, "tacan").run()
+    if (tacan.logs, tacan.reports, tacan.counters) != (model.logs, model.reports, model.counters):
+        raise SystemExit("sync_repeat: DME/TACAN gives other results")
+    for round_index, syncs in enumerate(rounds):
+        print("sync_repeat: syncs %s, first sync less crossing and last sync less completing sample: %s"
+              % ([c - syncs[0] for c in syncs],
+                 [(syncs[0] - planned[(round_index, s)][0], syncs[-1] - planned[(round_index, s)][1])
+                  for s in range(LANES)]))
+    print("sync_repeat: %d of %d pairs with every sync inside the second pulse" % (inside, expected))
+    return sc, model, False
+
+
+
 def mid_period(tick, period, offset=0):
     """Cycle `offset` from the middle of the tick period that starts at `tick`."""
     return tick + period // 2 + offset
@@ -1647,7 +1805,7 @@ def case_bearing_stall():
 CASES = [case_workload, case_ready, case_reset_core, case_reset_reg, case_range, case_gating,
          case_histogram, case_log_pages, case_tracker, case_bearing_x, case_bearing_y, case_bearing_reset,
          case_workload_tacan, case_sync_straddle, case_report_stall,
-         case_bearing_stall]
+         case_bearing_stall, case_sync_repeat]
 
 
 def summary(name, sc, model, path):
