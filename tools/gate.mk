@@ -13,7 +13,7 @@ GATE_SEED    ?= 1
 GATE_DIR      = $(GATE_BUILD)/$(basename $(notdir $(GATE_NETLIST)))
 
 # Lengths a chain may have; eight values fix each chain's own
-SCAN_LENGTHS ?= 3192 3193
+SCAN_LENGTHS ?= 3422 3423
 
 # The self-tests break the scan input of the flop at this place in the
 # netlist, and the reset of the register behind this output
