@@ -284,7 +284,11 @@ Placed standard-cell area, run 28  2.463 mm²
 Utilization, run 28                59.1%
 =================================  =======================================
 
-DME/TACAN keeps this outline; its 8% more logic gives about 64%.
+DME/TACAN keeps this outline; its 8% more logic gives about 64%. The edge
+timer's sample times (section 4.1) added about 140 registers to each tile,
+and the placements of runs 54 and 55 measure 2.625 mm² of cells at 63.0%
+for the base and 69.4% for DME/TACAN, against the specification's 59% and
+64%.
 
 7.1.1 RTL freeze
 ~~~~~~~~~~~~~~~~
@@ -334,9 +338,14 @@ Spine, middle         middle                                           associati
 Spine, north          middle, north edge                               register port, global registers, reset synchronizers
 ====================  ===============================================  ==============================================================
 
-The tile stripes fill to 78% and the spine regions to 50% (68% up to run
-20, 56% up to run 22), because the spine's two vertical routing layers carry
-the association engine's own nets and the lanes' buses that cross it. The
+The tile stripes fill to 84% (78% up to run 50) and the spine regions to
+50% (68% up to run 20, 56% up to run 22), because the spine's two vertical
+routing layers carry the association engine's own nets and the lanes' buses
+that cross it. The engine's middle region fills to 45% of its own taller
+area from run 54, which keeps the spine at its width. The stripes' density
+rose when the edge timer's sample times made each tile about 7% larger: at
+78% the regions took the whole width of their stripes and blocked the
+channel mouths (run 50). The
 report arbiter and the time base stand in the middle region from run 28: in
 the south spine, the report buses of the upper lanes ran the length of the
 middle spine, and the free time base spread over the die (record of runs 23
@@ -521,14 +530,15 @@ The outline, pins, macro columns and grid are the base's. The correlator has
 a region of its own at 50% over the top of the east macro column, which
 leaves the spine as the base has it. Placed in the spine south of the engine,
 it widened the spine to 453 um and left the west tiles too little room (run
-30). The tile regions are filled to 82% (78% in the base), which leaves the
-same strip at the channel mouths as in the base, and the spine keeps at least
-344 um, the width at which run 28's middle spine routed without overflow.
+30). The tile regions are filled to 88% (84% in the base), which leaves a
+strip at the channel mouths and the column edges as in the base, and the
+spine keeps at least 344 um, the width at which run 28's middle spine routed
+without overflow, with the engine at the spine's density (runs 50 to 55).
 Each reset synchronizer's test-mode mux joins the region of its
 synchronizer. Each chain stage joins its tile's region and the hop the north
 spine. Each region's flops without a reset take a tie cell in the region,
-which keeps repair's buffering of the tie net inside the region. Run 40
-places 65.6% of the core less the macros (release 1.0, run 35: 64.9%),
+which keeps repair's buffering of the tie net inside the region. Run 55
+places 69.4% of the core less the macros (release 1.2, run 47: 65.9%),
 against the specification's 64%.
 
 10.6 Accuracy and verification

@@ -56,7 +56,13 @@ export MACRO_HALO             := 2
 export MACRO_HALO_Y           := 4
 export SPINE_MIN_WIDTH        := 150
 export SPINE_MAX_WIDTH        := 600
-export REGION_DENSITY         := 78
+# The edge timer's sample times added about 140 registers to each tile. At
+# 78% the west regions then took the whole width of their stripes, and the
+# final global route left 34 gcell edges over the adjusted capacity at the
+# west column's channel mouths, with recovery into lane 3's capture
+# registers 0.201 ns short (run 50). At 84% the regions fill about 93% of
+# the stripe width, as 78% did before.
+export REGION_DENSITY         := 84
 # The spine's vertical routes were full from 550 to 1,650 um on run 20: the
 # association engine's own nets and the lanes' report and register buses that
 # cross it share two vertical layers. The spine's width follows one over its
@@ -65,6 +71,11 @@ export REGION_DENSITY         := 78
 # with the report arbiter in the middle spine, 0, and 0.8% of the die above
 # what detailed routing can fill, against 2.3 to 3.2% (runs 21 to 28).
 export SPINE_DENSITY          := 50
+# The engine's own vertical routes left one gcell edge over the adjusted
+# capacity in the middle spine at 50% (run 51), and a wider spine moved it
+# into a west stripe (run 53). The middle region takes the spine's free
+# height at a lower density instead, which keeps the spine's width.
+export ENGINE_DENSITY         := 45
 export REGION_GAP             := 10
 export PIN_FILE               := flow/pins.txt
 export PIN_LAYER              := Metal4

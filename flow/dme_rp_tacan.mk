@@ -46,14 +46,25 @@ export BEARING_PLACE          := column_top
 # channel mouths. The final global route then left 77 gcell edges over the
 # adjusted capacity, and 52 of the 61 places in its congestion report lay at
 # the west column's channel mouths and in its channels. At 82% the stripes
-# are filled to 90% of their width, as in the base, and 10 edges are left.
-export REGION_DENSITY         := 82
+# were filled to 90% of their width, as in the base, and 10 edges were left.
+# The edge timer's sample times then added about 140 registers to each tile,
+# and at 82% the regions again took the whole width of their stripes: 67
+# edges were left, 50 of the 56 places along the east column's inner edge and
+# at the die's east edge (run 50). At 88% each region fills about 96% of its
+# stripe, as 82% did before.
+export REGION_DENSITY         := 88
 
 # At 78% the spine's width rule gave 331 um for the larger tiles, at 82% it
 # gives 348 um. Run 28's middle spine at 343 um carried a mean of 15.7
 # vertical routes per gcell edge with no overflow, so the spine never goes
-# below that width.
+# below that width. At 325 um the middle spine left 2 edges (run 52).
 export SPINE_MIN_WIDTH        := 344
+
+# The engine's region spread to 45% over the spine's free height moved the
+# report arbiter away from the south reset synchronizer, whose recovery path
+# into it then missed by 0.999 ns after global routing (run 54). At the
+# spine's 344 um the engine keeps the spine's density.
+export ENGINE_DENSITY         := 50
 
 # The test-mode mux behind lane 2's reset synchronizer, left free, was placed
 # in the spine 300 um from its lane, and recovery into lane 2's capture
@@ -84,8 +95,8 @@ export FIX_SLOW_STAGE_SIZE    := 1
 # Gate-level checks
 # ------------------------------------------------------------------------------
 
-# Chain lengths of the scan shift check: 28,500 scan flops in eight chains
-SCAN_LENGTHS                  := 3562 3563
+# Chain lengths of the scan shift check: 30,340 scan flops in eight chains
+SCAN_LENGTHS                  := 3792 3793
 
 # ------------------------------------------------------------------------------
 # Open items and sign-off

@@ -383,11 +383,16 @@ if {$bearing_side ne ""} {
   add_region bearing [list [list $left $bottom $right [expr {min($core_uy, $bottom + $height)}]]] $bearing_cells
 }
 
-# Spine regions, south, middle and north, by area at the region density. The
-# spine left between them takes the port buffers.
-lassign [lmap cells [list $south_cells $middle_cells $north_cells] {
-  expr {[cell_area $cells] / $spine_density / $spine_width}
-}] south_height middle_height north_height
+# Spine regions, south, middle and north, by area at the spine density, the
+# engine's middle region at its own lower density. The spine left between
+# them takes the port buffers.
+set engine_density [expr {$::env(ENGINE_DENSITY) / 100.0}]
+set south_height   [expr {[cell_area $south_cells] / $spine_density / $spine_width}]
+set middle_height  [expr {[cell_area $middle_cells] / $engine_density / $spine_width}]
+set north_height   [expr {[cell_area $north_cells] / $spine_density / $spine_width}]
+if {$south_height + $middle_height + $north_height > $core_uy - $core_ly} {
+  error "floorplan: the spine regions are taller than the core"
+}
 
 set south_top    [expr {$core_ly + $south_height}]
 set north_bottom [expr {$core_uy - $north_height}]
