@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=ready",
       "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_reg,channel_move",
       "+test=range",
       "+test=gating,sync_straddle,sync_repeat",
       "+test=histogram",

@@ -70,7 +70,7 @@
       "+test=workload +revision=tacan",
       "+test=ready +revision=tacan",
       "+test=reset_core +revision=tacan",
-      "+test=reset_reg +revision=tacan",
+      "+test=reset_reg,channel_move +revision=tacan",
       "+test=range +revision=tacan",
       "+test=gating,sync_straddle,sync_repeat +revision=tacan",
       "+test=histogram +revision=tacan",

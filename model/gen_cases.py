@@ -1636,6 +1636,86 @@ def case_sync_repeat():
     return sc, model, False
 
 
+def case_channel_move():
+    b = Builder("channel_move", 27)
+    sc = b.sc
+    sc.noise_level = 12
+    sc.slot_channel = [(13 * k + 5) % 32 for k in range(32)]
+    sc.setup += [(REG_LOG_FLUSH, 1)]
+    sc.action(0, "ready", rpt="always", log="always")
+
+    # Slots of each tile's old and new channel, the new one a different
+    # number of cycles later in the frame on every tile
+    old_slots = [0, 3, 4, 5, 8, 9, 17, 11, 23, 14, 25, 13, 28]
+    offsets = [1, 31, 16, 2, 30, 7, 25, 11, 21, 4, 28, 13, 19]
+    new_slots = [(o + d) % SAMPLE_CYCLES for o, d in zip(old_slots, offsets)]
+    if len(set(old_slots + new_slots)) != 2 * LANES:
+        raise SystemExit("channel_move: two tiles share a slot")
+    old = [sc.slot_channel[k] for k in old_slots]
+    new = [sc.slot_channel[k] for k in new_slots]
+    modes = [int(s % 3 == 2) for s in range(LANES)]
+    for s in range(LANES):
+        b.station(s, old[s], modes[s], acq_count=1, gate=40000)
+
+    # One pair on each old channel, before any interrogation
+    for s in range(LANES):
+        sc.add_pair(2 * (1000 + 200 * s), old[s], modes[s], 1300)
+
+    # Every tile moves while it stays enabled, after 100 us or more without
+    # a pulse on either channel
+    move = 26000
+    for s in range(LANES):
+        b.write(move, tile_address(s, TILE_CONFIG), 1 | (modes[s] << 1) | (new[s] << 8))
+        b.stations[s] = (new[s], modes[s])
+    moved = b.reg_time
+
+    # Replies on the new channels from 60 us after the last move, and one
+    # pair on each old channel, which the tile no longer takes
+    intg = move + 1500
+    for s in range(LANES):
+        b.event(intg, s, intg)
+        for k in range(3):
+            delay = (25 + 40 * k + 3 * s) * UNITS_US + b.random.randrange(1280)
+            b.reply(s, intg, delay, amplitude=b.random.randrange(900, 1500), phase=b.random.random() * 6.3)
+        sc.add_pair(2 * intg + REPLY_DELAY[modes[s]] + (45 + 3 * s) * UNITS_US, old[s], modes[s], 1300)
+    first_reply = min(p[0] for p in sc.pulses if p[0] > 2 * move)
+    if first_reply < 2 * (moved + 60 * US):
+        raise SystemExit("channel_move: a reply starts %d units after the moves" % (first_reply - 2 * moved))
+
+    sc.end = intg + 300 * US
+    model = settle(sc)
+    flush_at = max(arrival for arrival, _, _, _ in model.pair_events) + 2000
+    b.write(flush_at, REG_TICK_PERIOD, 1000)
+    finish(b, flush_at + 2500, range(LANES))
+    b.access(b.reg_time, "check_matched", missing=0)
+    sc.end = b.reg_time + TAIL
+    model = settle(sc)
+
+    # The model restarts a tile at a move, where the specification keeps its
+    # window and pulse list. Both agree only if the old channel leaves the
+    # list empty and no pulse is timed near the move.
+    for s in range(LANES):
+        pulses, pairs = model.run_tile(s)
+        decoder = PairDecoder()
+        for cycle, t, _ in pulses:
+            if move - 100 * US < cycle < moved + 60 * US:
+                raise SystemExit("channel_move: station %d times a pulse at %d near its move" % (s, cycle))
+            if cycle < move:
+                decoder.step(t, modes[s])
+        if decoder.entries or len(pulses) != 8 or len(pairs) != 4:
+            raise SystemExit("channel_move: station %d times %d pulses and %d pairs, %d left in its list"
+                             % (s, len(pulses), len(pairs), len(decoder.entries)))
+    if len(model.logs) != 3 * LANES or model.counters["unmatched"] != LANES:
+        raise SystemExit("channel_move: %d log records, %d unmatched"
+                         % (len(model.logs), model.counters["unmatched"]))
+
+    tacan = Model(sc, "tacan").run()
+    if (tacan.logs, tacan.reports, tacan.counters) != (model.logs, model.reports, model.counters):
+        raise SystemExit("channel_move: DME/TACAN gives other results")
+    print("channel_move: new slot less old slot, cycles: %s" % offsets)
+    return sc, model, False
+
+
 
 def mid_period(tick, period, offset=0):
     """Cycle `offset` from the middle of the tick period that starts at `tick`."""
@@ -1805,7 +1885,7 @@ def case_bearing_stall():
 CASES = [case_workload, case_ready, case_reset_core, case_reset_reg, case_range, case_gating,
          case_histogram, case_log_pages, case_tracker, case_bearing_x, case_bearing_y, case_bearing_reset,
          case_workload_tacan, case_sync_straddle, case_report_stall,
-         case_bearing_stall, case_sync_repeat]
+         case_bearing_stall, case_sync_repeat, case_channel_move]
 
 
 def summary(name, sc, model, path):
