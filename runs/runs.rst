@@ -59,6 +59,14 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 47   time base drives the offset   fix             +0.151    0          +0.051   0         0      65.9%
 48   release 1.2 build, 801715b    fix             +0.151    0          +0.051   0         0      65.9%
 49   CI of 801715b                 fix             +0.151    0          +0.051   0         0      65.9%
+50   mended time, DME              fix             -0.201    -2.48      +0.047   34        0      64.7%
+50   mended time, DME/TACAN        global route    -0.083    -0.373     -0.042   67        \-     71.6%
+51   DME regions at 84%            fix             +0.199    0          +0.057   1         0      63.0%
+52   DME/TACAN 86%, spine 325      fix             +0.119    0          +0.054   2         0      69.4%
+53   DME spine at 48%              global route    +0.114    0          +0.050   1         \-     62.9%
+54   engine at 45%, DME            fix             +0.171    0          +0.045   0         0      63.0%
+54   engine at 45%, DME/TACAN      fix             +0.037    0          +0.065   2         0      69.5%
+55   DME/TACAN 88%, spine 344      fix             +0.036    0          +0.066   0         0      69.4%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
