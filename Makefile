@@ -216,18 +216,31 @@ picture: $(PNR)/6_place.png
 $(PNR)/6_place.png: $(PNR)/6_place.def flow/picture.tcl
 	STAGE_IN=$< STAGE_OUT=$@ $(call PICTURE_COMMAND,flow/picture.tcl,$(PNR)/picture.log) > /dev/null
 
+FLOORPLAN_PENDING = PENDING_FILE=signoff/pending PENDING_KEY=$(PENDING_PREFIX)utilization
+
 check: $(PNR)/6_place.odb
-	STAGE_IN=$< $(call PNR_COMMAND,flow/check_floorplan.tcl,$(PNR)/check.log)
+	STAGE_IN=$< $(FLOORPLAN_PENDING) $(call PNR_COMMAND,flow/check_floorplan.tcl,$(PNR)/check.log)
 
 # The floorplan check's self-test: with a utilization target ten points
-# below the layout's, the check must fail, and on utilization
+# below the layout's and no open items, the check must fail on utilization,
+# and with any target in tolerance and the item listed, it must fail too
 check_selftest: $(PNR)/6_place.odb
-	@if STAGE_IN=$< CORE_UTILIZATION=$$(($(CORE_UTILIZATION) - 10)) \
+	@printf '' > $(PNR)/check_selftest_none
+	@printf '$(PENDING_PREFIX)utilization  listed\n' > $(PNR)/check_selftest_listed
+	@if STAGE_IN=$< CORE_UTILIZATION=$$(($(CORE_UTILIZATION) - 10)) PENDING_FILE=$(PNR)/check_selftest_none \
+	  PENDING_KEY=$(PENDING_PREFIX)utilization \
 	  $(call PNR_COMMAND,flow/check_floorplan.tcl,$(PNR)/check_selftest.log) > /dev/null; then \
 	  echo "check_selftest: the floorplan check passed a utilization target 10 points off"; exit 1; \
-	elif grep -q "utilization .* is more than" $(PNR)/check_selftest.log; then \
+	elif grep -q "utilization .* is more than .* not listed" $(PNR)/check_selftest.log; then \
 	  echo "check_selftest: the utilization target 10 points off failed the check, as it must"; \
 	else echo "check_selftest: the check stopped without a utilization failure"; exit 1; fi
+	@if STAGE_IN=$< UTILIZATION_TOLERANCE=100 PENDING_FILE=$(PNR)/check_selftest_listed \
+	  PENDING_KEY=$(PENDING_PREFIX)utilization \
+	  $(call PNR_COMMAND,flow/check_floorplan.tcl,$(PNR)/check_selftest_listed.log) > /dev/null; then \
+	  echo "check_selftest: the floorplan check passed a met utilization listed as open"; exit 1; \
+	elif grep -q "open item .*utilization must go" $(PNR)/check_selftest_listed.log; then \
+	  echo "check_selftest: a met utilization listed as open failed the check, as it must"; \
+	else echo "check_selftest: the check stopped without failing on the listed item"; exit 1; fi
 
 # Supplies, wiring, macros and router violations of the routed database; the
 # self-test plants one fault of each kind and passes only if all are found

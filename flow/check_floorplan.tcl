@@ -44,8 +44,25 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set target $::env(CORE_UTILIZATION)
 puts [format "utilization   %.1f %% (target %s %%, placed cells over the core less the macros)" $utilization $target]
-if {abs($utilization - $target) > $::env(UTILIZATION_TOLERANCE)} {
-  fail [format "utilization %.1f %% is more than %s points from %s %%" $utilization $::env(UTILIZATION_TOLERANCE) $target]
+
+# A miss stands as an open item under PENDING_KEY in PENDING_FILE, and an item
+# that is met must go
+set key    $::env(PENDING_KEY)
+set listed 0
+set pending [open $::env(PENDING_FILE)]
+foreach line [split [read $pending] "\n"] {
+  if {[string index [string trim $line] 0] ne "#" && [lindex $line 0] eq $key} { set listed 1 }
+}
+close $pending
+set missed [expr {abs($utilization - $target) > $::env(UTILIZATION_TOLERANCE)}]
+if {$missed && !$listed} {
+  fail [format "utilization %.1f %% is more than %s points from %s %%, and %s is not listed as open" \
+    $utilization $::env(UTILIZATION_TOLERANCE) $target $key]
+} elseif {$missed} {
+  puts [format "open          utilization %.1f %% is more than %s points from %s %%, listed as %s" \
+    $utilization $::env(UTILIZATION_TOLERANCE) $target $key]
+} elseif {$listed} {
+  fail "utilization is within [set ::env(UTILIZATION_TOLERANCE)] points of $target %, so the open item $key must go"
 }
 
 set aspect [expr {double([$die dy]) / [$die dx]}]
