@@ -67,6 +67,9 @@ Run  Change                        Stage reached   WNS (ns)  TNS (ns)   Hold    
 54   engine at 45%, DME            fix             +0.171    0          +0.045   0         0      63.0%
 54   engine at 45%, DME/TACAN      fix             +0.037    0          +0.065   2         0      69.5%
 55   DME/TACAN 88%, spine 344      fix             +0.036    0          +0.066   0         0      69.4%
+56   release 1.3 build, 3b1ed27    fix             +0.036    0          +0.066   0         0      69.4%
+57   CI of 3b1ed27                 fix             +0.036    0          +0.066   0         0      69.4%
+58   CI of 38cc97d                 fix             +0.036    0          +0.066   0         0      69.4%
 ===  ============================  ==============  ========  =========  =======  ========  =====  =====================
 
 Runs 01 to 03 are judged on the synthesized netlist with ideal clocks, runs 04
@@ -131,3 +134,14 @@ commit ``801715b``, release 1.2, in a checkout whose layouts were built
 clean at ``5d33124``; its final DEFs are run 47's bit for bit, and both revisions ended ``SIGNOFF PASS`` in the whole
 sign-off run and in the release run. Run 49 is ``make ci`` of that commit.
 Their record is ``r45_mended.rst``.
+
+Runs 50 to 55 are builds of the edge timer that keeps every sample's time,
+with one row a revision where both were built. Run 50 kept release 1.2's
+floorplan, and the larger tiles took their stripes' whole width; runs 51 to
+55 pack the regions denser and keep the spine's width, and runs 54 (DME) and
+55 (DME/TACAN) routed without overflow. Run 56 is the release build of
+commit ``3b1ed27``, release 1.3, whose layouts were built clean at
+``2dc8d6d`` and equal runs 54 and 55 bit for bit. Run 57 is ``make ci`` of
+``3b1ed27``, whose DME scan shift step failed on an unlisted hold slack of
+-0.009 ns, and run 58 is ``make ci`` of ``38cc97d``, which lists it. Their
+record is ``r50_zeros.rst``.
