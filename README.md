@@ -17,11 +17,10 @@ signoff` and then `make release` in a checkout of that commit (run 56) ended
 from a clean checkout passed for both at commit `38cc97d` (run 58), which
 adds to `3b1ed27` only the open item of DME's scan shift hold in the CI's
 own check; `make ci` of `3b1ed27` itself (run 57) failed that step, because
-the item was not yet listed. The
-layouts of run 56 were built from a clean checkout of commit `2dc8d6d` with
-an empty build folder; `3b1ed27` adds only the floorplan check's reading of
-the open utilization items, which no stage reads, and its final DEFs are
-those of runs 54 and 55 bit for bit. Release 1.2 was commit `801715b` (run
+the item was not yet listed. The layouts of run 56 were built from a clean
+checkout of commit `2dc8d6d` with an empty build folder; `3b1ed27` adds only
+the floorplan check's reading of the open utilization items, which no stage
+reads, and its final DEFs are those of runs 54 and 55 bit for bit. Release 1.2 was commit `801715b` (run
 48), release 1.1 commit `e4fc241` (run 43) and release 1.0 commit `88d2bc0`
 (run 38).
 
