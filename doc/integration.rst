@@ -8,24 +8,25 @@ DME/TACAN Reply Processor: Integration Notes
 ``dme_rp`` is a flat hard block in IHP SG13G2 with a 160 MHz core clock, 17
 SRAM macros of 256x32 and a single supply. It is delivered in two revisions
 with one outline and identical pins: DME (``dme_rp``) and DME/TACAN
-(``dme_rp_tacan``). Both are signed off in release 1.2. The
+(``dme_rp_tacan``). Both are signed off in release 1.3. The
 views of both revisions describe the same cell, ``dme_rp``, so a chip netlist
 instantiates ``dme_rp`` in either case and takes the views of the revision it
 builds. What the ports and registers do is specified in the Interface
 Specification.
 
 Every measured figure in these notes comes from the release run of release
-1.2 (run 48), unless another run is named. The release run is ``make
-signoff`` and then ``make release`` in a checkout of commit ``801715b``,
-whose layouts were built from a clean checkout of commit ``5d33124`` with
-an empty build folder. The two commits differ only in the recorded sign-off
-figures and the scan check's chain lengths, and the stamps rebuilt the
-DME/TACAN stages at ``801715b`` to the same final DEF. Its final DEFs have the MD5s ``51a6bac6...`` (DME) and
-``4acee343...`` (DME/TACAN). It passed the project's own checks and ended
-``SIGNOFF PASS`` for both revisions in the whole sign-off run and in the
-release run (``signoff run --release``): ``SIGNOFF PASS dme_rp: 30 passed``
-and ``SIGNOFF PASS dme_rp_tacan: 31 passed``. Release 1.1 was commit
-``e4fc241`` (run 43), and release 1.0 was commit ``88d2bc0`` (run 38).
+1.3 (run 56), unless another run is named. The release run is ``make
+signoff`` and then ``make release`` in a checkout of commit ``3b1ed27``,
+whose layouts were built from a clean checkout of commit ``2dc8d6d`` with
+an empty build folder. The two commits differ only in the floorplan check,
+which now reads the open utilization items and is part of no layout stage.
+The final DEFs have the MD5s ``066146e9...`` (DME) and ``7bcc1b72...``
+(DME/TACAN) and are those of runs 54 (DME) and 55 (DME/TACAN). Run 56
+passed the project's own checks and ended ``SIGNOFF PASS`` for both revisions
+in the whole sign-off run and in the release run (``signoff run --release``):
+``SIGNOFF PASS dme_rp: 30 passed`` and ``SIGNOFF PASS dme_rp_tacan: 31
+passed``. Release 1.2 was commit ``801715b`` (run 48), release 1.1 was
+commit ``e4fc241`` (run 43), and release 1.0 was commit ``88d2bc0`` (run 38).
 
 ``make handoff`` writes the views listed in the following table to
 ``build/dme_rp/handoff/`` (DME) and ``build/dme_rp_tacan/handoff/``
@@ -157,8 +158,8 @@ there (68 a net). It may feed them more densely, from TopMetal2 through
 TopVia2 onto the straps, which can only lower the block's drop. A strap fed
 at one end only, or not at all, is outside what was analysed.
 
-On the workload the DME revision draws 79.6 mW at the typical corner, about
-66 mA on each rail, or about 2 mA a strap (release run, sign-off power). The
+On the workload the DME revision draws 82.9 mW at the typical corner, about
+69 mA on each rail, or about 2 mA a strap (release run, sign-off power). The
 SRAM macros count for 0.007 mW of this, which is what the kit's Liberty model of
 the macro gives, so this figure and the IR drop below hold only as far as
 that model does.
@@ -176,17 +177,18 @@ at 1.2 V, on the workload's activity at the typical corner.
 =====================  =====  ===========================  ==========================
 Revision, rail         Limit  Block drop                   Left to the chip
 =====================  =====  ===========================  ==========================
-DME, ``VDD``           3%     0.99% (11.9 mV)              2.01% (24.1 mV)
-DME, ``VSS``           3%     0.65% (7.81 mV)              2.35% (28.2 mV)
-DME/TACAN, ``VDD``     3%     1.08% (13.0 mV)              1.92% (23.0 mV)
-DME/TACAN, ``VSS``     3%     1.10% (13.2 mV)              1.90% (22.8 mV)
+DME, ``VDD``           3%     0.86% (10.3 mV)              2.14% (25.7 mV)
+DME, ``VSS``           3%     0.69% (8.28 mV)              2.31% (27.7 mV)
+DME/TACAN, ``VDD``     3%     1.27% (15.2 mV)              1.73% (20.8 mV)
+DME/TACAN, ``VSS``     3%     1.37% (16.4 mV)              1.63% (19.6 mV)
 =====================  =====  ===========================  ==========================
 
-The worst points of DME lie at clock buffers of lanes 6 and 4 in the west
-half of the die, (29, 1,757) um on ``VDD`` and (474, 1,270) um on ``VSS``.
-Those of DME/TACAN lie at clock buffers of lanes 2 and 3, (562, 647) um on
-``VDD`` and (454, 960) um on ``VSS``. A chip that uses either revision must
-meet the smaller of the two revisions' shares.
+The worst point of DME on ``VDD`` lies at a clock buffer of lane 8 in the
+east half of the die, (1,621, 790) um, and on ``VSS`` at a buffer of the core
+clock tree in the west half, (447, 960) um. Those of DME/TACAN lie at clock
+buffers of lane 10's bank, (2,174, 986) um on ``VDD``, and of lane 3,
+(441, 960) um on ``VSS``. A chip that uses either revision must meet the
+smaller of the two revisions' shares.
 
 3.4 Grid current density
 ------------------------
@@ -202,8 +204,8 @@ the following table (both from the release run).
 =====================  ==================================================
 Revision               Grid current density
 =====================  ==================================================
-DME                    worst 0.43 of the limit (Metal1 rail of VDD, 0.189 mA)
-DME/TACAN              worst 0.66 of the limit (Metal1 rail of VSS, 0.290 mA)
+DME                    worst 0.42 of the limit (Metal1 rail of VDD, 0.184 mA)
+DME/TACAN              worst 0.57 of the limit (Metal1 rail of VSS, 0.250 mA)
 =====================  ==================================================
 
 4 Routing layers
@@ -216,11 +218,11 @@ signal wire length of the DME revision in the release run's routing check.
 =============  =========================================  ==============  ================
 Layer          Use in the block                           Signal wire, m  Over the block
 =============  =========================================  ==============  ================
-Metal1         cell rails, short signal wires             0.18            closed
-Metal2         signals                                    2.14            closed
-Metal3         signals                                    3.28            closed
+Metal1         cell rails, short signal wires             0.15            closed
+Metal2         signals                                    2.02            closed
+Metal3         signals                                    3.39            closed
 Metal4         signals, signal pins, SRAM supply pins     2.82            closed
-Metal5         signals, supply straps over the macros     1.94            closed
+Metal5         signals, supply straps over the macros     1.76            closed
 TopMetal1      supply straps (the supply pins)            0               closed
 TopMetal2      not used                                   0               free
 =============  =========================================  ==============  ================
@@ -238,12 +240,12 @@ the edge pins and the strap ends or, through TopVia2, on the straps.
 The block has two clocks, which are asynchronous to each other and are
 listed in the following table.
 
-=============  =============  ============  ===================================
+=============  =============  ============  ====================================================
 Clock          Period         Uncertainty   Domain
-=============  =============  ============  ===================================
+=============  =============  ============  ====================================================
 ``clk``        6.25 ns        190 / 50 ps   core and SRAMs
-``reg_clk``    25 ns          750 / 50 ps   register port front end (72 flops)
-=============  =============  ============  ===================================
+``reg_clk``    25 ns          750 / 50 ps   register port front end (72 flops, 76 in DME/TACAN)
+=============  =============  ============  ====================================================
 
 Uncertainty is given for setup and hold. The chip needs no phase relation
 between the two clocks. The only crossings are in the register port, a
@@ -260,14 +262,14 @@ following table, in ns.
 Corner             DME        DME            DME/TACAN        DME/TACAN
                    ``clk``    ``reg_clk``    ``clk``          ``reg_clk``
 =================  =========  =============  ===============  ===================
-slow_1p08V_125C    2.31       0.66           2.55             0.60
-typ_1p20V_25C      1.45       0.41           1.62             0.39
-fast_1p32V_m40C    0.95       0.26           1.08             0.27
+slow_1p08V_125C    2.44       0.71           2.48             0.84
+typ_1p20V_25C      1.53       0.46           1.57             0.52
+fast_1p32V_m40C    1.01       0.31           1.04             0.34
 =================  =========  =============  ===============  ===================
 
-At the slow corner the port registers of ``clk`` lie within 0.29 ns of the
-mean in DME (234 registers) and within 0.27 ns in DME/TACAN (236), and those
-of ``reg_clk`` within 0.022 ns (65) and 0.014 ns (69). The chip's clock tree
+At the slow corner the port registers of ``clk`` lie within 0.30 ns of the
+mean in DME (234 registers) and within 0.13 ns in DME/TACAN (236), and those
+of ``reg_clk`` within 0.011 ns (65) and 0.018 ns (69). The chip's clock tree
 must balance the registers that talk to the block against the insertion delay
 of the revision it builds, so that the budgets below hold at the chip level.
 
@@ -316,10 +318,10 @@ corner's SPEF and writes the model. The following points apply to the models.
 * The clock insertion delay of section 5.1 is inside the arcs. Input setup
   times are therefore negative and hold times large against the ``clk`` pin,
   and clock-to-output delays include the insertion delay. At the slow corner
-  with 0.1 ns transitions, ``smp_i`` has setup times of -0.88 to -0.21 ns
-  and hold times of 0.64 to 1.25 ns, and at the lightest load of the tables
-  ``rpt_data`` has delays of 2.95 to 4.08 ns and ``log_data`` of 3.28 to
-  4.05 ns.
+  with 0.1 ns transitions, ``smp_i`` has setup times of -1.10 to -0.12 ns
+  and hold times of 0.63 to 1.50 ns, and at the lightest load of the tables
+  ``rpt_data`` has delays of 3.22 to 4.13 ns and ``log_data`` of 3.38 to
+  4.27 ns.
 * ``rst_n``, ``reg_rst_n`` and ``scan_in`` appear as setup arcs only, from
   their 6.25 ns bounds.
 * The model leaves out path exceptions given with ``-through`` or ``-to``,
@@ -330,10 +332,10 @@ corner's SPEF and writes the model. The following points apply to the models.
   corner and 0.88 at the fast corner, the factors that sign-off applies. The
   chip's timer must not scale it again.
 * The models were written on the router's own extraction. Their sessions read
-  worst slacks of +0.17 ns setup and +0.13 ns hold at the slow corner,
-  +1.24 and +0.11 ns at typical, and +1.74 and +0.05 ns at fast, without
-  input drivers. Sign-off of the same layout reads +0.083 and +0.134 ns at
-  slow, +1.105 and +0.112 ns at typical, and +1.659 and +0.055 ns at fast.
+  worst slacks of +0.17 ns setup and +0.07 ns hold at the slow corner,
+  +1.26 and +0.07 ns at typical, and +1.79 and +0.04 ns at fast, without
+  input drivers. Sign-off of the same layout reads +0.095 and +0.070 ns at
+  slow, +1.338 and +0.063 ns at typical, and +1.825 and +0.044 ns at fast.
   The models abstract the block's ports and do not replace its sign-off.
 
 5.4 Constraints
@@ -359,10 +361,10 @@ with both corners. The reference registers are listed in the following table.
 =========  ===========  ==========================================================================================
 Revision   Clock        Reference pin
 =========  ===========  ==========================================================================================
-DME        ``clk``      ``g_lane[6].u_tile.u_window.far_window_i[56]$_DFF_P_/CLK``
-DME        ``reg_clk``  ``u_reg_port.request_wdata[0]$_DFFE_PP_/CLK``
-DME/TACAN  ``clk``      ``g_lane[10].u_tile.u_edge_timer.history[105]$_DFF_P_/CLK``
-DME/TACAN  ``reg_clk``  ``u_reg_port.request_wdata[15]$_DFFE_PP_/CLK``
+DME        ``clk``      ``g_lane[11].u_tile.u_window.near_i[64]$_DFF_P_/CLK``
+DME        ``reg_clk``  ``u_reg_port.request_wdata[1]$_DFFE_PP_/CLK``
+DME/TACAN  ``clk``      ``g_lane[5].u_tile.u_regs.memory_ticks[12]$_DFF_PP0_/CLK``
+DME/TACAN  ``reg_clk``  ``u_reg_port.request_addr[8]$_DFFE_PP_/CLK``
 =========  ===========  ==========================================================================================
 
 ``make check_handoff_sdc`` reads each hand-off SDC, and in a separate session
@@ -383,21 +385,21 @@ figures of the release run are listed in the following table, in ns.
 =========  =====  ======  ============  ==============  ===========  =============  ======
 Revision   Mode   Corner  Setup source  Setup hand-off  Hold source  Hold hand-off  Offset
 =========  =====  ======  ============  ==============  ===========  =============  ======
-DME        func   slow    0.1142        0.1136          0.1327       0.1327         0.0007
-DME        func   fast    1.6582        1.6587          0.0539       0.0539         0.0030
-DME        shift  slow    5.1433        5.1433          0.1327       0.1327         0.0007
-DME        shift  fast    5.8122        5.8122          0.0539       0.0539         0.0030
-DME/TACAN  func   slow    0.1502        0.1502          0.1358       0.1358         0.0004
-DME/TACAN  func   fast    1.7482        1.7485          0.0510       0.0510         0.0004
-DME/TACAN  shift  slow    5.1287        5.1287          0.1358       0.1358         0.0004
-DME/TACAN  shift  fast    5.8098        5.8098          0.0510       0.0510         0.0004
+DME        func   slow    0.1710        0.1710          0.0735       0.0735         0.0023
+DME        func   fast    1.8236        1.8210          0.0442       0.0442         0.0026
+DME        shift  slow    5.1293        5.1293          0.0734       0.0734         0.0023
+DME        shift  fast    5.8081        5.8081          0.0442       0.0442         0.0026
+DME/TACAN  func   slow    0.0366        0.0366          0.0990       0.0990         0.0000
+DME/TACAN  func   fast    1.6859        1.6856          0.0661       0.0661         0.0020
+DME/TACAN  shift  slow    5.1375        5.1375          0.0990       0.0990         0.0000
+DME/TACAN  shift  fast    5.8094        5.8094          0.0661       0.0661         0.0020
 =========  =====  ======  ============  ==============  ===========  =============  ======
 
-In functional mode the worst setup path of DME at both corners, and of
-DME/TACAN at the fast corner, starts at ``rpt_ready``, so its slack moves
-with the reference register. The slacks are the open timer's on the hand-off
-SPEF, not sign-off's on its own extraction, and serve to compare the two
-files only. Sign-off's figures are those of section 5.3.
+In functional mode the worst setup path of both revisions at the fast corner
+starts at ``rpt_ready``, so its slack moves with the reference register. The
+slacks are the open timer's on the hand-off SPEF, not sign-off's on its own
+extraction, and serve to compare the two files only. Sign-off's figures are
+those of section 5.3.
 
 ``make check_handoff_sdc_selftest`` raises the maximum input delay of
 ``smp_valid`` by 0.1 ns in a copy of the hand-off ``func.sdc`` and hands off
@@ -460,17 +462,17 @@ listed in the following table.
 =====  ===========  =============  ===================================================
 Chain  Scan flops   Lockup latch   Order
 =====  ===========  =============  ===================================================
-0      3,192        none           ``clk`` flops
-1      3,192        none           ``clk`` flops
-2      3,192        none           ``clk`` flops
-3      3,192        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
-4      3,192        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
-5      3,192        none           ``clk`` flops
-6      3,192        none           ``clk`` flops
-7      3,193        none           ``clk`` flops
+0      3,422        none           ``clk`` flops
+1      3,422        none           ``clk`` flops
+2      3,422        none           ``clk`` flops
+3      3,422        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
+4      3,422        one            ``reg_clk`` flops, lockup latch, ``clk`` flops
+5      3,422        none           ``clk`` flops
+6      3,422        none           ``clk`` flops
+7      3,423        none           ``clk`` flops
 =====  ===========  =============  ===================================================
 
-The chains hold all 25,537 flops. The two lockup latches (``scan_lockup_3``
+The chains hold all 27,377 flops. The two lockup latches (``scan_lockup_3``
 and ``scan_lockup_4``, ``sg13g2_dllrq_1``) are open while ``reg_clk`` is low
 and hold the last ``reg_clk`` bit for half a period, so they work only when
 the tester gives both clocks in one phase. They add no shift cycle. No test
@@ -529,8 +531,11 @@ In the release run 30 checks of the sign-off command passed and four did not
 apply (frozen, rebuilt, levels and faults, which the DME configuration does
 not use). The project's gate-level scan shift and four-state reset checks, its
 floorplan, routing and overflow checks and the equivalence of the routed
-netlist with the RTL passed as well. The following table gives the scope of
-the checks that chip integration depends on, and what they leave out.
+netlist with the RTL passed as well. The floorplan check passed with the
+utilization after placement listed as an open item in each revision, at 63.0%
+against the specification's 59% in DME and at 69.4% against 64% in DME/TACAN.
+The following table gives the scope of the checks that chip integration
+depends on, and what they leave out.
 
 ================  ======================================  =============================================
 Check             Result in the release run               Not covered
@@ -538,17 +543,17 @@ Check             Result in the release run               Not covered
 DRC               590 rules of the kit's deck,            the kit's extra rules (over 40 minutes on one
                   0 violations                            core without finishing), metal density, the
                                                           inside of the SRAMs (black boxes)
-LVS               276,404 instances, 128,741 nets and     the inside of the SRAMs (black boxes)
+LVS               263,481 instances, 132,047 nets and     the inside of the SRAMs (black boxes)
                   305 ports, clean
 Routing           0 opens, 0 shorts, 0 router             some LEF58_ENCLOSURE rules, which the
                   violations, no net above Metal5         router's checker skips
 Antenna           0 nets over a rule
 IR drop           section 3.3                             dynamic drop, feeds other than the strap ends
-Power             79.6 mW at typical on the workload      glitch power (the activity comes from a run
+Power             82.9 mW at typical on the workload      glitch power (the activity comes from a run
                                                           without cell delays)
 Timing            setup and hold in both modes at three   capture in test mode
                   corners, 5% OCV, met
-Equivalence       routed netlist equal to the             proof of 607 of 79,397 compare points (64
+Equivalence       routed netlist equal to the             proof of 568 of 84,917 compare points (64
                   synthesized netlist and the RTL         random runs of 20,000 cycles stand in), scan
                                                           mode, ``scan_out``
 Grid current      section 3.4                             temperature above 105 °C, the limits' condition
@@ -559,8 +564,8 @@ Grid current      section 3.4                             temperature above 105 
 
 In the DME/TACAN release run 31 checks of the sign-off command passed, the
 frozen check among them, and three did not apply (rebuilt, levels and
-faults). Its checks have the scope of section 10.1, with 271,475 instances
-and 141,314 nets compared by LVS, and 574 of 88,286 compare points of the RTL
+faults). Its checks have the scope of section 10.1, with 256,392 instances
+and 147,450 nets compared by LVS, and 562 of 93,806 compare points of the RTL
 comparison resting on random runs. The own equivalence job proves the routed netlist with the RTL's
 unknown values free, and the final global route has no gcell edge over the
 adjusted capacity. The tiles' events reach the correlator on registered
@@ -572,12 +577,12 @@ following table.
 Figure                                        DME/TACAN
 ============================================  ==================================================
 Outline and pins against the DME final DEF    equal (sign-off frozen, 3 of 3; abstracts compared)
-Setup slack, func, slow corner                +0.138 ns
-Hold slack                                    +0.052 ns
-Clock slew at typical                         120 ps
-Static IR drop, ``VDD`` and ``VSS``           1.08% and 1.10%
-Grid current density                          worst 0.66 of the limit
-Power on the workload                         82.3 mW
-Scan chain lengths                            3,562 or 3,563 flops in eight chains
+Setup slack, func, slow corner                +0.082 ns
+Hold slack                                    +0.066 ns
+Clock slew at typical                         105 ps
+Static IR drop, ``VDD`` and ``VSS``           1.27% and 1.37%
+Grid current density                          worst 0.57 of the limit
+Power on the workload                         85.6 mW
+Scan chain lengths                            3,792 or 3,793 flops in eight chains
 DRC, LVS, routing, antenna                    clean
 ============================================  ==================================================
